@@ -14,7 +14,7 @@ QUADRANT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 QUADRANT_OPENROAD := /usr/bin/time -f "%e s, %M kB" openroad -no_init -no_splash -exit -threads $(QUADRANT_THREADS)
 STAGE_KEY := flow/common/stage_key.sh
 
-.PHONY: quadrant-synth quadrant-floorplan quadrant-pdn quadrant-place quadrant-cts quadrant-grt quadrant-route quadrant-fill quadrant-final quadrant-views \
+.PHONY: quadrant-synth quadrant-floorplan quadrant-pdn quadrant-place quadrant-cts quadrant-grt quadrant-route quadrant-repair quadrant-fill quadrant-final quadrant-views \
 	quadrant-abstract quadrant-abstract-placed quadrant-check-floorplan quadrant-early quadrant-signoff FORCE
 
 # synthesis
@@ -89,6 +89,27 @@ $(QUADRANT)/7_route.key: $(QUADRANT)/6_grt.odb FORCE
 $(QUADRANT)/7_route.odb: $(QUADRANT)/7_route.key
 	BUILD_DIR=$(QUADRANT) $(QUADRANT_OPENROAD) -log $(QUADRANT)/7_route.log flow/quadrant/route.tcl
 
+# Parasitics of the routed quadrant, one session a corner, and a repair against them with the
+# changed nets routed again. The date line of each SPEF is fixed, so that its content names the run.
+quadrant-repair: $(QUADRANT)/7_repair.odb
+
+$(QUADRANT)/7_extract.key: $(QUADRANT)/7_route.odb FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< flow/common/extract.tcl flow/common/libraries.tcl
+
+$(QUADRANT)/7_route_slow.spef $(QUADRANT)/7_route_fast.spef &: $(QUADRANT)/7_extract.key
+	for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$(QUADRANT)/7_route.odb SPEF=$(QUADRANT)/7_route_$$corner.spef.tmp \
+			$(QUADRANT_OPENROAD) -log $(QUADRANT)/7_extract_$$corner.log flow/common/extract.tcl || exit 1; \
+		sed -i 's/^\*DATE .*/*DATE "not recorded"/' $(QUADRANT)/7_route_$$corner.spef.tmp; \
+		mv $(QUADRANT)/7_route_$$corner.spef.tmp $(QUADRANT)/7_route_$$corner.spef; \
+	done
+
+$(QUADRANT)/7_repair.key: $(QUADRANT)/7_route.odb $(QUADRANT)/7_route_slow.spef $(QUADRANT)/7_route_fast.spef FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $(QUADRANT)/7_route.odb $(QUADRANT)/7_route_slow.spef $(QUADRANT)/7_route_fast.spef flow/quadrant/route_repair.tcl flow/common/stage_checks.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
+
+$(QUADRANT)/7_repair.odb: $(QUADRANT)/7_repair.key
+	BUILD_DIR=$(QUADRANT) $(QUADRANT_OPENROAD) -log $(QUADRANT)/7_repair.log flow/quadrant/route_repair.tcl
+
 # filler cells, and metal fill on met1 to met4 from a run-time copy of the platform's rules
 QUADRANT_FILL_RULES := $(QUADRANT)/fill_rules.json
 
@@ -97,7 +118,7 @@ $(QUADRANT_FILL_RULES): $(FLOW_HOME)/platforms/sky130hd/fill.json
 
 quadrant-fill: $(QUADRANT)/8_fill.odb
 
-$(QUADRANT)/8_fill.key: $(QUADRANT)/7_route.odb $(QUADRANT_FILL_RULES) FORCE
+$(QUADRANT)/8_fill.key: $(QUADRANT)/7_repair.odb $(QUADRANT_FILL_RULES) FORCE
 	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< $(QUADRANT_FILL_RULES) flow/quadrant/fill.tcl flow/common/libraries.tcl flow/quadrant/settings.tcl
 
 $(QUADRANT)/8_fill.odb: $(QUADRANT)/8_fill.key
@@ -164,4 +185,4 @@ check-floorplan: quadrant-check-floorplan
 
 # whole sign-off of the finished quadrant
 quadrant-signoff: $(QUADRANT)/1_synth.v $(QUADRANT_FINAL) $(QUADRANT)/final.gds
-	$(SIGNOFF) run signoff/quadrant.toml -j $(QUADRANT_THREADS) --out build/signoff/quadrant_full
+	$(SIGNOFF) run signoff/quadrant.toml -j $(QUADRANT_THREADS) --record --out build/signoff/quadrant_full

@@ -60,3 +60,51 @@ Runs
      - not routed
      - not routed
      - 4,946,998 with macros
+   * - quadrant, clock tree at density 0.60 placement (quadrant_clock_tree)
+     - clock tree
+     - -0.01 (flow view)
+     - -0.04
+     - 0.05
+     - not routed
+     - not routed
+     - 356,778
+   * - quadrant, density 0.60, first global route (quadrant_routing)
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - stopped, not clearing
+     - not routed
+     - 356,778
+   * - quadrant, density 0.50 routability-driven, tree without wider spacing (quadrant_routing)
+     - global route
+     - -0.18 (flow view)
+     - -0.80
+     - 0.04
+     - 0
+     - not routed
+     - 366,938
+   * - quadrant, first finished run (quadrant_signoff)
+     - sign-off
+     - -0.43 (extracted, func, ss)
+     - -12.7
+     - 0.036 (ff)
+     - 0
+     - 0 (2 antenna nets)
+     - 358,130 (cells)
+   * - quadrant, margins at the tree and global route (quadrant_signoff)
+     - sign-off
+     - -0.25 (extracted, func, ss)
+     - -6.6
+     - 0.049 (ff)
+     - 0
+     - 0
+     - 361,340 (cells)
+   * - quadrant, route repair on extracted wires (quadrant_signoff)
+     - sign-off, SIGNOFF PASS
+     - 0.078 (extracted, func, ss)
+     - 0
+     - 0.049 (ff)
+     - 0
+     - 0
+     - 361,611 (cells)

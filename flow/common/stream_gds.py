@@ -80,7 +80,9 @@ def main():
     if errors:
         sys.exit(f"stream_gds: {errors} faults, {args.out} not written")
 
-    output.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    output.write(args.out, save)
     print(f"stream_gds: {args.out}, {output.cells()} cells, {via_cells} via cells")
 
 

@@ -29,7 +29,7 @@ report_clock_insertion clk
 report_clock_insertion ring_clk
 
 # setup with plain cells, then hold with the delay cells as well
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin

@@ -2,7 +2,7 @@ source flow/quadrant/settings.tcl
 source flow/common/libraries.tcl
 
 set build $::env(BUILD_DIR)
-read_db $build/7_route.odb
+read_db $build/7_repair.odb
 
 # filler cells in every gap of the rows, so that wells and implants run through
 filler_placement $fill_cells

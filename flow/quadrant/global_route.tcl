@@ -22,8 +22,8 @@ global_route -congestion_report_file $build/6_grt_congestion.rpt -verbose
 # repair against the routes' parasitics
 estimate_parasitics -global_routing
 set_dont_use [get_lib_cells $delay_cells]
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -35,7 +35,7 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 
 # The diodes load weak drivers past their slew limit, so the nets are repaired once more.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_antenna.rpt

@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -droute_end_iter $route_end_iteration \
   -output_drc $build/7_route_drc.rpt -output_maze $build/7_route_maze.log -verbose 1
 
-# Wires that the router changed can break the rule again, so each repair gets its own route.
+# Wires that the router changed can break the rule again, so each repair gets its own route. On
+# routed wires the repair takes one pass a round.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   global_connect
   detailed_route -droute_end_iter $route_end_iteration \
     -output_drc $build/7_route_drc.rpt -output_maze $build/7_route_maze.log -verbose 1

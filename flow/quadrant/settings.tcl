@@ -39,8 +39,11 @@ set clock_cluster_diameter 80
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 80
 
-# repair after the tree
+# Repair after the tree, with margins for the extracted wires, which load the nets about a fifth
+# more than the estimates do.
 set hold_margin 0.05
+set setup_margin 0.3
+set electrical_margin 30
 set delay_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}
 
 # global route, with the capacity left for the detailed router on each layer
@@ -51,7 +54,10 @@ set antenna_ratio_margin 30
 
 # detailed route
 set route_end_iteration 64
-set antenna_rounds 3
+set antenna_rounds 5
+
+# repair against the extracted wires of the routed quadrant
+set route_setup_margin 0.05
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,138 @@
+Quadrant sign-off
+=================
+
+``make quadrant-signoff`` runs ``signoff run signoff/quadrant.toml -j 6 --record --out
+build/signoff/quadrant_full`` on the finished quadrant (``final.odb``, ``final.gds`` and the
+synthesized netlist). The folder is kept apart from ``build/signoff/quadrant``, which the function
+checks of ``make test`` empty on every run.
+
+First run
+---------
+
+The first finished quadrant had a clean detailed route, three rounds of antenna repair, filler
+cells and metal fill on met1 to met4. The whole run took 11 minutes at six cores and ended in
+SIGNOFF FAIL:
+
+.. code-block:: text
+
+    FAIL  antenna      0 of 1 items passed, 127 s
+            fail nets: 2 nets break an antenna rule: _12324_ on met2 at _31128_/A2 (ratio 460.33, at most 400.00),
+            u_overflow_flags.flags[467] on met3 at u_overflow_flags.flags[484]$_DFF_P_/SCD (ratio 992.65, at most 400.00)
+    FAIL  electrical   9 of 13 items passed, 361 s
+            fail slew/func/ss_100C_1v60: 955 pins over; worst _31021_/B 1.758 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 96 pins over; worst _28324_/X 93.35 fF (at most 81.49)
+    FAIL  slack        29 of 30 items passed, 362 s
+            fail setup/func/ss_100C_1v60: -0.43026 ns (at least 0), u_matcher.marker_crossing[3]$_DFFE_PP_/Q
+            to u_match_queue.g_marker[27].value[14]$_DFF_P_/D; 38 of 14954 endpoints miss, by 12.7 ns in all
+    ERROR record       0 of 1 items passed, 0 s
+
+Every other check passed, among them drc, lvs, routing, clocks (clock-pin slew at typical and port
+registers near the mean arrival), ir, gatesim, equiv, rtl, crossings and mutants.
+
+Causes
+~~~~~~
+
+The extracted wires load the nets about a fifth more than the flow's estimates after global route
+(``_31651_/Y``: 30 fF estimated, 39.8 fF extracted; ``_28324_/X``: 80 fF and 93.4 fF). Repair had
+left many small gates (``o21ai_0``, ``a31oi_1``, ``clkbuf_1``) just under the slew limit of 1.5 ns,
+and extraction took 955 pins over it. The worst setup path is the same story: the matcher's marker
+crossing (fanout 34, 237 fF) runs through a ``clkbuf_1`` at 1.38 ns of slew and three gates at
+1.40 to 1.46 ns into the compare of all 32 marker entries.
+
+The two antenna nets are what three rounds of repair and routing left over: 58 nets after the
+first detailed route, 15 after the second, 5 after the third, 2 at the end.
+
+The record check needs a row for the quadrant in the run table of sign-off, which is written once
+the run passes.
+
+Fixes for the next run
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``repair_design`` after the tree and at global route works to 30% below the slew and capacitance
+  limits (``electrical_margin``).
+* Setup repair at global route works to a margin of 0.3 ns (``setup_margin``).
+* Antenna repair after detailed routing takes one pass a round, as the tool asks, and runs up to
+  five rounds.
+
+Second run
+----------
+
+With the margins above, the flow was rebuilt from the tree. The electrical and antenna checks then
+passed (worst slew 1.243 ns against 1.5, no antenna net), and only the setup check at ss failed, on
+the same path:
+
+.. code-block:: text
+
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/ss_100C_1v60: -0.24956 ns (at least 0), u_matcher.marker_crossing[0]$_DFFE_PP_/Q
+            to u_match_queue.g_marker[27].value[14]$_DFF_P_/D; 32 of 14954 endpoints miss, by 6.618 ns in all
+
+The path reads the overflow flag of the marker's crossing, a 1,024-way select on
+``marker_crossing``, and ends on the flag bit of all 32 marker entries. The setup margin at global
+route did not hold after extraction, because the select's first stages are small gates
+(``clkbuf_1``, ``clkinv_1``, ``o21ai_0``) on nets that the extracted wires load more heavily.
+
+Route repair
+~~~~~~~~~~~~
+
+A stage after detailed routing (``flow/quadrant/route_repair.tcl``) reads the routed quadrant's
+own extracted parasitics (``flow/common/extract.tcl``, one session a corner), repairs setup with a
+margin of 0.05 ns and hold, legalizes, removes the wires of every net on a cell that was added,
+sized or moved, and routes those nets again with the same antenna rounds. It sized three cells
+and added 22 hold buffers, and the route ended with no violation in 9 minutes:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.235 |       -7.0 |       -6.1 |     32 | u_match_queue.g_marker\[27\].value\[14\]$_DFF_P_/D
+    final |       0 |       3 |        0 |      0 |     0 |    +0.0% |    0.088 |       -6.8 |        0.0 |      0 | u_match_queue.g_marker\[27\].value\[14\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    cells added, sized or moved: 57
+    route violations: 0
+
+Third run
+---------
+
+The quadrant with the route repair gave SIGNOFF PASS, and ``--record`` wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+     - Third run
+   * - setup slack, func, ss (ns)
+     - -0.430
+     - -0.250
+     - 0.078
+   * - hold slack, ff (ns)
+     - 0.036
+     - 0.049
+     - 0.049
+   * - pins over the slew limit, ss
+     - 955
+     - 0
+     - 0
+   * - antenna nets
+     - 2
+     - 0
+     - 0
+   * - cell area (um2)
+     - 358,130
+     - 361,340
+     - 361,611
+
+The routed quadrant of the third run fills 52.4% of its core with tap cells (50.7% without),
+against the 48% of the specification, because the floorplan had sized the core for 1.15 times
+the synthesized cell area and the routed quadrant holds 1.22 times. Its core is therefore widened
+(``growth`` 1.22, ``aspect_ratio`` 3.08 in ``flow/quadrant/settings.tcl``), and this run's figures
+stand for the narrower core only.
