@@ -23,7 +23,7 @@ check-function:
 	$(SIGNOFF) run signoff/hit_buffer.toml --only lock,design,bench,coverage,mutants
 
 # the top's constraints on its synthesized netlist, with the placed quadrant's views
-top-early: top-synth quadrant-abstract
+top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
 	$(SIGNOFF) run signoff/hit_buffer.toml --early build/hit_buffer/1_synth.v
 
 check-early: top-early

@@ -9,11 +9,19 @@ include flow/common/sram.mk
 TOP_SRAM_LIB := $(TOP)/views/$(SRAM).lib
 TOP_SRAM_LEF := $(TOP)/views/$(SRAM).lef
 
-# the placed quadrant's abstract
-QUADRANT_LEF ?= build/quadrant/abstract/quadrant.lef
+# The quadrant's abstract, its LEF copied with a gate area on each input as the memory's is,
+# so that the top repairs the antennas of the nets into it.
+QUADRANT_LEF ?= $(TOP)/views/quadrant.lef
+QUADRANT_ABSTRACT_LEF := build/quadrant/abstract/quadrant.lef
 QUADRANT_LIB_SLOW ?= build/quadrant/abstract/quadrant_slow.lib
 QUADRANT_LIB_FAST ?= build/quadrant/abstract/quadrant_fast.lib
 TOP_VIEWS := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST)
+
+$(TOP)/views/quadrant.lef: $(QUADRANT_ABSTRACT_LEF)
+	mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
+	mv $@.tmp $@
 
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/hit_buffer/config.mk \
@@ -25,7 +33,7 @@ TOP_OPENROAD := $(TOP_ENV) /usr/bin/time -f "%e s, %M kB" openroad -no_init -no_
 TOP_STAGE_KEY := flow/common/stage_key.sh
 TOP_COMMON_TCL := flow/common/libraries.tcl flow/hit_buffer/settings.tcl
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-global-route top-check-floorplan top-picture check-floorplan FORCE
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-check-floorplan top-picture check-floorplan FORCE
 
 # synthesis, partitions and memories as black boxes
 top-synth: $(TOP)/1_synth.v
@@ -77,16 +85,6 @@ $(TOP)/3_place.odb: $(TOP)/3_place.key
 	$(TOP_OPENROAD) -log $(TOP)/3_place.log flow/hit_buffer/place.tcl
 
 FORCE:
-
-# global route of the placed top, for its overflow
-top-global-route: $(TOP)/global_route.log
-
-$(TOP)/global_route.key: $(TOP)/3_place.odb FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/global_route.tcl $(TOP_COMMON_TCL)
-
-$(TOP)/global_route.log: $(TOP)/global_route.key
-	$(TOP_OPENROAD) -log $@.tmp flow/hit_buffer/global_route.tcl
-	mv $@.tmp $@
 
 # floorplan, pin and scan targets of the placed top
 top-check-floorplan: $(TOP)/3_place.odb

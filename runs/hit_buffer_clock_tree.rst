@@ -209,9 +209,57 @@ late end is now a group of the crossbar's owner registers at 5.82 ns. Each group
 were not held back. The next run sizes the added buffer to its group
 (``clkbuf_8`` above eight loads) and takes the test at each flip-flop, not on the group's mean.
 
+Second version
+--------------
+
+Each hold-back stage is now inserted as a ``clkbuf_16`` and then given, from the list
+``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4``, ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2``,
+``clkdlybuf4s50_2``, the slowest cell that keeps the group within 0.05 ns past its target. Groups are
+taken by their driver, whatever its cell, once their mean is 0.1 ns early, and after them any
+flip-flop still 0.25 ns early gets a buffer of its own. With the same views and placed top as run
+e, the groups that had landed 0.3 to 0.8 ns late now land within 0.09 ns of their target:
+
+.. code-block:: text
+
+    clock tree: clk_match_clkbuf_leaf_2_clk_leaf_right_regs at 5.199 ns against 5.172 ns after 1 stages
+    clock tree: clk_match_clkbuf_leaf_5_clk_leaf_right_regs at 5.166 ns against 5.172 ns after 1 stages
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement parasitics
+     - Run e, ss
+     - Second version, ss
+     - Run e, ff
+     - Second version, ff
+   * - insertion (ns)
+     - 5.824
+     - 5.339
+     - 2.219
+     - 1.961
+   * - spread of the taps (ns)
+     - 0.006
+     - 0.003
+     - 0.003
+     - 0.002
+   * - main-domain skew (ns)
+     - 1.081
+     - 0.596
+     - 0.470
+     - 0.213
+
+The early end is still the three reset registers of the control block at 4.744 ns (late arrival),
+whose driver also feeds other clock buffers, and the late end the crossbar's read-word registers at
+5.339 ns. The figures above come from a run that tried the cells one by one, fastest first, and
+had no pass for single flip-flops. The script as committed finds the cell by halving the list
+(three or four timing updates a stage in place of up to seven) and adds the pass for flip-flops
+still 0.25 ns early, aimed at the reset registers. Its run had not ended when this record was
+written, so it has no figures here.
+
 Open items
 ----------
 
+* Both versions were run outside the flow's build folder, on views from an earlier, unrouted quadrant.
 * The partitions' views were written from the quadrant's built tree (``5_cts.odb``, placement
   parasitics) in a session outside the flow, because no quadrant abstract was built at the time.
   The runs took them through ``QUADRANT_LEF`` and ``QUADRANT_LIB_SLOW`` / ``_FAST`` and rebuilt the

@@ -136,3 +136,27 @@ against the 48% of the specification, because the floorplan had sized the core f
 the synthesized cell area and the routed quadrant holds 1.22 times. Its core is therefore widened
 (``growth`` 1.22, ``aspect_ratio`` 3.08 in ``flow/quadrant/settings.tcl``), and this run's figures
 stand for the narrower core only.
+
+Fourth run: a wider core
+------------------------
+
+With ``growth`` 1.22 and ``aspect_ratio`` 3.08 the core became 1,523.98 x 495.04 um (die
+1,544.22 x 516.80 um). The flow ran from the floorplan to GDS with the same stages, and every check
+passed but the clock check:
+
+.. code-block:: text
+
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/ss_100C_1v60/clk: 0.32876 ns (at most 0.3), g_region[7].u_region_fifo.write_pointer[2]$_SDFFE_PN0P_/CLK
+            at 2.49, mean 2.819; 3 of 750 port registers over
+            fail slew/func/tt_025C_1v80: 222.72 ps (at most 150), col_data_q[7]$_DFF_P_/CLK; 4 of 7370 pins over
+    SIGNOFF FAIL quadrant (not signed off): 26 passed; failed: clocks
+
+Cell area was 362,490 um2 in a core of 754,430 um2 (48.05%), so the wider core meets the
+utilization within a twentieth of a point. The wider rows spread the column-group registers along
+the top edge further from the tree's taps: a leaf net to ``col_data_q[7]`` at the left end carries
+a slow edge, and the port registers of region 7 at the right end are clocked 0.33 ns ahead of the
+mean. Neither was looked at further in this run, so the flow keeps the narrower core of the third
+run, which signs off, and the utilization stays open with its figure in ``signoff/pending``. The
+next attempt needs the leaf clusters of the column-group registers bounded by the port registers'
+own row, so that the ends of the wider core get their own buffers.

@@ -108,3 +108,19 @@ Runs
      - 0
      - 0
      - 361,611 (cells)
+   * - quadrant, wider core for 48% (quadrant_signoff)
+     - sign-off, clocks fail
+     - 0.336 (extracted, func, ss)
+     - 0
+     - 0.046 (ff)
+     - 0
+     - 0
+     - 362,490 (cells)
+   * - top, H-tree second version, views of the placed quadrant (hit_buffer_clock_tree)
+     - clock tree
+     - -0.22 (flow view)
+     - -0.22
+     - 0.04 (ff)
+     - not routed
+     - not routed
+     - 4,948,021 with macros

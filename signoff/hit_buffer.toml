@@ -88,7 +88,7 @@ lef = "build/hit_buffer/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "quadrant"
-lef = "build/quadrant/abstract/quadrant.lef"
+lef = "build/hit_buffer/views/quadrant.lef"
 gds = "build/quadrant/final.gds"
 lib = { slow = "build/quadrant/abstract/quadrant_slow.lib", typical = "build/quadrant/abstract/quadrant_typical.lib", fast = "build/quadrant/abstract/quadrant_fast.lib" }
 

@@ -203,19 +203,49 @@ proc partition_latency {file} {
   return $latency
 }
 
-# Clock pins that arrive early are held back by buffers in front of them, one at a time, until
-# they are within 0.1 ns of their target. A clkdlybuf4s50_1 adds about 1.0 ns at ss and a
-# clkbuf_2 about 0.2 ns. The tree builder ignores latencies set on pins, so
-# this is done after it. Arrivals are at the slow corner.
+# Clock pins that arrive early are held back by buffers in front of them, one stage at a time,
+# until they are within 0.1 ns of their target. Each stage is inserted as the strongest buffer and
+# then given the slowest cell of the list that keeps the pins within 0.05 ns past the target, since
+# a cell's delay depends on the load behind it (a clkbuf_2 adds 0.2 ns before a few flip-flops and
+# 0.7 ns before 300 fF). The tree builder ignores latencies set on pins, so this is done after it.
+# Arrivals are at the slow corner.
+set hold_back_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
 proc hold_back {name load_pins measure target} {
-  for {set stage 0} {$stage < 12} {incr stage} {
-    set arrival [{*}$measure]
-    set deficit [expr {$target - $arrival}]
-    if {$deficit < 0.1} break
-    set cell [expr {$deficit > 1.1 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+  set arrival [{*}$measure]
+  for {set stage 0} {$stage < 12 && $target - $arrival >= 0.1} {incr stage} {
     set location [lrange [lmap value [[sta::sta_to_db_pin [lindex $load_pins 0]] getAvgXY] {ord::dbu_to_microns $value}] 1 2]
-    insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location -buffer_name ${name}_$stage -net_name ${name}_$stage
+    insert_buffer -buffer_cell [lindex $::hold_back_cells 0] -load_pins $load_pins -location $location \
+      -buffer_name ${name}_$stage -net_name ${name}_$stage
     estimate_parasitics -placement
+    set inst ""
+    foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [[$iterm getInst] getName]
+      }
+    }
+    # the slowest cell that stays within 0.05 ns of the target, found by halving the list
+    set low 0
+    set high [expr {[llength $::hold_back_cells] - 1}]
+    set best 0
+    while {$low <= $high} {
+      set middle [expr {($low + $high) / 2}]
+      replace_cell $inst [lindex [get_lib_cells */[lindex $::hold_back_cells $middle]] 0]
+      estimate_parasitics -placement
+      if {[{*}$measure] <= $target + 0.05} {
+        set best $middle
+        set low [expr {$middle + 1}]
+      } else {
+        set high [expr {$middle - 1}]
+      }
+    }
+    replace_cell $inst [lindex [get_lib_cells */[lindex $::hold_back_cells $best]] 0]
+    estimate_parasitics -placement
+    set arrival [{*}$measure]
+    if {$arrival > $target + 0.05} break
   }
   puts [format "clock tree: %s at %.3f ns against %.3f ns after %d stages" $name $arrival $target $stage]
 }
@@ -259,8 +289,8 @@ foreach side {left right} indexes {{0 1} {2 3}} {
   }
 
   # Over half the strip the builder leaves some flip-flops up to 0.9 ns early, those near its
-  # root. Where the flip-flops of one clock buffer are more than 0.2 ns early on average, they get
-  # a buffer of their own, since that clock buffer can drive further clock buffers as well.
+  # root. Where the flip-flops of one driver (a clock buffer or gate) are more than 0.1 ns early on
+  # average, they get a buffer of their own, since that driver can drive further clock buffers too.
   set clusters {}
   foreach pin $side_sinks {
     set iterm [sta::sta_to_db_pin $pin]
@@ -271,12 +301,22 @@ foreach side {left right} indexes {{0 1} {2 3}} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf* [[$driver getMaster] getName]]} continue
+    if {$driver eq ""} continue
     dict lappend clusters [$driver getName] $pin
   }
   dict for {driver pins} $clusters {
-    if {[mean_arrival $pins] < $target - 0.2} {
+    if {[mean_arrival $pins] < $target - 0.1} {
       hold_back clk_match_[string map {. _ \\ {} [ _ ] _} $driver] $pins [list mean_arrival $pins] $target
+    }
+  }
+
+  # A driver can feed flip-flops and further clock buffers at once, and its own flip-flops then
+  # stay early. Any flip-flop still 0.25 ns early gets a buffer of its own.
+  foreach pin $side_sinks {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin arrival_max_rise] < $target - 0.25} {
+      set name clk_match_[string map {. _ / _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+      hold_back $name $pin [list get_property $pin arrival_max_rise] $target
     }
   }
 }

@@ -1,14 +1,69 @@
 source flow/hit_buffer/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/constraints.tcl
+source flow/common/stage_checks.tcl
 
 set build $::env(BUILD_DIR)
-read_db $build/3_place.odb
+read_db $build/4_cts.odb
+foreach corner $::corners {
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_liberty -corner $corner $::env(QUADRANT_LIB_[string toupper $corner])
+}
+source flow/common/cells.tcl
+source flow/common/parasitics.tcl
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Over the memories only met5 is open, so the band and the channels carry every crossing
 # signal. The lower layers keep some room for the router's later passes.
 set_global_routing_layer_adjustment met1 $met1_adjustment
 set_global_routing_layer_adjustment met2-met5 $upper_adjustment
 
-# overflow stops the stage, after the congestion report is written
-global_route -congestion_report_file $build/global_route_congestion.rpt -verbose
+# Without -allow_congestion the router stops on overflow.
+global_route -congestion_report_file $build/5_grt_congestion.rpt -verbose
+
+# repair against the routes' parasitics
+estimate_parasitics -global_routing
+set_dont_use [get_lib_cells $delay_cells]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $delay_cells]
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_grt_congestion_repair.rpt
+
+# antennas, with diodes and layer jumps, ahead of detailed routing
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+
+# The diodes load weak drivers past their slew limit, so the nets are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_grt_congestion_antenna.rpt
+check_placement
+global_connect
+check_antennas -report_file $build/5_grt_antennas.rpt
+
+# timing at the slow corner, hold at both
+estimate_parasitics -global_routing
+report_check_types -scenes slow -max_delay -format slack_only
+report_check_types -scenes slow -min_delay -format slack_only
+report_check_types -scenes fast -min_delay -format slack_only
+report_tns -max
+report_tns -min
+report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 5
+report_checks -path_delay min -corner fast -group_path_count 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+set faults [expr {[check_constrained] + [check_supplies] + [check_macros]}]
+write_db $build/5_grt.unchecked.odb
+if {$faults} {
+  error "global route: $faults faults, database kept as 5_grt.unchecked.odb"
+}
+file rename -force $build/5_grt.unchecked.odb $build/5_grt.odb

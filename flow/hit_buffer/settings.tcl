@@ -55,3 +55,22 @@ set signal_layers met1-met5
 set clock_layers met3-met5
 set met1_adjustment 0.5
 set upper_adjustment 0.2
+
+# repair after the tree and at global route, with margins for the extracted wires
+set hold_margin 0.05
+set setup_margin 0.3
+set electrical_margin 30
+set delay_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}
+
+# antennas
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set antenna_rounds 5
+
+# detailed route
+set route_end_iteration 64
+set route_setup_margin 0.05
+
+# fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
