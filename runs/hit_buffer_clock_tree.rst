@@ -250,11 +250,22 @@ e, the groups that had landed 0.3 to 0.8 ns late now land within 0.09 ns of thei
 
 The early end is still the three reset registers of the control block at 4.744 ns (late arrival),
 whose driver also feeds other clock buffers, and the late end the crossbar's read-word registers at
-5.339 ns. The figures above come from a run that tried the cells one by one, fastest first, and
-had no pass for single flip-flops. The script as committed finds the cell by halving the list
-(three or four timing updates a stage in place of up to seven) and adds the pass for flip-flops
-still 0.25 ns early, aimed at the reset registers. Its run had not ended when this record was
-written, so it has no figures here.
+5.339 ns. The figures above come from a run that tried the cells one by one, fastest first, and had no
+pass for single flip-flops. The script as committed finds the cell by halving the list (three or
+four timing updates a stage in place of up to seven) and adds the pass for flip-flops still
+0.25 ns early. On the same views it took the reset registers off the early end (966 s for the
+whole stage):
+
+.. code-block:: text
+
+    top flip-flops                                         1750     4.336     5.332
+      u_event_builder.name_write[3]$_SDFFE_PN0P_/CLK          1     4.336     4.792
+      u_bank_crossbar.word[63]$_DFF_P_/CLK                    1     4.824     5.332
+    insertion, corner pin to any sink        5.332     6.000   pass
+    spread of the partition taps             0.006     0.100   pass
+    main-domain skew                         0.540     0.700   pass
+
+At ff the same run gives insertion 1.955 ns, taps within 3 ps and skew 0.193 ns.
 
 Open items
 ----------

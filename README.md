@@ -37,9 +37,9 @@ and no flat timing. RTL freeze has not been declared. What is open besides the t
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | be7055f, quadrant_signoff | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | at least 26 of 30, 16 of 20 | 8b07862, function group | met |
 | Coverage, quadrant | 90% of lines and branches | 99.4% and 98.7% | be7055f, quadrant_signoff | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.34 ns at ss (estimate, before routing) | top clock tree, second version | met before routing |
-| Arrivals at the four partition taps | within 100 ps | 3 ps at ss, 2 ps at ff (estimate, before routing) | top clock tree, second version | met before routing |
-| Main-domain skew | at most 0.7 ns | 0.60 ns at ss, 0.21 ns at ff (estimate, before routing) | top clock tree, second version | met before routing |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.33 ns at ss (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
+| Arrivals at the four partition taps | within 100 ps | 6 ps at ss, 3 ps at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
+| Main-domain skew | at most 0.7 ns | 0.54 ns at ss, 0.19 ns at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
 | Hold buffers | under 8% of cell area | quadrant 0.80%; assembled 0.72% with the unrouted top | be7055f, quadrant_signoff, `make targets` | open until the top is routed |
 | Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013% (VDD), 0.008% (VSS); top not run | be7055f, quadrant_signoff | open |
 | DRC, LVS, antennas, routing | none | quadrant clean; top not routed | be7055f, quadrant_signoff | open at the top |
