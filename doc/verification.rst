@@ -29,7 +29,8 @@ Bench runs
        bursts in crossings 0 to 15; two overflowing bursts 512 crossings apart; exact FIFO depth
    * - ``+test=overflow +seed=5``
      - both spare banks lent, a refusal with a full ring, a bank returned and lent again, bursts
-       into every group
+       into every group; after a main reset, a refused home bank that fills in the second pass
+       of crossing numbers and drops the hits of consecutive named crossings at the ring
    * - ``+test=ring +seed=6``
      - every register of every node, hop counts 5 to 7, a dropped header, a different latency per
        node, a ring reset alone in traffic
@@ -44,7 +45,8 @@ Bench runs
      - random rates, bursts, backpressure, names, register reads and resets
    * - ``+test=flags +seed=12``
      - every crossing number named at the last edge in time, the end of the crossing-reset window,
-       every ``hits_dropped`` counter saturated
+       a matcher that catches up after a burst with an empty crossing after each busy one and
+       then decides on time, every ``hits_dropped`` counter saturated
 
 Every event word is compared with the model. Hits are compared as a set within each quadrant,
 since their order there is free, and every hit that is missing must be covered by its quadrant's
@@ -65,7 +67,7 @@ Figures from ``signoff run --only lock,design,bench,coverage,mutants`` at each l
      - Coverage
    * - ``quadrant``
      - 12 runs pass, ``lost_hits`` 0
-     - 26 of 30
+     - 28 of 30
      - 19 of 20
      - 99.4% of lines, 98.7% of branches
    * - ``hit_buffer``
@@ -87,20 +89,15 @@ These mutants survive the bench. Each is listed with what is known about it.
      - Status
    * - ``match_queue``, ``match_data`` update
      - ``match_data`` changes while no word is sent
-     - not visible at the top's pins, because the event builder ignores ``match_data`` without
+     - not visible: the interface specification leaves ``match_data`` free while ``match_valid``
+       is low, every word sent is unchanged, and the event builder takes ``match_data`` only with
        ``match_valid``
-   * - ``overflow_flags``, ring-drop term
-     - a hit dropped at a full ring never sets its crossing's flag, for one crossing number
-     - visible only when that crossing number is named after a ring-full drop; no run does so yet
-   * - ``matcher``, ``limit_after``
-     - the look-ahead flag two crossings ahead inverted
-     - not reached by the boundary sweep; the input sequence that shows it is not known
    * - ``matcher``, ``nothing_left``
      - ignores whether a word can still be fetched
-     - no input sequence found that reaches it; not proved unreachable
+     - equivalent at the ports, see below
    * - ``ring_writer``, ``room_other`` and ``run_open``
      - run-list space ignored
-     - matters only with four runs in the list; not proved unreachable
+     - equivalent, since the run list never holds four runs (see below)
    * - ``ring_writer``, run-head replace and ring-full drop in one quadrant
      - drops not counted, or a run count not replaced
      - not yet answered by a test
@@ -108,6 +105,21 @@ These mutants survive the bench. Each is listed with what is known about it.
        ``ring_node`` capture
      - one entry never loaded; a count bit stuck; a capture condition stuck
      - not yet answered by a test
+
+The ``nothing_left`` mutant lets the matcher close the crossing under decision in the one cycle
+in which its prefetch buffer is empty, no read is in flight and the word written at the edge
+before is being fetched. The clear flag then already shows that crossing older than every hit in
+the FIFOs. The word came from the arbiter's hit register, whose crossing is never older than the
+oldest crossing that the arbiter publishes, so it belongs to a later crossing. The crossing
+therefore closes with the same hits, marker and flags, at most four cycles early, and the
+specification fixes no cycle for a marker or an event.
+
+The run list needs its fourth entry only if the words not yet freed lie in four or more runs,
+alternating between the two banks. The writer moves to the other bank only when its own is full
+or on a grant. A grant comes while one bank is held and gives two runs. A move from two runs on a
+full bank leaves that bank's 512 words as the middle run, and that bank takes a word again only
+after the first run has been freed. Three runs are therefore the most that can exist, the
+run-list term of ``room_other`` is always true, and the mutant changes nothing.
 
 Own checks
 ----------

@@ -19,6 +19,7 @@ module hit_buffer_tb;
   localparam int REG_BANKS_HELD = 6;
   localparam int WORKLOAD_NAMES = 250;
   localparam int SWEEP_STEP = 4;
+  localparam int RECOVERY_CROSSINGS = 400;
 
   // design ports
   logic                             clk;
@@ -1379,6 +1380,40 @@ module hit_buffer_tb;
     burst_groups = '0;
     rate[0] = 1;
     crossings(LATENCY_DEFAULT + 40);
+
+    // After a main reset quadrants 0 and 3 take both spare banks, and quadrant 1 fills its
+    // home bank in the second pass of crossing numbers. Until its oldest crossing is due,
+    // nothing is freed, so its hits are dropped at the ring one at a time in crossing order.
+    // The crossings at the start of that window are named, one for each place in the trigger
+    // queue, while the other quadrants are quiet.
+    stop_stimulus();
+    drain(4000);
+    main_reset(4, 0.0);
+    begin
+      longint zero = model.slot_of(model.first_edge);
+      longint full = zero + BANK_WORDS + 176;
+      traffic_on = 1;
+      rate = '{2, 0, 0, 2};
+      until_slot(full - BANK_WORDS / 2);
+      model.allow_overflow[1] = 1;
+      rate[1] = 2;
+      until_slot(full - 10);
+      rate = '{0, 1, 0, 0};
+      until_slot(full + 40);
+      rate = '{2, 1, 0, 2};
+      until_slot(full + LATENCY_DEFAULT - 2);
+      for (int i = 0; i < TRIGGER_DEPTH; i++) begin
+        name_requests.push_back('{by_age: 0, value: int'((full + i) % BANK_WORDS), phase: -1});
+      end
+      until_slot(full + LATENCY_DEFAULT + 40);
+      rate[1] = 0;
+      drain(4000);
+      model.allow_overflow[1] = 0;
+      if (model.overflow_events_between(full, full + TRIGGER_DEPTH) < TRIGGER_DEPTH / 2) begin
+        model.error($sformatf("bench: %0d of the crossings named after the ring filled showed a drop under an overflow flag",
+                              model.overflow_events_between(full, full + TRIGGER_DEPTH)));
+      end
+    end
     end_run();
   endtask
 
@@ -1849,6 +1884,25 @@ module hit_buffer_tb;
     traffic_on = 0;
     pattern[0].delete();
     pattern[3].delete();
+
+    // A burst of 96 hits puts the matcher of quadrant 2 far behind its decisions. An empty
+    // crossing after each busy one costs it one cycle, so it gains one cycle in eight and is
+    // on time again well before the names, which are then held to the decision timing.
+    rate = '{0, 0, 0, 0};
+    pattern[2] = '{2, 0, 3, 0};
+    traffic_on = 1;
+    crossings(4);
+    burst(2, 12);
+    crossings(RECOVERY_CROSSINGS);
+    name_mode = 2;
+    name_period = 3;
+    name_jitter = 0;
+    crossings(80);
+    name_mode = 0;
+    drain(2000);
+    traffic_on = 0;
+    pattern[2].delete();
+    rate = '{0, 0, 0, 0};
 
     // every group of every quadrant at once until each hits_dropped saturates
     model.allow_overflow = 4'hf;
