@@ -91,7 +91,9 @@ proc place_buffer {name x y input} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  # the net takes a name of its own: a SPEF node such as clk_root:1 would read as a pin of the
+  # buffer clk_root if the net had the buffer's name, and the net would lose its wires
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::tree_instances $inst
@@ -219,7 +221,7 @@ proc hold_back {name load_pins measure target} {
   for {set stage 0} {$stage < 12 && $target - $arrival >= 0.1} {incr stage} {
     set location [lrange [lmap value [[sta::sta_to_db_pin [lindex $load_pins 0]] getAvgXY] {ord::dbu_to_microns $value}] 1 2]
     insert_buffer -buffer_cell [lindex $::hold_back_cells 0] -load_pins $load_pins -location $location \
-      -buffer_name ${name}_$stage -net_name ${name}_$stage
+      -buffer_name ${name}_$stage -net_name ${name}_${stage}_net
     estimate_parasitics -placement
     set inst ""
     foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
