@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 -include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test check-function check-early check-floorplan top-early signoff
+.PHONY: help test check-function check-early check-floorplan top-early signoff top-signoff
 
 help:
 	@echo "make test      function checks, quadrant flow to global placement, early sign-off, floorplan checks"
@@ -31,3 +31,21 @@ check-early: top-early
 # CI: function, the quadrant through placement with its own stage checks, early sign-off of
 # both levels, both placed levels held to their floorplan and scan targets, the four-state check
 test: check-function quadrant-place check-early check-floorplan xcheck
+
+# whole sign-off of the finished top, with the routed quadrant's views
+top-signoff:
+	$(SIGNOFF) run signoff/hit_buffer.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/hit_buffer_full
+
+# Every level to GDS, then sign-off of both levels and the project's own checks. The quadrant is
+# finished in a make of its own, so that the top's views are written from its routed database.
+# Every check runs before the target fails.
+signoff:
+	$(MAKE) --no-print-directory quadrant-final
+	$(MAKE) --no-print-directory quadrant-views
+	$(MAKE) --no-print-directory top-final top-spef top-tap-report
+	@status=0; \
+	for check in quadrant-signoff top-signoff top-tap-report-final flat-timing targets xcheck scan-flush-quadrant scan-flush-top; do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and check passed"; fi; \
+	exit $$status

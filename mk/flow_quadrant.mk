@@ -183,6 +183,6 @@ quadrant-early: $(QUADRANT)/4_place.odb
 check-early: quadrant-early
 check-floorplan: quadrant-check-floorplan
 
-# whole sign-off of the finished quadrant
+# Whole sign-off of the finished quadrant. RECORD=1 adds its figures to runs/signoff.csv.
 quadrant-signoff: $(QUADRANT)/1_synth.v $(QUADRANT_FINAL) $(QUADRANT)/final.gds
-	$(SIGNOFF) run signoff/quadrant.toml -j $(QUADRANT_THREADS) --record --out build/signoff/quadrant_full
+	$(SIGNOFF) run signoff/quadrant.toml -j $(QUADRANT_THREADS) $(if $(RECORD),--record) --out build/signoff/quadrant_full

@@ -160,3 +160,20 @@ mean. Neither was looked at further in this run, so the flow keeps the narrower 
 run, which signs off, and the utilization stays open with its figure in ``signoff/pending``. The
 next attempt needs the leaf clusters of the column-group registers bounded by the port registers'
 own row, so that the ends of the wider core get their own buffers.
+
+Fifth run: the narrower core rebuilt, with the sharper bench
+------------------------------------------------------------
+
+The flow at commit cdf8f5f rebuilt the quadrant of the third run from its floorplan, and
+``make quadrant-signoff`` gave the same figures as the third run (``runs/signoff.csv`` unchanged),
+so the build repeats at six threads. Two bench checks added at commit 1dcff7e raised the mutants
+caught in the full draw:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 600 s
+    all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The three mutants left are described in the verification document.

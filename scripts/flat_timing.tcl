@@ -1,5 +1,5 @@
-# One mode and one corner a session, as sign-off times them: with two corners loaded, clock
-# latencies mix the corners.
+# One mode and one corner a session, as sign-off times them, because clock latencies mix the
+# corners when both are loaded.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set summary_file $::env(FLAT_SUMMARY)
@@ -33,6 +33,25 @@ proc note {{text ""}} {
   lappend ::summary $text
 }
 
+# The summary is written whenever the run ends, so that a failed run still shows what it reached.
+proc finish {} {
+  global faults misses mode corner corner_name summary_file
+  note
+  if {[llength $faults]} {
+    note "Not produced"
+    foreach text $faults {
+      note "  $text"
+    }
+  }
+  set verdict [expr {[llength $faults] || [llength $misses] ? "FAIL" : "PASS"}]
+  note "flat timing $mode [dict get $corner_name $corner]: $verdict, [llength $misses] negative slacks, [llength $faults] sections not produced"
+  set channel [open $summary_file w]
+  puts $channel [join $::summary "\n"]
+  close $channel
+  puts "\n[join $::summary "\n"]"
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
 # Runs a read and fails on any warning, above all a name that matches nothing: a half-read
 # netlist, SPEF or SDC would be timed without complaint.
 proc read_clean {label script} {
@@ -46,7 +65,7 @@ proc read_clean {label script} {
   }
   if {$warnings} {
     regexp -line {^Warning.*$} $log first
-    error "flat_timing: $label: $warnings warnings, the first: $first"
+    error "flat_timing: $label: $first ($warnings warnings in all)"
   }
 }
 
@@ -74,6 +93,11 @@ proc by_index {cells pattern kind count} {
 }
 set quadrants [by_index [get_cells -filter "ref_name == quadrant" *] {^u_quadrant_(\d+)$} quadrant 4]
 set banks [by_index [get_cells -hierarchical -filter "ref_name == $sram_cell" *] {^u_bank_(\d+)\.} bank 6]
+
+note "flat timing, mode $mode, corner [dict get $corner_name $corner] with [dict get $corner_rc $corner] RC"
+note "top: $::env(TOP_NETLIST), $::env(TOP_SPEF)"
+note "quadrant: $::env(QUADRANT_NETLIST), $::env(QUADRANT_SPEF) at [join [lmap cell [dict values $quadrants] {get_full_name $cell}] {, }]"
+note "constraints: $::env(FLAT_SDC)"
 
 # The top's SPEF goes first. A net that crosses into a quadrant is one parasitic network, which
 # the top's SPEF starts and each quadrant's SPEF extends, while a top SPEF read later would
@@ -115,19 +139,10 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
   }
   if {$partial} {
     fault "parasitics: $partial nets lack some of their loads"
-    puts $partial_list
+    puts [join [lrange [split $partial_list "\n"] 0 40] "\n"]
   }
 }
 
-# constraints with the tree as built
-set ::clock_tree_built 1
-read_clean "SDC" {read_sdc $::env(FLAT_SDC)}
-set_propagated_clock [all_clocks]
-
-note "flat timing, mode $mode, corner [dict get $corner_name $corner] with [dict get $corner_rc $corner] RC"
-note "top: $::env(TOP_NETLIST), $::env(TOP_SPEF)"
-note "quadrant: $::env(QUADRANT_NETLIST), $::env(QUADRANT_SPEF) at [join [lmap cell [dict values $quadrants] {get_full_name $cell}] {, }]"
-note "constraints: $::env(FLAT_SDC)"
 note
 note "Parasitics"
 note [format "  %-48s %8s" "loaded nets without parasitics" $missing]
@@ -135,6 +150,16 @@ note [format "  %-48s %8s" "nets with loads missing from their parasitics" $part
 if {[info exists unloaded]} {
   note [format "  %-48s %8s" "drivers without a load, not counted" $unloaded]
 }
+
+# Timing on missing parasitics would only mislead, so the run ends here if any are missing.
+if {[llength $faults]} {
+  finish
+}
+
+# constraints with the tree as built
+set ::clock_tree_built 1
+read_clean "SDC" {read_sdc $::env(FLAT_SDC)}
+set_propagated_clock [all_clocks]
 
 # whole flat design
 set worst_paths {}
@@ -163,7 +188,6 @@ foreach check {setup hold} delay {max min} {
     lappend worst_paths [list "whole design" $check $delay {}]
   }
 }
-
 
 # registers by the partition or bank that holds them
 set register_cells {}
@@ -302,23 +326,7 @@ dict for {pair found} $pair_paths {
 foreach entry $worst_paths {
   lassign $entry label check delay ends
   puts "\nworst $check path, $label"
-  report_checks {*}$ends -path_delay $delay -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3
+  report_checks {*}$ends -path_delay $delay -slack_max 0 -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3
 }
 
-# summary
-note
-if {[llength $faults]} {
-  note "Not produced"
-  foreach text $faults {
-    note "  $text"
-  }
-}
-set verdict [expr {[llength $faults] || [llength $misses] ? "FAIL" : "PASS"}]
-note "flat timing $mode [dict get $corner_name $corner]: $verdict, [llength $misses] negative slacks, [llength $faults] sections not produced"
-set channel [open $summary_file w]
-puts $channel [join $summary "\n"]
-close $channel
-puts "\n[join $summary "\n"]"
-if {$verdict ne "PASS"} {
-  exit 1
-}
+finish

@@ -19,7 +19,33 @@ foreach layer_corner $::corners {
 }
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-estimate_parasitics -placement
+
+# the routed top is read with its extracted parasitics, the tree stage with estimates
+if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
+  read_spef $::env(TAP_SPEF)
+  set parasitics "extracted, $::env(TAP_SPEF)"
+
+  # a clock net without its wires would read early, so any unannotated clock driver stops the report
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $annotation -> unannotated names partial]} {
+    error "tap_report: report_parasitic_annotation gave no counts"
+  }
+  set clock_missing {}
+  foreach name [split [string trim $names] "\n"] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string trim $name]]]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      lappend clock_missing [string trim $name]
+    }
+  }
+  if {[llength $clock_missing] || $partial} {
+    error "tap_report: [llength $clock_missing] clock drivers without parasitics ([lrange $clock_missing 0 4]), $partial drivers partly annotated"
+  }
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # targets
 set insertion_limit 6.0
@@ -120,7 +146,7 @@ set tap_spread [expr {[tcl::mathfunc::max {*}$tap_late] - [tcl::mathfunc::min {*
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$partition_late]}]
 
 puts ""
-puts "clock tap report, $database, $::corner_name($corner), placement parasitics"
+puts "clock tap report, $database, $::corner_name($corner), $parasitics"
 puts [format "partition insertion from its Liberty: %.3f to %.3f ns" [dict get $latency min] [dict get $latency max]]
 puts ""
 puts [format "%-52s %6s %9s %9s" "clock pins" "count" "early ns" "late ns"]

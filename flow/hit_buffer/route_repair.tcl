@@ -24,55 +24,70 @@ foreach corner $::corners {
 report_check_types -scenes slow -max_delay -format slack_only
 report_check_types -scenes fast -min_delay -format slack_only
 
-# cells as they stand, so that the nets of every cell that the repair adds, sizes or moves are found
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# The repair runs only where the extracted top misses setup or hold, or breaks a slew or load
+# limit, since every repair costs a detailed route.
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set needs_repair [expr {$setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical]}]
+puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, repair %s" $setup_slack $hold_slack \
+  [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [expr {$needs_repair ? "run" : "skipped"}]]
 
-global_route -start_incremental
-set_dont_use [get_lib_cells $delay_cells]
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $delay_cells]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_connect
-
-# Their old wires go, so that both routers route those nets afresh.
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
-    continue
+if {$needs_repair} {
+  # cells as they stand, so that the nets of every cell that the repair adds, sizes or moves are found
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+  # On a development top this step stopped with RSZ-0074 (a net's tree could not be built from
+  # the global routes of the database read from disk), with and without a fresh global route.
+  global_route -start_incremental
+  set_dont_use [get_lib_cells $delay_cells]
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells $delay_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_connect
+
+  # Their old wires go, so that both routers route those nets afresh.
+  set changed 0
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-}
-puts "cells added, sized or moved: $changed"
-global_route -end_incremental
+  puts "cells added, sized or moved: $changed"
+  global_route -end_incremental
 
-detailed_route -droute_end_iter $route_end_iteration \
-  -output_drc $build/6_repair_drc.rpt -output_maze $build/6_repair_maze.log -verbose 1
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  global_connect
   detailed_route -droute_end_iter $route_end_iteration \
     -output_drc $build/6_repair_drc.rpt -output_maze $build/6_repair_maze.log -verbose 1
+  for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route -droute_end_iter $route_end_iteration \
+      -output_drc $build/6_repair_drc.rpt -output_maze $build/6_repair_maze.log -verbose 1
+  }
+  puts "route violations: [detailed_route_num_drvs]"
 }
 check_antennas -report_file $build/6_repair_antennas.rpt
 
 if {![design_is_routed]} {
   error "route repair: nets left unrouted"
 }
-puts "route violations: [detailed_route_num_drvs]"
 report_design_area
 
 set faults [expr {[check_constrained] + [check_supplies] + [check_macros]}]
