@@ -177,3 +177,59 @@ caught in the full draw:
     SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
 The three mutants left are described in the verification document.
+
+Sixth run: a wider core with port registers held to the mean
+--------------------------------------------------------------
+
+The fourth run's two clock misses were taken up on a copy of the flow outside the committed one,
+with three changes to the tree stage:
+
+- leaf clusters of at most 16 flip-flops within 60 um (were 20 and 80), so that the ends of the
+  wider core get leaf buffers of their own,
+- after the tree, every register on a port path (750 found by tracing from the ports through logic)
+  that is more than 0.15 ns ahead of the mean clock arrival is held back by a buffer in front of
+  its group, with the same stepwise hold-back as the top's tree,
+- a maximum clock-path transition of 0.24 ns at the slow corner for the clock net repair.
+
+At the fourth run's core (``growth`` 1.22, ``aspect_ratio`` 3.08) the tree stage held three
+groups back, and sign-off then passed every check of the design, clocks included. Only the
+comparison with the recorded figures failed, because the core and die areas differ from the
+recorded narrower core:
+
+.. code-block:: text
+
+    PASS  clocks       16 of 16 items passed
+    port_skew/func/ss_100C_1v60/clk 0.18666 ns (at most 0.3), u_match_queue.marker_read_pointer[4]$_SDFFE_PN0P_/CLK at 2.959, mean 2.773
+    slew/func/tt_025C_1v80 116.82 ps (at most 150), u_match_queue.g_marker[21].value[2]$_DFF_P_/CLK; 0 of 7370 pins over
+    SIGNOFF FAIL quadrant (not signed off): 27 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Sixth run
+   * - port skew at ss
+     - 0.329 ns
+     - 0.187 ns
+   * - clock pin slew at tt
+     - 222.7 ps
+     - 116.8 ps
+   * - setup, hold
+     - not recorded
+     - +0.289 ns, +0.049 ns
+   * - cell area
+     - 362,490 um2
+     - 364,737 um2
+
+The project's own measure, which counts the tap cells, still gives 50.02% (48.35% without them),
+because the smaller clusters and the hold-back buffers added cell area and the target counts taps:
+
+.. code-block:: text
+
+    FAIL utilization/quadrant       50.02% with tap cells (at most 48.0%), 48.35% without
+
+A third attempt with the same tree stage and a core sized for 48% with taps (``growth`` 1.29,
+``aspect_ratio`` 3.26, core 1,612.30 x 495.04 um) was started from this record's flow copy. Until
+the flow takes one of them, the committed flow keeps the narrower core of the fifth run, whose
+quadrant the top is built from.

@@ -124,3 +124,35 @@ Runs
      - not routed
      - not routed
      - 4,948,021 with macros
+   * - quadrant, narrower core rebuilt, sharper bench (quadrant_signoff)
+     - sign-off, SIGNOFF PASS
+     - 0.078 (extracted, func, ss)
+     - 0
+     - 0.049 (ff)
+     - 0
+     - 0
+     - 361,611 (cells)
+   * - quadrant, wider core, port registers held to the mean, flow copy (quadrant_signoff)
+     - sign-off, all design checks pass, utilization 50.02%
+     - 0.289 (extracted, func, ss)
+     - 0
+     - 0.049 (ff)
+     - 0
+     - 0
+     - 364,737 (cells)
+   * - top, development database routed to GDS (hit_buffer_routing)
+     - GDS, partial sign-off
+     - -0.926 (extracted, func, ss)
+     - -1.32
+     - -0.005 (ff)
+     - 0
+     - 0 routing, 3 antenna nets, DRC not run
+     - 191,010 (cells)
+   * - top, committed flow with tie cells split at global route (hit_buffer_routing)
+     - global route, stopped (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - too high after repair
+     - not routed
+     - not recorded

@@ -174,7 +174,20 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ring_net [[[$block findBTerm ring_clk] getNet] getName]
+# ring_clk gets a root buffer beside its pin, since the builder puts its root at the middle of
+# the sinks and the port then drove a long, diode-laden net (516 fF, 856 ps at the sinks).
+set ring_port [$block findBTerm ring_clk]
+set ring_port_net [$ring_port getNet]
+set ring_loads [lmap iterm [$ring_port_net getITerms] {set iterm}]
+set ring_box [$ring_port getBBox]
+set ring_x [ord::dbu_to_microns [$ring_box xMin]]
+set ring_y [ord::dbu_to_microns [$ring_box yMin]]
+set ring_root [place_buffer clk_ring_root [expr {$ring_x + 2.0}] $ring_y $ring_port_net]
+foreach iterm $ring_loads {
+  $iterm disconnect
+  $iterm connect $ring_root
+}
+set ring_net [$ring_root getName]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets [join [concat [lmap net [dict values $leaf_nets] {$net getName}] $gated_nets $ring_net] " "] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

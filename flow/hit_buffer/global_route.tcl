@@ -34,7 +34,7 @@ unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_grt_congestion_repair.rpt
 
 # antennas, with diodes and layer jumps, ahead of detailed routing
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_grt_congestion_antenna.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_grt_congestion_antenna.rpt
 check_placement
 global_connect
 check_antennas -report_file $build/5_grt_antennas.rpt

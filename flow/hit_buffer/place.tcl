@@ -173,6 +173,13 @@ foreach bank $banks {
   puts "[$bank getName]: $members write select cells seeded under it"
 }
 
+# Synthesis leaves one tie cell for each constant, and the write enables and masks of all six
+# banks hung on one net across the strip, whose diodes then gave a 10 ns edge at the banks. Each
+# load gets a tie cell of its own, placed with the rest.
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+
 # global placement
 global_placement -density $place_density -timing_driven
 

@@ -1,0 +1,138 @@
+Top routing
+===========
+
+First routed top
+----------------
+
+The top's back-end stages (global route with repair and antennas, detailed route, route repair,
+fill, final, GDS merge) ran for the first time on a development database: the tree stage of
+commit 6da2e35 on the placed top, with the routed quadrant's LEF and a Liberty of the wider
+quadrant core of the fourth quadrant sign-off run. Later stages used the scripts as committed at
+d6cd8c1, except that the route repair was skipped and the routed database passed on unchanged. The
+figures below therefore describe a development top, not the committed flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time (4 threads)
+   * - global route
+     - no overflow, 3,919,193 um of wire, met1 42.6%, met5 16.7%
+     - 30 min with repair and antennas
+   * - detailed route
+     - 0 violations, antenna rounds of 167, 38, 24, 6, 4 and 3 nets
+     - 59 min
+   * - fill and final
+     - metal fill on met1 to met5, 61% of the core in cells with fill
+     - under 1 min
+   * - GDS merge
+     - quadrant and memory layouts merged
+     - 17 s
+
+.. image:: hit_buffer_routed.png
+
+The routed development top (met1 to met5 only), 6,042.6 x 1,379.0 um.
+
+Sign-off of that database, without the function group and DRC, took 13 minutes at four threads
+(``signoff run --only logic,layout,lvs,timing,levels``):
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 790 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  antenna      nets: 3 nets break an antenna rule: _05336_ on met3 at u_reset_sync.stage1$_DFF_PN0_/D
+          (ratio 23150.53, at most 21726.80), clknet_4_15__leaf_ring_clk_regs on met1 (ratio 1114.81, at most 400.00), net16019
+    FAIL  parasitics   10 of 16366 loaded nets have no or partial parasitics: clk_leaf_right, clk_root_1, clk_root, clk_tap_3 ...
+    FAIL  slack        setup/func/ss_100C_1v60: -0.92616 ns, u_bank_allocator.owner[19] to u_bank_allocator.owner[22]
+                       hold/func/ff_n40C_1v95: -0.005023 ns, 2 of 5099 endpoints
+    FAIL  electrical   slew/func/ss_100C_1v60: 204 pins over; worst u_bank_0.u_sram/web0 10.01 ns (at most 1)
+                       capacitance/func/ss_100C_1v60: worst ring_clk 516.6 fF (at most 353.4)
+    FAIL  clocks       slew/func/tt_025C_1v80: 856.32 ps (at most 150), u_ring_reset_sync.rst_out_n$_DFF_PN0_/CLK; 295 of 1882 pins over
+    ERROR rtl, structure, crossings, equiv, power, ir
+          yosys: Cannot add cell `\clk_leaf_left' because a signal with the same name was already created
+
+Causes and fixes
+----------------
+
+- The tree's nets had their buffers' names, so the netlist could not be read and a SPEF node such
+  as ``clk_root:1`` read as a buffer pin. The nets now have names of their own (commit cdf8f5f).
+- Synthesis leaves one tie cell for each constant. The write enables (``web0``) of all six banks
+  hung on one ``conb_1`` output across the strip, and the antenna rounds loaded it with 105 diodes
+  (10 ns edge at the banks). The write masks and the reset synchronizer's first stage share
+  another tie net, the first antenna miss above. A tie cell for each load fixes both.
+- The tree builder puts the ``ring_clk`` root at the middle of its sinks, so the port drove a
+  long net that the antenna rounds loaded with diodes (516 fF at the port, 856 ps at the sinks). A
+  root buffer beside the pin fixes that.
+- The bank allocator's owner registers at both ends of the strip are joined by one cycle of
+  logic and about 3 mm of repeated wire (12.3 ns from clock to data), launched from a leaf that
+  the tree's hold-back had delayed by 1.03 ns. This is open.
+
+Second attempt on the committed flow
+-------------------------------------
+
+With the tie cells split at global route (``repair_tie_fanout`` after placement, then
+legalization), the incremental global route after the repair stopped:
+
+.. code-block:: text
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: global_route.tcl, 39 GRT-0232
+
+The same run without the tie change then spent over 50 minutes on one thread in that incremental
+route and was stopped. The congestion report of its first global route names a hot spot at the
+middle of the band, where the trunk splits (x 2,967 to 3,022 um, y 759 to 766 um, capacity 12 to
+13 and usage 13 to 15), shared by the trunk's nets and the event builder's logic.
+
+The route repair stage stopped on the development database with RSZ-0074 (a net's tree could not
+be built from the global routes of a database read from disk), with and without a fresh global
+route, and with buffering turned off. The stage now runs the repair only where extracted timing
+or a slew or load limit is missed, and the stop stays listed.
+
+Third attempt: tie cells before placement, a ``ring_clk`` root buffer
+-------------------------------------------------------------------------
+
+The flow then split the tie cells before global placement (35 tie cells placed with the rest),
+gave ``ring_clk`` a root buffer beside its pin, and let the incremental global routes pass with
+overflow for the detailed router (``-allow_congestion``). Global route with its repair and
+antenna rounds then took 5.5 minutes instead of 30:
+
+.. code-block:: text
+
+    Total          2257184        501587           22.22%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3821157 um
+    [INFO GRT-0015] Inserted 3132 diodes.   (then 848, 349, 144 and 116)
+    [INFO ANT-0002] Found 14 net violations.
+    tns max -0.33
+    tns min -5.79
+
+Setup at the slow corner is -0.17 ns on ``clk`` and -0.43 ns on a ``scan_en`` path that only the
+flow's constraints time. Hold at the fast corner misses on ``ring_clk`` by up to 0.18 ns, between
+registers of the ring master whose clocks differ by 0.76 ns: the ring clock's tree from the new
+root spreads its sinks from 2.8 to 6.0 ns at the slow corner. The quadrant-to-event-builder paths
+miss hold by 0.08 ns. Both come after the diodes were added, which the hold repair before them
+did not see. Detailed routing of this database was started but had not finished when this record
+was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Development top
+     - Third attempt
+   * - global route time
+     - 30 min
+     - 5.5 min
+   * - overflow
+     - 0
+     - 0
+   * - setup at ss after global route
+     - -0.91 ns (flow view)
+     - -0.43 ns (flow view), -0.17 ns on ``clk``
+   * - hold at ff after global route
+     - -0.05 ns
+     - -0.18 ns
+   * - antenna nets left for detailed routing
+     - 73
+     - 14

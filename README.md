@@ -17,36 +17,37 @@ in a row, the control block at the left end (6,042.6 x 1,379.0 um).
 ## Status
 
 The design is not signed off. The quadrant is taken to GDS by the flow and gives SIGNOFF PASS on
-its own (be7055f, run quadrant_signoff, third run), with every check of the command in both modes
-at the slow, typical and fast corners. The top is placed, and its scripted H-tree is measured on
-placement parasitics only. The top's global route, detailed route, repair, fill and GDS stages are
-written (`make top-final`) but have not yet been run, so the top has no GDS, no full `signoff run`
-and no flat timing. RTL freeze has not been declared. What is open besides the table stands in
-`signoff/pending`.
+its own (run quadrant_signoff, fifth run, on the flow of d6cd8c1), with every check of the command
+in both modes at the slow, typical and fast corners. The top has been routed to GDS once, as a
+development database from an earlier tree stage (run hit_buffer_routing): it routes with no
+violation and passes LVS, routing, grid, placement, macros and levels, and its misses (antennas,
+setup in the bank allocator, a tie net across the banks, the `ring_clk` root, tree net names) have
+fixes in the flow that have not yet been routed. The committed flow's top has no GDS, so there is
+no full `signoff run` of the top, no DRC of the top and no flat timing. RTL freeze has not been
+declared. What is open besides the table stands in `signoff/pending`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | be7055f, quadrant_signoff (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | d6cd8c1, quadrant_signoff, fifth run (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
-| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.078 ns, hold +0.049 ns | be7055f, quadrant_signoff, third run | met |
-| Top setup at ss, placed | slack at least 0 | -0.47 ns | 5fef234, top placement | open |
-| Partition utilization | 48% | 52.4% routed with taps (50.7% without); 48.05% with a wider core, whose clocks then failed | be7055f, quadrant_signoff, third and fourth runs | open |
+| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.078 ns, hold +0.049 ns | d6cd8c1, quadrant_signoff, fifth run | met |
+| Top sign-off, both modes | SIGNOFF PASS | development top: setup -0.926 ns, hold -0.005 ns, 3 antenna nets, slew and clock misses; LVS and routing pass | cdf8f5f scripts on a 6da2e35 tree, hit_buffer_routing | open |
+| Partition utilization | 48% | 52.4% routed with taps (50.7% without); a wider core with a changed tree stage signs off at 50.02% (48.35% without) | d6cd8c1, quadrant_signoff, fifth and sixth runs | open |
 | Channels between partitions | at most 40 um | 39.56 um each | 5fef234, top placement, `make targets` | met |
 | Quadrant size | about 15,000 cells planned | 26,632 cells synthesized (limit's bar 45,000) | c3efbbb, quadrant synthesis | over the plan |
 | Top size | about 12,000 cells as placed | 7,658 synthesized | 5fef234, top synthesis | not yet placed count |
-| Mutants caught, quadrant | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | be7055f, quadrant_signoff | met |
+| Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | d6cd8c1, quadrant_signoff, fifth run | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | at least 26 of 30, 16 of 20 | 8b07862, function group | met |
-| Coverage, quadrant | 90% of lines and branches | 99.4% and 98.7% | be7055f, quadrant_signoff | met |
+| Coverage, quadrant | 90% of lines and branches | 99.4% and 98.7% | d6cd8c1, quadrant_signoff, fifth run | met |
 | Insertion, corner pin to any clock pin | at most 6.0 ns | 5.33 ns at ss (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
 | Arrivals at the four partition taps | within 100 ps | 6 ps at ss, 3 ps at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
 | Main-domain skew | at most 0.7 ns | 0.54 ns at ss, 0.19 ns at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
 | Hold buffers | under 8% of cell area | quadrant 0.80%; assembled 0.72% with the unrouted top | be7055f, quadrant_signoff, `make targets` | open until the top is routed |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013% (VDD), 0.008% (VSS); top not run | be7055f, quadrant_signoff | open |
-| DRC, LVS, antennas, routing | none | quadrant clean; top not routed | be7055f, quadrant_signoff | open at the top |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013% (VDD), 0.008% (VSS); top not run | d6cd8c1, quadrant_signoff, fifth run | open |
+| DRC, LVS, antennas, routing | none | quadrant clean; development top: LVS and routing clean, 3 antenna nets, DRC not run | d6cd8c1, quadrant_signoff; hit_buffer_routing | open at the top |
 
 The top's clock figures of the second version come from a run on views written from an earlier,
-unrouted quadrant, so they are estimates until the H-tree is rebuilt on the routed quadrant's views
-and measured on the routed top.
+unrouted quadrant, so they are estimates until the H-tree is measured on the routed top.
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
 
@@ -65,12 +66,13 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make model` | the two protocol models (rumur, about five minutes, outside CI) |
 | `make quadrant-place`, `make top-place` | each level through placement |
 | `make quadrant-final`, `make quadrant-views`, `make quadrant-signoff` | the quadrant to GDS, its LEF, Liberty and SPEF, and its full sign-off |
-| `make top-cts`, `make top-tap-report` | the top's H-tree and its tap report |
-| `make top-final`, `make top-spef` | the top's route, repair, fill, GDS and parasitics (not yet run) |
+| `make top-cts`, `make top-tap-report`, `make top-tap-report-final` | the top's H-tree and its tap report, on placement estimates and on the extracted top |
+| `make top-final`, `make top-spef`, `make top-signoff` | the top's route, repair, fill, GDS and parasitics, and its full sign-off |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels and every own check; fails after all have run if any failed |
 | `make targets`, `make flat-timing` | the project's own target scripts and flat timing across both levels (need the routed top) |
 | `make xcheck`, `make scan-flush-quadrant`, `make scan-flush-top` | the project's own checks |
 
-Flow runs use `THREADS=4` unless told otherwise, so that they repeat exactly. Build results go to
+Flow runs use `THREADS=4` unless told otherwise (the quadrant six), so that they repeat exactly. Sign-off targets write their figures to `runs/signoff.csv` only with `RECORD=1`. Build results go to
 `build/`, which can be a link to a cache folder.
 
 ## Tools
