@@ -115,6 +115,20 @@ miss hold by 0.08 ns. Both come after the diodes were added, which the hold repa
 did not see. Detailed routing of this database was started but had not finished when this record
 was written.
 
+The tap report of this run's tree stage, on placement parasitics, keeps insertion and the taps
+within their targets but misses the main-domain skew at the slow corner:
+
+.. code-block:: text
+
+    target                                measured     limit result
+    insertion, corner pin to any sink        5.147     6.000   pass
+    spread of the partition taps             0.038     0.100   pass
+    main-domain skew                         0.828     0.700   FAIL
+
+The top's own flip-flops arrive from 4.39 to 5.15 ns, and the latest are the bank allocator's
+(``request[0]``, ``bank_grant_id[10]``), 0.6 ns after the partitions' registers (4.54 to
+4.58 ns). At the fast corner the skew is 0.30 ns.
+
 .. list-table::
    :header-rows: 1
 

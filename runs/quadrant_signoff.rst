@@ -229,7 +229,45 @@ because the smaller clusters and the hold-back buffers added cell area and the t
 
     FAIL utilization/quadrant       50.02% with tap cells (at most 48.0%), 48.35% without
 
-A third attempt with the same tree stage and a core sized for 48% with taps (``growth`` 1.29,
-``aspect_ratio`` 3.26, core 1,612.30 x 495.04 um) was started from this record's flow copy. Until
-the flow takes one of them, the committed flow keeps the narrower core of the fifth run, whose
-quadrant the top is built from.
+Seventh run: a core sized for 48% with taps
+--------------------------------------------
+
+The third attempt kept the sixth run's tree stage and sized the core for 48% with the taps
+counted (``growth`` 1.29, ``aspect_ratio`` 3.26, core 1,612.30 x 495.04 um, die 1,632.54 x
+516.80 um). Every design check of sign-off passed again, and only the comparison with the recorded
+narrower core failed:
+
+.. code-block:: text
+
+    port_skew/func/ss_100C_1v60/clk 0.21343 ns (at most 0.3), col_data_q[96]$_DFF_P_/CLK at 3.012, mean 2.799
+    slew/func/tt_025C_1v80 126.58 ps (at most 150), u_match_queue.g_marker[6].value[1]$_DFF_P_/CLK; 0 of 7370 pins over
+    setup/func/ss_100C_1v60 0.10612 ns (at least 0)
+    SIGNOFF FAIL quadrant (not signed off): 27 passed; failed: record
+    PASS utilization/quadrant       46.86% with tap cells (at most 48.0%), 45.19% without
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run (committed flow)
+     - Seventh run
+   * - utilization with taps
+     - 52.4%
+     - 46.86%
+   * - setup at ss, hold at ff
+     - +0.078 ns, +0.049 ns
+     - +0.106 ns, +0.041 ns
+   * - cell area
+     - 361,611 um2
+     - 360,700 um2
+   * - die
+     - 1,460.96 x 516.80 um
+     - 1,632.54 x 516.80 um
+
+The flow of this run is kept on the branch ``quadrant-wider-core`` (commit b537465). It is not yet
+the committed flow, for two reasons. The project's floorplan check holds the placed quadrant to
+43 to 53%, and this core places at 41.0%, so the check's band has to be derived again for a
+routed target that counts the taps. The top's floorplan, channels and tree also follow from the
+quadrant's width (4 x 1,632.54 um of partitions against 4 x 1,460.96 um), so the top is built
+again once the flow takes this core. Until then the committed flow keeps the narrower core of the
+fifth run, whose quadrant the top is built from.

@@ -156,3 +156,11 @@ Runs
      - too high after repair
      - not routed
      - not recorded
+   * - quadrant, core sized for 48% with taps, branch quadrant-wider-core (quadrant_signoff)
+     - sign-off, all design checks pass, utilization 46.86%
+     - 0.106 (extracted, func, ss)
+     - 0
+     - 0.041 (ff)
+     - 0
+     - 0
+     - 360,700 (cells)

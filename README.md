@@ -32,22 +32,23 @@ declared. What is open besides the table stands in `signoff/pending`.
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
 | Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.078 ns, hold +0.049 ns | d6cd8c1, quadrant_signoff, fifth run | met |
 | Top sign-off, both modes | SIGNOFF PASS | development top: setup -0.926 ns, hold -0.005 ns, 3 antenna nets, slew and clock misses; LVS and routing pass | cdf8f5f scripts on a 6da2e35 tree, hit_buffer_routing | open |
-| Partition utilization | 48% | 52.4% routed with taps (50.7% without); a wider core with a changed tree stage signs off at 50.02% (48.35% without) | d6cd8c1, quadrant_signoff, fifth and sixth runs | open |
+| Partition utilization | 48% | 52.4% routed with taps (50.7% without) in the committed flow; 46.86% with every design check passing on branch quadrant-wider-core | d6cd8c1 and b537465, quadrant_signoff, fifth and seventh runs | open until the flow takes that core |
 | Channels between partitions | at most 40 um | 39.56 um each | 5fef234, top placement, `make targets` | met |
 | Quadrant size | about 15,000 cells planned | 26,632 cells synthesized (limit's bar 45,000) | c3efbbb, quadrant synthesis | over the plan |
 | Top size | about 12,000 cells as placed | 7,658 synthesized | 5fef234, top synthesis | not yet placed count |
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | d6cd8c1, quadrant_signoff, fifth run | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | at least 26 of 30, 16 of 20 | 8b07862, function group | met |
 | Coverage, quadrant | 90% of lines and branches | 99.4% and 98.7% | d6cd8c1, quadrant_signoff, fifth run | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.33 ns at ss (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
-| Arrivals at the four partition taps | within 100 ps | 6 ps at ss, 3 ps at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
-| Main-domain skew | at most 0.7 ns | 0.54 ns at ss, 0.19 ns at ff (estimate, before routing) | 659c14e, hit_buffer_clock_tree, second version | met before routing |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.15 ns at ss, 1.90 ns at ff (estimate, before routing) | 0a877fb, hit_buffer_routing, third attempt (`make top-tap-report`) | met before routing |
+| Arrivals at the four partition taps | within 100 ps | 38 ps at ss, 13 ps at ff (estimate, before routing) | 0a877fb, hit_buffer_routing, third attempt | met before routing |
+| Main-domain skew | at most 0.7 ns | 0.83 ns at ss, 0.30 ns at ff (estimate, before routing); top flip-flops from 4.39 to 5.15 ns | 0a877fb, hit_buffer_routing, third attempt | open |
 | Hold buffers | under 8% of cell area | quadrant 0.80%; assembled 0.72% with the unrouted top | be7055f, quadrant_signoff, `make targets` | open until the top is routed |
 | Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013% (VDD), 0.008% (VSS); top not run | d6cd8c1, quadrant_signoff, fifth run | open |
 | DRC, LVS, antennas, routing | none | quadrant clean; development top: LVS and routing clean, 3 antenna nets, DRC not run | d6cd8c1, quadrant_signoff; hit_buffer_routing | open at the top |
 
-The top's clock figures of the second version come from a run on views written from an earlier,
-unrouted quadrant, so they are estimates until the H-tree is measured on the routed top.
+The top's clock figures come from the tree stage with placement parasitics and the routed
+quadrant's views, so they are estimates until the tap report runs on the extracted top
+(`make top-tap-report-final`).
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
 
