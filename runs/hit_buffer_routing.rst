@@ -112,8 +112,10 @@ flow's constraints time. Hold at the fast corner misses on ``ring_clk`` by up to
 registers of the ring master whose clocks differ by 0.76 ns: the ring clock's tree from the new
 root spreads its sinks from 2.8 to 6.0 ns at the slow corner. The quadrant-to-event-builder paths
 miss hold by 0.08 ns. Both come after the diodes were added, which the hold repair before them
-did not see. Detailed routing of this database was started but had not finished when this record
-was written.
+did not see. Detailed routing of this database reached 0 violations in its first pass (about 15 minutes),
+and again after each of the first two antenna rounds, which left 181, 38 and then 10 nets over
+the rule. The third round was running when this record was written, so this top has no final
+database, GDS or sign-off yet.
 
 The tap report of this run's tree stage, on placement parasitics, keeps insertion and the taps
 within their targets but misses the main-domain skew at the slow corner:

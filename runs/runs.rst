@@ -164,3 +164,11 @@ Runs
      - 0
      - 0
      - 360,700 (cells)
+   * - top, tie cells before placement, ring_clk root buffer, third attempt (hit_buffer_routing)
+     - detailed route, antenna rounds running
+     - -0.17 on clk at global route (flow view -0.43)
+     - -0.33
+     - -0.18 (ff)
+     - 0
+     - 0 after each route, 10 antenna nets after two rounds
+     - not recorded
