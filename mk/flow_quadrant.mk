@@ -66,7 +66,7 @@ $(QUADRANT)/4_place.odb: $(QUADRANT)/4_place.key
 quadrant-cts: $(QUADRANT)/5_cts.odb
 
 $(QUADRANT)/5_cts.key: $(QUADRANT)/4_place.odb FORCE
-	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< flow/quadrant/cts.tcl flow/common/stage_checks.tcl flow/common/clock_insertion.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< flow/quadrant/cts.tcl flow/common/stage_checks.tcl flow/common/clock_insertion.tcl flow/common/hold_back.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
 
 $(QUADRANT)/5_cts.odb: $(QUADRANT)/5_cts.key
 	BUILD_DIR=$(QUADRANT) $(QUADRANT_OPENROAD) -log $(QUADRANT)/5_cts.log flow/quadrant/cts.tcl

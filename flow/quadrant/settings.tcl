@@ -1,8 +1,8 @@
 # floorplan
 set site unithd
 set utilization 0.48
-set growth 1.15
-set aspect_ratio 2.92
+set growth 1.29
+set aspect_ratio 3.26
 set core_margin 10.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -34,10 +34,12 @@ set clock_layers met3-met4
 # clock tree: the builder takes the gates' clock pins as macro sinks, so they cluster apart from the flip-flops
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 20
-set clock_cluster_diameter 80
+set clock_cluster_size 16
+set clock_cluster_diameter 60
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 80
+set clock_slew_limit 0.24
+set port_skew_guard 0.15
 
 # Repair after the tree, with margins for the extracted wires, which load the nets about a fifth
 # more than the estimates do.
