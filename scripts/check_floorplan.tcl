@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 }
 set placed [expr {$cell_area / $core_area}]
 verdict utilization_setting [expr {$utilization == 0.48}] "outline set for $utilization"
-verdict utilization [expr {$placed >= 0.43 && $placed <= 0.53}] [format "placed %.1f%%, held to 43 to 53%%" [expr {100 * $placed}]]
+# The tree, the repairs and the hold buffers add about six points after placement, so a placed
+# core of 39 to 45% routes near 48% with its taps.
+verdict utilization [expr {$placed >= 0.39 && $placed <= 0.45}] [format "placed %.1f%%, held to 39 to 45%%" [expr {100 * $placed}]]
 
 # keep-outs: the margin between die and core stays free for pin escape
 set die [$block getDieArea]
