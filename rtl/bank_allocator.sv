@@ -99,8 +99,14 @@ module bank_allocator
 
     assign returned[b] = |returned_by;
     assign remaining[0][b] = !(|holder);
-    assign owner[b] = holder;
     assign home[b] = |home_of;
+
+    // The crossbar reads a registered copy of the table, so that the lending logic stays beside
+    // the table and only the copy's wires cross the strip. The copy is one cycle behind, which is
+    // still before a new owner's first access leaves its port register.
+    always_ff @(posedge clk) begin
+      owner[b] <= holder;
+    end
   end
 
   always_ff @(posedge clk) begin

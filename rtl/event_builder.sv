@@ -128,6 +128,7 @@ module event_builder
   logic [NUM_QUADRANTS-1:0]   truncated;
   logic [NUM_QUADRANTS-1:0]   overflow;
   logic [COUNT_BITS-1:0]      count;
+  logic [COUNT_BITS-1:0]      marker_count;
 
   logic                       advance;
   logic                       load;
@@ -170,7 +171,7 @@ module event_builder
       default: begin
         load = 1'b1;
         load_trailer = 1'b1;
-        word = {2'b11, late, truncated, overflow, 7'd0, count};
+        word = {2'b11, late, truncated, overflow, 7'd0, count + marker_count};
       end
     endcase
   end
@@ -204,18 +205,27 @@ module event_builder
     end
   end
 
-  // trailer fields from the end markers
+  // Trailer fields from the end markers. A marker's count is added in the cycle after its pop,
+  // so that the adder starts from registers, and the trailer adds the last one itself.
   always_ff @(posedge clk) begin
     if (stage == STAGE_HEADER) begin
       late <= '0;
       truncated <= '0;
       overflow <= '0;
-      count <= '0;
     end else if (marker_pop) begin
       late[quadrant] <= head_flags[2];
       truncated[quadrant] <= head_flags[1];
       overflow[quadrant] <= head_flags[0];
-      count <= count + head_data[19:9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage == STAGE_HEADER) begin
+      count <= '0;
+      marker_count <= '0;
+    end else begin
+      count <= count + marker_count;
+      marker_count <= marker_pop ? COUNT_BITS'(head_data[19:9]) : '0;
     end
   end
 
