@@ -218,60 +218,7 @@ proc partition_latency {file} {
   return $latency
 }
 
-# Clock pins that arrive early are held back by buffers in front of them, one stage at a time,
-# until they are within 0.1 ns of their target. Each stage is inserted as the strongest buffer and
-# then given the slowest cell of the list that keeps the pins within 0.05 ns past the target, since
-# a cell's delay depends on the load behind it (a clkbuf_2 adds 0.2 ns before a few flip-flops and
-# 0.7 ns before 300 fF). The tree builder ignores latencies set on pins, so this is done after it.
-# Arrivals are at the slow corner.
-set hold_back_cells {
-  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
-}
-
-proc hold_back {name load_pins measure target} {
-  set arrival [{*}$measure]
-  for {set stage 0} {$stage < 12 && $target - $arrival >= 0.1} {incr stage} {
-    set location [lrange [lmap value [[sta::sta_to_db_pin [lindex $load_pins 0]] getAvgXY] {ord::dbu_to_microns $value}] 1 2]
-    insert_buffer -buffer_cell [lindex $::hold_back_cells 0] -load_pins $load_pins -location $location \
-      -buffer_name ${name}_$stage -net_name ${name}_${stage}_net
-    estimate_parasitics -placement
-    set inst ""
-    foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [[$iterm getInst] getName]
-      }
-    }
-    # the slowest cell that stays within 0.05 ns of the target, found by halving the list
-    set low 0
-    set high [expr {[llength $::hold_back_cells] - 1}]
-    set best 0
-    while {$low <= $high} {
-      set middle [expr {($low + $high) / 2}]
-      replace_cell $inst [lindex [get_lib_cells */[lindex $::hold_back_cells $middle]] 0]
-      estimate_parasitics -placement
-      if {[{*}$measure] <= $target + 0.05} {
-        set best $middle
-        set low [expr {$middle + 1}]
-      } else {
-        set high [expr {$middle - 1}]
-      }
-    }
-    replace_cell $inst [lindex [get_lib_cells */[lindex $::hold_back_cells $best]] 0]
-    estimate_parasitics -placement
-    set arrival [{*}$measure]
-    if {$arrival > $target + 0.05} break
-  }
-  puts [format "clock tree: %s at %.3f ns against %.3f ns after %d stages" $name $arrival $target $stage]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+source flow/common/hold_back.tcl
 
 # Each leaf tree as a whole first, to the partitions' mean on its side, then each memory clock
 # pin, which the builder clocks early as a macro sink.
@@ -279,6 +226,35 @@ set latency [partition_latency $::env(QUADRANT_LIB_SLOW)]
 set partition_offset [expr {([dict get $latency min] + [dict get $latency max]) / 2}]
 set partition_masters [lmap inst $quadrants {$inst getMaster}]
 set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
+
+# The leaf trees span half the strip each and came out about 0.5 ns later than the partitions'
+# registers at ss. The taps are then held back, by the same cells in front of every partition so
+# that their spread stays, and the leaf trees are matched to the new taps below.
+set top_sinks {}
+foreach pin $sinks {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] ni $partition_masters} {
+    lappend top_sinks $pin
+  }
+}
+set tap_pins [lmap inst $quadrants {get_pins [$inst getName]/clk}]
+set leaf_mean [mean_arrival $top_sinks]
+puts [format "clock tree: top registers and memories at %.3f ns, partition registers at %.3f ns" \
+  $leaf_mean [expr {[mean_arrival $tap_pins] + $partition_offset}]]
+hold_back clk_tap_hold_0 [lindex $tap_pins 0] \
+  [list apply {{pin offset} {expr {[get_property $pin arrival_max_rise] + $offset}}} [lindex $tap_pins 0] $partition_offset] $leaf_mean
+set tap_cells {}
+for {set stage 0} {[$block findInst clk_tap_hold_0_$stage] ne "NULL"} {incr stage} {
+  lappend tap_cells [[[$block findInst clk_tap_hold_0_$stage] getMaster] getName]
+}
+foreach pin [lrange $tap_pins 1 end] index {1 2 3} {
+  set location [lrange [lmap value [[sta::sta_to_db_pin $pin] getAvgXY] {ord::dbu_to_microns $value}] 1 2]
+  foreach cell $tap_cells stage [lsearch -all $tap_cells *] {
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name clk_tap_hold_${index}_$stage -net_name clk_tap_hold_${index}_${stage}_net
+  }
+}
+estimate_parasitics -placement
+puts "clock tree: taps held back by [llength $tap_cells] stages ([join $tap_cells {, }])"
 foreach side {left right} indexes {{0 1} {2 3}} {
   set target 0.0
   foreach index $indexes {

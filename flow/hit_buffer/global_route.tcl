@@ -39,9 +39,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 # antennas, with diodes and layer jumps, ahead of detailed routing
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 
-# The diodes load weak drivers past their slew limit, so the nets are repaired once more.
+# The diodes load weak drivers past their slew limit, so the nets are repaired once more. Diodes
+# on leaf clock nets delay their registers, so hold is repaired again too.
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_grt_congestion_antenna.rpt
