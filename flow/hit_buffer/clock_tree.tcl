@@ -242,9 +242,19 @@ puts [format "clock tree: top registers and memories at %.3f ns, partition regis
   $leaf_mean [expr {[mean_arrival $tap_pins] + $partition_offset}]]
 hold_back clk_tap_hold_0 [lindex $tap_pins 0] \
   [list apply {{pin offset} {expr {[get_property $pin arrival_max_rise] + $offset}}} [lindex $tap_pins 0] $partition_offset] $leaf_mean
+# the cells in front of tap 0, walked back from its pin and then put in insertion order
 set tap_cells {}
-for {set stage 0} {[$block findInst clk_tap_hold_0_$stage] ne "NULL"} {incr stage} {
-  lappend tap_cells [[[$block findInst clk_tap_hold_0_$stage] getMaster] getName]
+set driver_pin [sta::sta_to_db_pin [lindex $tap_pins 0]]
+while 1 {
+  set driver ""
+  foreach iterm [[$driver_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clk_tap_hold_0* [$driver getName]]} break
+  set tap_cells [linsert $tap_cells 0 [[$driver getMaster] getName]]
+  set driver_pin [$driver findITerm A]
 }
 foreach pin [lrange $tap_pins 1 end] index {1 2 3} {
   set location [lrange [lmap value [[sta::sta_to_db_pin $pin] getAvgXY] {ord::dbu_to_microns $value}] 1 2]
