@@ -194,5 +194,6 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        200 and 90 um global routing overflowed by 30,915.
      - serious
      - Bands of 260 and 153 um, soft placement blockages over the bank channels and each bank's
-       write select under its bank. The strip becomes 4.38 to 1 instead of about 5 to 1.
+       write select under its bank. The strip became 4.38 to 1 with the first quadrant, and is 4.88
+       to 1 with the quadrant sized for 48% utilization.
      - top placement record: global route with no overflow.

@@ -290,6 +290,15 @@ taps. A_cells is the routed cell area. Until the first synthesis reports, it is 
 A_cells = 1.10 x the scan-replaced synthesis area, the factor covering the clock tree, repair and
 hold cells.
 
+As built, the flow sets the core from the scan-replaced synthesis area with a growth of 1.29 in
+place of 1.10, since the target counts the well taps and the clock tree, the hold-back buffers of
+the port registers and the repairs add more than the first estimate. The aspect ratio of 3.26
+keeps the height of 182 rows. The core is 1,612.30 x 495.04 um and the outline 1,632.54 x
+516.80 um. The routed quadrant fills 46.86% of its core with the taps (45.19% without), and the
+placed quadrant 41.0%. The floorplan check holds the placed figure to 39 to 45%, because the tree,
+the repairs and the hold buffers add about six points after placement (quadrant sign-off record,
+seventh run).
+
 .. list-table:: Partition outline from the cell area (estimate)
    :header-rows: 1
 
@@ -507,20 +516,20 @@ record).
 
    * - Figure
      - Value
-   * - Quadrant outline (from the placed quadrant)
-     - 1,460.96 x 516.80 um
+   * - Quadrant outline (from the routed quadrant)
+     - 1,632.54 x 516.80 um
    * - Channels between quadrants
      - 39.56 um
    * - Die
-     - 6,042.56 x 1,379.04 um, 4.38 to 1
+     - 6,728.88 x 1,379.04 um, 4.88 to 1
    * - Crossbar band, bottom band
      - 260.08 um, 152.98 um
    * - Control block width
-     - 418.6 um
+     - 504.6 um
 
-The strip is therefore less slender than the requirement's "about five times as wide as it is
-tall". Its width follows the four quadrants, so only a smaller quadrant or narrower bands would
-bring it nearer to 5 to 1, and the bands are set by routing.
+The bands are set by routing and the width by the four quadrants. With the narrower quadrant of
+the first routed builds (1,460.96 um) the die was 6,042.56 um wide, 4.38 to 1. The quadrant that
+meets the utilization target brings the strip to 4.88 to 1.
 
 Ring occupancy and bank lending
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

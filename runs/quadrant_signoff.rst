@@ -271,3 +271,26 @@ routed target that counts the taps. The top's floorplan, channels and tree also 
 quadrant's width (4 x 1,632.54 um of partitions against 4 x 1,460.96 um), so the top is built
 again once the flow takes this core. Until then the committed flow keeps the narrower core of the
 fifth run, whose quadrant the top is built from.
+
+Eighth run: the wider core in the committed flow
+------------------------------------------------
+
+The flow then took the seventh run's settings (commit 958be9a), and the floorplan check's band
+was derived again from that run. The placed quadrant is at 41.0% and the routed one at 46.86%
+with its taps, so the tree, the repairs and the hold buffers add about six points, and a placed
+figure of 39 to 45% routes near 48%. The check passes on the new core and fails on the fifth run's
+placed database, as it must:
+
+.. code-block:: text
+
+    PASS utilization            placed 41.0%, held to 39 to 45%
+    FAIL utilization            placed 46.0%, held to 39 to 45%     (fifth run's 4_place.odb)
+
+Every stage key of the quadrant was the same as on the branch, so the committed flow rebuilt the
+seventh run's database unchanged. ``make quadrant-signoff RECORD=1`` on commit eccf6a1 then gave
+SIGNOFF PASS with the seventh run's figures, now recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+    figures: ... cell_area_um2=3.607e+05 ... setup_slack_ns=0.10612 hold_slack_ns=0.04057 ...
+    SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
