@@ -43,14 +43,22 @@ if {$needs_repair} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # On a development top this step stopped with RSZ-0074 (a net's tree could not be built from
-  # the global routes of the database read from disk), with and without a fresh global route.
+  # Only the repairs that a miss calls for are run. Rebuffering for setup or slew stopped on a
+  # development top with RSZ-0074 (a net's tree could not be built from the global routes of the
+  # database read from disk), with and without a fresh global route. Hold repair adds buffers at
+  # the load pins and needs no such tree.
   global_route -start_incremental
   set_dont_use [get_lib_cells $delay_cells]
-  repair_design
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  if {[string match *VIOLATED* $electrical]} {
+    repair_design
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  }
   unset_dont_use [get_lib_cells $delay_cells]
-  repair_timing -hold -hold_margin $hold_margin
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   check_placement
   global_connect
@@ -71,7 +79,7 @@ if {$needs_repair} {
     }
   }
   puts "cells added, sized or moved: $changed"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   detailed_route -droute_end_iter $route_end_iteration \
     -output_drc $build/6_repair_drc.rpt -output_maze $build/6_repair_maze.log -verbose 1
