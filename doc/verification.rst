@@ -46,7 +46,8 @@ Bench runs
    * - ``+test=flags +seed=12``
      - every crossing number named at the last edge in time, the end of the crossing-reset window,
        a matcher that catches up after a burst with an empty crossing after each busy one and
-       then decides on time, every ``hits_dropped`` counter saturated
+       then decides on time, every crossing number named again while quadrant 0 drops hits in
+       each crossing, every ``hits_dropped`` counter saturated
 
 Every event word is compared with the model. Hits are compared as a set within each quadrant,
 since their order there is free, and every hit that is missing must be covered by its quadrant's
@@ -72,9 +73,9 @@ Figures from ``signoff run --only lock,design,bench,coverage,mutants`` at each l
      - 99.4% of lines, 98.7% of branches
    * - ``hit_buffer``
      - 12 runs pass, ``lost_hits`` 0
-     - at least 26 of 30
-     - at least 14 of 20
-     - passes
+     - 28 of 30
+     - 16 of 20
+     - 99.6% of lines, 99.1% of branches
 
 Surviving mutants
 -----------------
@@ -157,3 +158,11 @@ design's size the read loop is far shorter than the smallest latency (16 crossin
 run has shown either effect. Traffic that leaves crossings empty between busy ones at 2 hits per
 crossing on average is not covered by the throughput figure (interface specification, section
 Matcher).
+
+Every overflow flag is seen to hold from its drops to its marker only in quadrant 0. In quadrants
+1 to 3 the bench checks that hold at a few dozen crossing numbers (the matcher and overflow runs),
+so a mutant of one flag there can survive another draw. The model accepts or refuses an overflow
+bit but does not predict drops, so each flag check rests on stimulus that really drops hits. The
+flags run checks that its own sweep does. The event builder's rate (about one cycle a word and a
+marker) is not stated in the interface specification, and the sweeps that overflow a quadrant keep
+their names far enough apart for it.

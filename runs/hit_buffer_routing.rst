@@ -131,6 +131,24 @@ The top's own flip-flops arrive from 4.39 to 5.15 ns, and the latest are the ban
 (``request[0]``, ``bank_grant_id[10]``), 0.6 ns after the partitions' registers (4.54 to
 4.58 ns). At the fast corner the skew is 0.30 ns.
 
+The third attempt then finished on commit 0a877fb. Its antenna rounds left 181, 38, 10, 6, 1 and
+2 nets. Route repair found misses on the extracted wires and ran every repair, this time without
+RSZ-0074:
+
+.. code-block:: text
+
+    route repair: setup -0.107 ns, hold -0.878 ns, electrical violated, repair run
+    [INFO RSZ-0034] Found 5 slew violations.
+        0 |  0 |  0 |  0 | +0.0% | -0.878 | -1.283 | u_ring_master.ring_tx_data[3]$_DFF_P_/SCD
+    [INFO RSZ-0032] Inserted 57 hold buffers.
+    cells added, sized or moved: 87
+    route violations: 0
+    [INFO ANT-0002] Found 0 net violations.
+
+The worst hold miss was a scan path into the ring master on ``ring_clk``, where the tree from the
+new root spread its sinks. Fill, final, GDS and SPEF followed. This top was not taken to sign-off,
+because the flow moved to the wider quadrant (fourth attempt) while it ran.
+
 .. list-table::
    :header-rows: 1
 

@@ -1904,6 +1904,39 @@ module hit_buffer_tb;
     pattern[2].delete();
     rate = '{0, 0, 0, 0};
 
+    // Two groups of quadrant 0 at a hit per cycle keep its FIFOs full, so it drops hits in
+    // every crossing. One crossing in five is named, and five is odd, so 1024 names in a row
+    // reach every overflow flag, and each flag must hold from its drops to its marker. Events
+    // wait for the full FIFOs, so the decision timing is not checked here.
+    model.timing_check = 0;
+    model.allow_overflow = 4'b0001;
+    burst_groups[1:0] = '1;
+    crossings(latency + 2 * REGION_DEPTH);
+    refused = model.names_refused_total;
+    name_mode = 2;
+    name_period = 5;
+    name_jitter = 0;
+    begin
+      int accepted = model.names_accepted;
+      longint first = -1;
+      while (model.names_accepted - accepted < 2 * BANK_WORDS) begin
+        step_clk();
+        if (first < 0 && model.names_accepted > accepted) begin
+          first = model.last_named;
+        end
+      end
+      name_mode = 0;
+      burst_groups = '0;
+      crossings(1);
+      model.allow_overflow = 4'h0;
+      drain(2000);
+      if (model.last_named - first != name_period * (2 * BANK_WORDS - 1) || model.names_refused_total != refused
+          || model.overflow_events_between(first, model.last_named + 1) != 2 * BANK_WORDS) begin
+        model.error($sformatf("bench: the overflow sweep named slots %0d to %0d with %0d refused, and %0d showed a drop under the overflow flag of quadrant 0",
+                              first, model.last_named, model.names_refused_total - refused, model.overflow_events_between(first, model.last_named + 1)));
+      end
+    end
+
     // every group of every quadrant at once until each hits_dropped saturates
     model.allow_overflow = 4'hf;
     burst_groups = '1;
