@@ -147,7 +147,8 @@ $(QUADRANT)/final.gds: $(QUADRANT)/final.def flow/common/stream_gds.py
 # exists, else from the placed one.
 QUADRANT_ABSTRACT_SOURCE ?= $(if $(wildcard $(QUADRANT)/final.odb),final,4_place)
 QUADRANT_VIEWS := $(QUADRANT)/abstract/quadrant.lef $(QUADRANT)/abstract/quadrant_slow.lib \
-	$(QUADRANT)/abstract/quadrant_typical.lib $(QUADRANT)/abstract/quadrant_fast.lib
+	$(QUADRANT)/abstract/quadrant_typical.lib $(QUADRANT)/abstract/quadrant_fast.lib \
+	$(QUADRANT)/abstract/quadrant_slow_insertion.txt $(QUADRANT)/abstract/quadrant_fast_insertion.txt
 QUADRANT_ABSTRACT := ABSTRACT_SOURCE=$(QUADRANT_ABSTRACT_SOURCE) BUILD_DIR=$(QUADRANT) $(QUADRANT_OPENROAD)
 
 quadrant-abstract: $(QUADRANT_VIEWS)
@@ -161,13 +162,13 @@ quadrant-abstract-placed:
 $(QUADRANT)/abstract/abstract.key: $(QUADRANT)/$(QUADRANT_ABSTRACT_SOURCE).odb FORCE
 	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS) $(QUADRANT_ABSTRACT_SOURCE)" $< flow/quadrant/abstract.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
 
-$(QUADRANT)/abstract/quadrant.lef $(QUADRANT)/abstract/quadrant_slow.lib &: $(QUADRANT)/abstract/abstract.key
+$(QUADRANT)/abstract/quadrant.lef $(QUADRANT)/abstract/quadrant_slow.lib $(QUADRANT)/abstract/quadrant_slow_insertion.txt &: $(QUADRANT)/abstract/abstract.key
 	CORNER=slow $(QUADRANT_ABSTRACT) -log $(QUADRANT)/abstract/slow.log flow/quadrant/abstract.tcl
 
-$(QUADRANT)/abstract/quadrant_typical.lib: $(QUADRANT)/abstract/abstract.key
+$(QUADRANT)/abstract/quadrant_typical.lib $(QUADRANT)/abstract/quadrant_typical_insertion.txt &: $(QUADRANT)/abstract/abstract.key
 	CORNER=typical $(QUADRANT_ABSTRACT) -log $(QUADRANT)/abstract/typical.log flow/quadrant/abstract.tcl
 
-$(QUADRANT)/abstract/quadrant_fast.lib: $(QUADRANT)/abstract/abstract.key
+$(QUADRANT)/abstract/quadrant_fast.lib $(QUADRANT)/abstract/quadrant_fast_insertion.txt &: $(QUADRANT)/abstract/abstract.key
 	CORNER=fast $(QUADRANT_ABSTRACT) -log $(QUADRANT)/abstract/fast.log flow/quadrant/abstract.tcl
 
 # floorplan and scan targets of the placed quadrant

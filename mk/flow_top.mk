@@ -15,7 +15,10 @@ QUADRANT_LEF ?= $(TOP)/views/quadrant.lef
 QUADRANT_ABSTRACT_LEF := build/quadrant/abstract/quadrant.lef
 QUADRANT_LIB_SLOW ?= build/quadrant/abstract/quadrant_slow.lib
 QUADRANT_LIB_FAST ?= build/quadrant/abstract/quadrant_fast.lib
-TOP_VIEWS := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST)
+QUADRANT_INSERTION_SLOW ?= build/quadrant/abstract/quadrant_slow_insertion.txt
+QUADRANT_INSERTION_FAST ?= build/quadrant/abstract/quadrant_fast_insertion.txt
+TOP_VIEWS := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(QUADRANT_LEF) $(QUADRANT_LIB_SLOW) $(QUADRANT_LIB_FAST) \
+	$(QUADRANT_INSERTION_SLOW) $(QUADRANT_INSERTION_FAST)
 
 $(TOP)/views/quadrant.lef: $(QUADRANT_ABSTRACT_LEF)
 	mkdir -p $(@D)
@@ -28,12 +31,13 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(TOP)/orfs FLOW_VARIANT=base \
 	NUM_CORES=$(THREADS) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) SRAM_LIB=$(TOP_SRAM_LIB)
 TOP_ENV := BUILD_DIR=$(TOP) TOP_SDC=$(TOP_SDC) SRAM_LEF=$(TOP_SRAM_LEF) SRAM_LIB=$(TOP_SRAM_LIB) \
-	QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB_SLOW=$(QUADRANT_LIB_SLOW) QUADRANT_LIB_FAST=$(QUADRANT_LIB_FAST)
+	QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB_SLOW=$(QUADRANT_LIB_SLOW) QUADRANT_LIB_FAST=$(QUADRANT_LIB_FAST) \
+	QUADRANT_INSERTION_SLOW=$(QUADRANT_INSERTION_SLOW) QUADRANT_INSERTION_FAST=$(QUADRANT_INSERTION_FAST)
 TOP_OPENROAD := $(TOP_ENV) /usr/bin/time -f "%e s, %M kB" openroad -no_init -no_splash -exit -threads $(THREADS)
 TOP_STAGE_KEY := flow/common/stage_key.sh
 TOP_COMMON_TCL := flow/common/libraries.tcl flow/hit_buffer/settings.tcl
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-check-floorplan top-picture check-floorplan FORCE
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-check-floorplan top-picture top-picture-routed check-floorplan FORCE
 
 # synthesis, partitions and memories as black boxes
 top-synth: $(TOP)/1_synth.v
@@ -98,3 +102,9 @@ top-picture: runs/hit_buffer_placed.png
 runs/hit_buffer_placed.png: $(TOP)/3_place.odb flow/hit_buffer/picture.tcl flow/hit_buffer/picture.py
 	$(TOP_OPENROAD) flow/hit_buffer/picture.tcl
 	klayout -zz -r flow/hit_buffer/picture.py -rd boxes=$(TOP)/3_place_boxes.txt -rd image=$@ -rd width=1500 -rd height=360
+
+# the routed top's wiring, met1 to met5, from its GDS
+top-picture-routed: runs/hit_buffer_routed.png
+
+runs/hit_buffer_routed.png: $(TOP)/final.gds flow/hit_buffer/picture_gds.py
+	klayout -zz -r flow/hit_buffer/picture_gds.py -rd gds=$(TOP)/final.gds -rd image=$@ -rd width=1500 -rd height=360

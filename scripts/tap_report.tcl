@@ -34,8 +34,10 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
   }
   set clock_missing {}
   foreach name [split [string trim $names] "\n"] {
+    # unconnected outputs (Q_N, tie LO, unread partition outputs) have no net in the database
     set net [get_nets -quiet -of_objects [get_pins -quiet [string trim $name]]]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    if {$net eq "" || [sta::sta_to_db_net $net] eq "NULL"} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       lappend clock_missing [string trim $name]
     }
   }
@@ -52,25 +54,8 @@ set insertion_limit 6.0
 set tap_spread_limit 0.100
 set skew_limit 0.7
 
-# the partitions' own insertion, from the clk pin of their Liberty
-proc partition_latency {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> body]} {
-    error "tap_report: no clk pin in $file"
-  }
-  set latency {}
-  foreach type {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $type]
-    if {![regexp $pattern $body -> value]} {
-      error "tap_report: no ${type}_clock_tree_path on clk in $file"
-    }
-    dict set latency $type $value
-  }
-  return $latency
-}
-set latency [partition_latency $partition_lib]
+source flow/common/partition_insertion.tcl
+set latency [partition_insertion $::env(QUADRANT_INSERTION_[string toupper $corner])]
 
 proc arrival {pin side} {
   set value [get_property $pin arrival_${side}_rise]
@@ -147,7 +132,7 @@ set skew [expr {$insertion - [tcl::mathfunc::min {*}$partition_late]}]
 
 puts ""
 puts "clock tap report, $database, $::corner_name($corner), $parasitics"
-puts [format "partition insertion from its Liberty: %.3f to %.3f ns" [dict get $latency min] [dict get $latency max]]
+puts [format "partition insertion, measured in its own database: %.3f to %.3f ns" [dict get $latency min] [dict get $latency max]]
 puts ""
 puts [format "%-52s %6s %9s %9s" "clock pins" "count" "early ns" "late ns"]
 foreach row $rows {

@@ -194,42 +194,35 @@ clock_tree_synthesis -clk_nets [join [concat [lmap net [dict values $leaf_nets] 
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
   -repair_clock_nets -apply_ndr none
 
+# The builder moves the ring root buffer to the middle of its sinks, and the port then drove a long
+# net (498 fF, a 2.1 ns edge at ss). An arm of repeaters runs from beside the pin, up the left edge
+# and along the band, to that buffer.
+set ring_root_inst [$block findInst clk_ring_root]
+lassign [lmap value [$ring_root_inst getLocation] {ord::dbu_to_microns $value}] root_x root_y
+[$ring_root_inst findITerm A] disconnect
+set ring_feed [arm clk_ring_feed $ring_port_net [list [list [expr {$ring_x + 2.0}] $ring_y] \
+  [list [expr {$ring_x + 2.0}] $root_y] [list $root_x $root_y]]]
+[$ring_root_inst findITerm A] connect $ring_feed
+puts [format "clock tree: ring_clk root at %.1f, %.1f um, fed from its pin by %s" $root_x $root_y \
+  [join [lmap inst $tree_instances {expr {[string match clk_ring_feed* [$inst getName]] ? [$inst getName] : [continue]}}] {, }]]
+
 # Port budgets now count from the built tree's mean arrival, so the SDC is read again.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# The partitions' registers sit behind their taps by the insertion in the quadrant's Liberty.
-proc partition_latency {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> body]} {
-    error "partition_latency: no clk pin in $file"
-  }
-  set latency {}
-  foreach type {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $type]
-    if {![regexp $pattern $body -> value]} {
-      error "partition_latency: no ${type}_clock_tree_path on clk in $file"
-    }
-    dict set latency $type $value
-  }
-  return $latency
-}
-
+source flow/common/partition_insertion.tcl
 source flow/common/hold_back.tcl
 
 # Each leaf tree as a whole first, to the partitions' mean on its side, then each memory clock
 # pin, which the builder clocks early as a macro sink.
-set latency [partition_latency $::env(QUADRANT_LIB_SLOW)]
-set partition_offset [expr {([dict get $latency min] + [dict get $latency max]) / 2}]
+set partition_offset [dict get [partition_insertion $::env(QUADRANT_INSERTION_SLOW)] mean]
 set partition_masters [lmap inst $quadrants {$inst getMaster}]
 set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
 
-# The leaf trees span half the strip each and came out about 0.5 ns later than the partitions'
-# registers at ss. The taps are then held back, by the same cells in front of every partition so
-# that their spread stays, and the leaf trees are matched to the new taps below.
+# Where the leaf trees, which span half the strip each, come out later than the partitions'
+# registers, the taps are held back by the same cells in front of every partition, so that their
+# spread stays. The leaf trees are then matched to the taps below.
 set top_sinks {}
 foreach pin $sinks {
   if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] ni $partition_masters} {

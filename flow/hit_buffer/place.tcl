@@ -173,6 +173,25 @@ foreach bank $banks {
   puts "[$bank getName]: $members write select cells seeded under it"
 }
 
+# Registers that drive an output port go beside its pin, so that the port's budget covers only the
+# pin's buffer. The ring's output registers had been placed toward quadrant 3, where the ring
+# returns, 4.6 mm from their pins.
+set core [$block getCoreArea]
+set registers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    seed $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    incr registers
+  }
+}
+puts "$registers output registers seeded beside their pins"
+
 # Synthesis leaves one tie cell for each constant, and the write enables and masks of all six
 # banks hung on one net across the strip, whose diodes then gave a 10 ns edge at the banks. Each
 # load gets a tie cell of its own, placed with the rest.

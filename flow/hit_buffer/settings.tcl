@@ -35,7 +35,9 @@ set clock_pin_height 20.4
 
 # power grid
 set rail_width 0.48
-set strap_width 1.6
+# Straps of 1.6 um dropped 2.46% on VDD at the top edge, most of it on the met4 straps that carry
+# the supply up from the bottom edge past the memories, against the top's 2%.
+set strap_width 3.2
 set met4_pitch 27.14
 set met4_offset 13.57
 set met5_width 3.2

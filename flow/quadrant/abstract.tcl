@@ -25,11 +25,24 @@ if {$source eq "final"} {
   define_process_corner -ext_model_index 0 $rules
   extract_parasitics -ext_model_file $rules
   write_spef $build/abstract/quadrant_$corner.spef
+
+  # The extraction does not annotate the timer, so the views were written without wires until the
+  # parasitics were read back. The view's clock tree path was then 1 ns short at ss.
+  read_spef $build/abstract/quadrant_$corner.spef
 } else {
   read_constraints constraints/quadrant_func.sdc
   estimate_parasitics -placement
 }
 write_timing_model -library_name quadrant_$::corner_name($corner) -cell_name quadrant $build/abstract/quadrant_$corner.lib
+
+# insertion from the clk pin to every flip-flop on clk, for the top's tree
+set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
+set early [lmap pin $sinks {get_property $pin arrival_min_rise}]
+set late [lmap pin $sinks {get_property $pin arrival_max_rise}]
+set channel [open $build/abstract/quadrant_${corner}_insertion.txt w]
+puts $channel [format "clk %d %.4f %.4f %.4f" [llength $sinks] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+close $channel
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/quadrant.lef
