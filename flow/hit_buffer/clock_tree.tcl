@@ -211,8 +211,57 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# The builder left a leaf-tree level driving 0.89 pF (a 1.3 ns edge at ss), and sign-off holds every
+# clock pin to 150 ps at tt, about 0.22 ns at ss. The long clock nets below the branch buffers are
+# repaired against that, with the trunk, the splits and the taps left as scripted.
+set clock_slew_limit 0.22
+set scripted_nets [get_nets [lmap net $tree_nets {$net getName}]]
+set_dont_touch $scripted_nets
+set_max_transition $clock_slew_limit [all_clocks] -clock_path
+repair_clock_nets
+unset_dont_touch $scripted_nets
+
+# That repair goes by wire length only. A level of the builder's leaf trees that fans out to many
+# branch buffers across the band (15 of them on 0.89 pF) is split by x into groups of four, each
+# behind a buffer at its middle.
+set scripted_names [lmap net $tree_nets {$net getName}]
+set groups 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $scripted_names} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  if {[llength $loads] < 6} continue
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span < 600.0} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 4} {
+    set group [lrange $loads $first [expr {$first + 3}]]
+    set pins [lmap load $group {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_split_group_$groups -net_name clk_split_group_${groups}_net
+    incr groups
+  }
+  puts [format "clock tree: %s, %d loads over %.0f um, split into groups of four" [$net getName] [llength $loads] $span]
+}
+estimate_parasitics -placement
+
 source flow/common/partition_insertion.tcl
 source flow/common/hold_back.tcl
+
+# Delay cells driving a group of flip-flops broke the clock slew limit, so the top holds back with
+# clock buffers alone, in more stages.
+set hold_back_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+}
 
 # Each leaf tree as a whole first, to the partitions' mean on its side, then each memory clock
 # pin, which the builder clocks early as a macro sink.
