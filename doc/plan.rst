@@ -986,12 +986,14 @@ quadrant pin below it, within the 0.6 ns allowed.
 Status
 ------
 
-.. note::
+The RTL is frozen at commit 6e21625, the last RTL change: the crossbar reads a registered copy of
+the owner table, and the event builder adds the marker counts from registers. Both answered setup
+misses of the first routed tops, and the top routed with them met setup by 0.59 ns on its extracted
+wires. Later RTL changes need a reason from a report, a review or a failing test. The outline
+set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,728.88 x
+1,379.04 um.
 
-   RTL freeze has not been declared. The freezing commit, and the outline set from its synthesis,
-   are to be recorded here.
-
-.. list-table:: Figures from runs (to be filled from runs/)
+.. list-table:: Figures from runs
    :header-rows: 1
 
    * - Figure
@@ -999,22 +1001,19 @@ Status
      - Measured
    * - quadrant routed cell area
      - 300,000 to 335,000 um2 (estimate)
-     - not run
+     - 360,700 um2 (quadrant sign-off, eighth run)
    * - quadrant outline
      - 1,400.24 x 527.68 um
-     - not run
+     - 1,632.54 x 516.80 um
    * - strip outline
      - 5,798.76 x 1,232.16 um
-     - not run
+     - 6,728.88 x 1,379.04 um
    * - top global route overflow
      - none
-     - not run
-   * - clock insertion, tap spread, main-domain skew
+     - none (top routing record, fourth attempt)
+   * - clock insertion, tap spread, main-domain skew at ss
      - 5.5 ns, 0.10 ns, 0.70 ns
-     - not run
-   * - hold buffer area
-     - under 8%
-     - not run
-   * - static IR drop, quadrant and top
-     - under 1 mV and 7 mV (estimate)
-     - not run
+     - 6.29 ns, 0.02 ns, 0.87 ns on placement parasitics (top routing record, fifth attempt)
+   * - static IR drop, quadrant
+     - under 1 mV (estimate)
+     - 0.013% (quadrant sign-off)

@@ -170,3 +170,101 @@ because the flow moved to the wider quadrant (fourth attempt) while it ran.
    * - antenna nets left for detailed routing
      - 73
      - 14
+
+Fourth attempt: the wider quadrant, two RTL changes and a re-timed tree
+-----------------------------------------------------------------------
+
+The flow took the quadrant sized for 48% utilization (1,632.54 x 516.80 um), which widened the
+strip to 6,728.88 x 1,379.04 um (4.88 to 1). Two RTL changes answered the setup misses of the
+earlier tops. The crossbar reads a registered copy of the bank allocator's owner table, so that
+the lending logic stays beside the table, and the event builder adds each marker's count one cycle
+after its pop, from registers (commit 6e21625). The tree stage held the taps back to the leaf
+trees' mean, and hold was repaired again after the antenna diodes at global route.
+
+At the tree stage, on placement parasitics and the quadrant's Liberty, the tap report passed:
+insertion 5.718 ns, taps within 16 ps, skew 0.600 ns at ss (0.239 ns at ff). Global route had no
+overflow, and setup and hold were met on ``clk`` (+0.39 ns, +0.05 ns); only a ``scan_en`` path
+that the flow's constraints time missed (-0.06 ns). Detailed routing reached 0 violations, with
+antenna rounds of 180, 33, 13, 10, 5 and 3 nets. Route repair found setup +0.594 ns and hold
++0.016 ns on the extracted wires, and the repair that it then ran changed no cell.
+
+Sign-off of this top (commit eccf6a1 flow) failed three checks, and flat timing failed at ss:
+
+.. code-block:: text
+
+    FAIL  electrical   slew/func/ss_100C_1v60: 82 pins over; worst u_ring_master.ring_tx_data[3]$_DFF_P_/CLK 2.715 ns (at most 1)
+                       capacitance/func/ss_100C_1v60: worst ring_clk 498.4 fF (at most 353.4)
+    FAIL  slack        output_setup/shift/ss_100C_1v60: -0.55251 ns, u_ring_master.ring_tx_data[1]$_DFF_P_/Q to ring_tx_data[1]
+    FAIL  ir           drop/VDD: 2.4613 % (at most 2), 44.3 mV at input18801 (508.3, 1368.16)
+                       drop/VSS: 2.0747 % (at most 2), 37.3 mV at input19072 (5677.78, 1365.44)
+    PASS  lvs          11 of 11 items passed, 1040 s
+    flat timing func ss_100C_1v60: FAIL, 3 negative slacks
+        setup -0.980 ns, out_ready to u_event_builder.out_data[16]
+        hold  -0.680 ns, u_bank_allocator.bank_grant_id[6] to u_quadrant_2/bank_grant_id_q[0]
+        setup -0.147 ns, u_quadrant_0/u_ring_writer.wr_data[29] to u_bank_0.u_sram
+
+Causes:
+
+- The quadrant's Liberty views had no wire delay. The view step extracted the routed quadrant and
+  wrote its SPEF, but the extraction does not annotate the timer, so ``write_timing_model`` timed
+  the partition without wires. Its clock tree path read 1.29 to 1.71 ns at ss, where flat timing
+  put the flip-flops 2.1 to 2.7 ns behind the pin. The top's tree matched its own registers to the
+  short figure, and the tap hold-back made the gap larger, so the partitions' registers arrived up
+  to 2.4 ns after the top's. The tap report, which read the same view, could not see it.
+- The tree builder moves the driver of a net that it is given to the middle of that net's sinks.
+  The ``ring_clk`` root buffer placed beside the pin ended at (2,609, 607) um, and the port drove
+  the long net again.
+- The ring master's output registers were placed at x = 4,580 to 4,744 um, toward quadrant 3 where
+  the ring returns, 4.6 mm from their pins. Their path to the pins took 7 ns of repeaters, which the
+  shift mode's 50 ns period with the 40 ns ring budget does not leave, and their ``ring_clk``
+  leaf net spanned 2.7 mm with 19 antenna diodes (2.7 ns clock edge at ss).
+- The drop rose along the met4 straps from the bottom edge through the bands and the memory row
+  (28 mV at y = 700 um), and reached 44 mV over the partitions and the column strip.
+
+Fixes in the flow (commit 109accf): the view step reads its SPEF back before writing the views and
+writes the measured insertion of the partition (2.11 to 2.72 ns at ss), which the tree and the tap
+report now read; an arm of repeaters from beside the ``ring_clk`` pin to the root buffer after the
+tree is built; every register that drives an output port seeded beside its pin before global
+placement (42 registers); met4 straps of 3.2 um in place of 1.6 um.
+
+Fifth attempt: the tree against the measured partition insertion
+------------------------------------------------------------------
+
+With views that carry their wires, the partitions' registers sit 2.11 to 2.72 ns behind their
+pins at ss, and the taps were no longer held back. The tap report then showed what the earlier
+views had hidden. Three tree stages were run on the same placement:
+
+.. list-table:: Tap report at ss, placement parasitics
+   :header-rows: 1
+
+   * - Tree stage
+     - Insertion (ns)
+     - Tap spread (ns)
+     - Main-domain skew (ns)
+     - Latest top flip-flops
+   * - measured insertion, hold-back with delay cells (commit 109accf)
+     - 6.642
+     - 0.030
+     - 1.216
+     - owner-table copy, behind a leaf level on 0.89 pF
+   * - clock-net repair by wire length, clock buffers alone for the hold-back
+     - 6.642
+     - 0.028
+     - 1.214
+     - the same
+   * - wide leaf-tree levels split into groups of four (commit 877a981)
+     - 6.294
+     - 0.020
+     - 0.866
+     - event builder receive slots of quadrant 3
+
+At ff the last stage gives 2.323 ns, 0.007 ns and 0.300 ns. The partitions alone reach 6.06 ns at
+ss (tap 3.34 ns, then 2.72 ns inside), so the insertion target cannot be met by the top's leaf
+trees alone: the trunk and splits take 3.3 ns against the plan's 3.0 ns, and the partition's tree
+2.72 ns against 2.5 ns. The skew counts from the earliest partition register, taken with the early
+derate (3.32 + 2.11 ns), so it is the more pessimistic reading.
+
+The repair of the clock nets by slew (``repair_clock_nets`` against 0.22 ns) inserted 2 buffers on
+one long wire and did not touch the 0.89 pF level, which has many short branches. The split of such
+levels (eight nets, loads spread over 616 to 2,344 um) moved the latest top registers 0.35 ns
+earlier.

@@ -25,8 +25,13 @@ report_check_types -scenes slow -max_delay -format slack_only
 report_check_types -scenes fast -min_delay -format slack_only
 
 # The repair runs only where the extracted top misses setup or hold, or breaks a slew or load
-# limit, since every repair costs a detailed route.
+# limit, since every repair costs a detailed route. Setup is judged as in the functional mode,
+# with scan_en and test_mode at 0: left free, paths from scan_en missed by up to 1.6 ns that no
+# mode times, and their repair stopped with RSZ-0074. Hold keeps them free for the shift paths.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_slack [worst_slack -max]
+report_check_types -scenes slow -max_delay -format slack_only
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_slack [worst_slack -min]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -53,7 +58,9 @@ if {$needs_repair} {
     repair_design
   }
   if {$setup_slack < 0} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
   unset_dont_use [get_lib_cells $delay_cells]
   if {$hold_slack < 0} {
