@@ -268,3 +268,59 @@ The repair of the clock nets by slew (``repair_clock_nets`` against 0.22 ns) ins
 one long wire and did not touch the 0.89 pF level, which has many short branches. The split of such
 levels (eight nets, loads spread over 616 to 2,344 um) moved the latest top registers 0.35 ns
 earlier.
+
+Sixth attempt: routed top with the frozen RTL (commit 41227ad)
+---------------------------------------------------------------
+
+The last tree stage was routed. Global route had no overflow and met hold on both clocks; its setup
+misses were paths from ``scan_en``, which only the flow's constraints time. Detailed routing reached
+0 violations, with antenna rounds of 185, 39, 18, 8 and 4 nets. Route repair first stopped with
+RSZ-0074 while repairing those ``scan_en`` paths (setup -1.576 ns in the flow's view). It now judges
+setup with ``scan_en`` and ``test_mode`` at 0 (setup +0.449 ns), and repaired only hold (-0.033 ns
+on ``ring_clk``, one buffer), after which the top routed with 0 violations and 0 antenna nets.
+
+Sign-off (``make top-signoff``, 8 threads), as far as it had run when this record was written:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  electrical   slew/func/ss_100C_1v60: 33 pins over; worst u_bank_2.u_sram/clk0 1.591 ns (at most 1)
+    FAIL  clocks       slew/func/tt_025C_1v80: 708.56 ps (at most 150), quadrant_ring_rst_n[1]$_DFF_P_/CLK; 223 of 1917 pins over
+                       port_skew/shift/ss_100C_1v60/ring_clk: 2.131 ns (at most 1.5), quadrant_ring_rst_n[2]$_DFF_P_/CLK
+
+DRC and LVS were still running. Flat timing (``make flat-timing``) met setup in both modes at both
+corners. Its one miss in each run is hold at the ``ring_tx_valid`` output (-0.102 ns at ss,
+-0.066 ns at ff), whose register now sits at its pin. The tap report on the extracted top:
+
+.. code-block:: text
+
+    ss  insertion 6.871 ns (6.0)   tap spread 0.131 ns (0.100)   skew 1.065 ns (0.7)   FAIL
+    ff  insertion 2.551 ns         tap spread 0.055 ns           skew 0.375 ns          pass
+
+Routing added 0.1 ns of spread between the taps (the right-hand taps 3.78 and 3.82 ns, the left
+3.69 and 3.71 ns). The SRAM clock pins and the slow clock pins at tt follow from the hold-back
+buffers and the split groups, which were placed at their loads' middle and then legalized away
+from the memories. These, the ``ring_clk`` reset registers far from their tree, and the output
+hold at ``ring_tx_valid`` are the next work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of eccf6a1
+     - Top of 41227ad
+   * - sign-off slack, worst
+     - -0.553 ns (ring output in shift)
+     - all 42 items pass
+   * - static drop, VDD / VSS
+     - 2.46% / 2.07%
+     - within 2%
+   * - ``ring_clk`` at its port
+     - 498.4 fF
+     - not over its limit
+   * - flat timing
+     - setup -0.980 ns, hold -0.680 ns
+     - setup met, hold -0.102 ns

@@ -172,3 +172,19 @@ Runs
      - 0
      - 0 after each route, 10 antenna nets after two rounds
      - not recorded
+   * - top, wider quadrant, owner copy, pipelined count, fourth attempt (hit_buffer_routing)
+     - sign-off: FAIL electrical, slack, clocks, ir; DRC and LVS pass
+     - +0.594 (flow view, extracted), -0.553 at sign-off (shift output)
+     - 0
+     - +0.016 (ff)
+     - 0
+     - 0 routing, 0 antenna nets, DRC clean
+     - not recorded
+   * - top, views with wires, arm to ring root, output registers at pins, sixth attempt (hit_buffer_routing)
+     - sign-off: slack, ir pass; FAIL electrical, clocks
+     - +0.449 (flow view, extracted); sign-off slack passes
+     - 0
+     - -0.033 repaired (ff)
+     - 0
+     - 0 routing, 0 antenna nets, DRC running
+     - not recorded

@@ -9,46 +9,47 @@ trigger names, up to 500 crossings (12.5 us) later. The top merges the four matc
 events on a 32-bit valid/ready output, and an 8-bit register ring on its own 10 MHz clock passes
 through all five blocks.
 
-![placed top](runs/hit_buffer_placed.png)
+![routed top](runs/hit_buffer_routed.png)
 
-The placed top: quadrants 0 to 3 along the top edge, the crossbar band under them, banks 0 to 5
-in a row, the control block at the left end (6,042.6 x 1,379.0 um).
+The routed top (met1 to met5): quadrants 0 to 3 along the top edge, the crossbar band under them,
+banks 0 to 5 in a row, the control block at the left end (6,728.9 x 1,379.0 um, commit 41227ad).
 
 ## Status
 
-The design is not signed off. The quadrant is taken to GDS by the flow and gives SIGNOFF PASS on
-its own (run quadrant_signoff, fifth run, on the flow of d6cd8c1), with every check of the command
-in both modes at the slow, typical and fast corners. The top has been routed to GDS once, as a
-development database from an earlier tree stage (run hit_buffer_routing): it routes with no
-violation and passes LVS, routing, grid, placement, macros and levels, and its misses (antennas,
-setup in the bank allocator, a tie net across the banks, the `ring_clk` root, tree net names) have
-fixes in the flow that have not yet been routed. The committed flow's top has no GDS, so there is
-no full `signoff run` of the top, no DRC of the top and no flat timing. RTL freeze has not been
-declared. What is open besides the table stands in `signoff/pending`.
+The design is not signed off. The quadrant gives SIGNOFF PASS on its own at the core sized for 48%
+utilization (run quadrant_signoff, eighth run, commit eccf6a1). The top of commit 41227ad is routed
+to GDS with the frozen RTL and passes setup and hold in both modes at every corner, IR drop, routing,
+antennas, grid, equivalence, crossings, gate simulation and the function group at sign-off. It
+fails the electrical check (SRAM clock pin slew, 1.59 ns at ss) and the clock check (clock slew at
+tt, 223 of 1,917 pins over 150 ps; `ring_clk` port skew in shift). DRC and LVS of this top had not
+finished when these figures were taken; on the previous top (commit eccf6a1) both passed. The RTL is
+frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands in
+`signoff/pending`, and the run records are in runs/hit_buffer_routing.rst.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | d6cd8c1, quadrant_signoff, fifth run (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 41227ad, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
-| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.078 ns, hold +0.049 ns | d6cd8c1, quadrant_signoff, fifth run | met |
-| Top sign-off, both modes | SIGNOFF PASS | development top: setup -0.926 ns, hold -0.005 ns, 3 antenna nets, slew and clock misses; LVS and routing pass | cdf8f5f scripts on a 6da2e35 tree, hit_buffer_routing | open |
-| Partition utilization | 48% | 52.4% routed with taps (50.7% without) in the committed flow; 46.86% with every design check passing on branch quadrant-wider-core | d6cd8c1 and b537465, quadrant_signoff, fifth and seventh runs | open until the flow takes that core |
-| Channels between partitions | at most 40 um | 39.56 um each | 5fef234, top placement, `make targets` | met |
+| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns | eccf6a1, quadrant_signoff, eighth run | met |
+| Top sign-off, both modes | SIGNOFF PASS | slack, IR, routing, antennas pass; electrical and clocks fail | 41227ad, hit_buffer_routing, sixth attempt | open |
+| Flat timing, both levels, extracted, both modes and corners | no negative slack | setup met everywhere; one hold miss, `ring_tx_valid` output, -0.102 ns at ss, -0.066 ns at ff | 41227ad, `make flat-timing` | open |
+| Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant_signoff, eighth run | met |
+| Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 41227ad, `make top-check-floorplan` | met |
+| Channels between partitions | at most 40 um | 39.56 um each | 41227ad, top floorplan | met |
 | Quadrant size | about 15,000 cells planned | 26,632 cells synthesized (limit's bar 45,000) | c3efbbb, quadrant synthesis | over the plan |
-| Top size | about 12,000 cells as placed | 7,658 synthesized | 5fef234, top synthesis | not yet placed count |
-| Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | d6cd8c1, quadrant_signoff, fifth run | met |
-| Mutants caught, top | 85% of 30, 70% of 20 | at least 26 of 30, 16 of 20 | 8b07862, function group | met |
-| Coverage, quadrant | 90% of lines and branches | 99.4% and 98.7% | d6cd8c1, quadrant_signoff, fifth run | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.15 ns at ss, 1.90 ns at ff (estimate, before routing) | 0a877fb, hit_buffer_routing, third attempt (`make top-tap-report`) | met before routing |
-| Arrivals at the four partition taps | within 100 ps | 38 ps at ss, 13 ps at ff (estimate, before routing) | 0a877fb, hit_buffer_routing, third attempt | met before routing |
-| Main-domain skew | at most 0.7 ns | 0.83 ns at ss, 0.30 ns at ff (estimate, before routing); top flip-flops from 4.39 to 5.15 ns | 0a877fb, hit_buffer_routing, third attempt | open |
-| Hold buffers | under 8% of cell area | quadrant 0.80%; assembled 0.72% with the unrouted top | be7055f, quadrant_signoff, `make targets` | open until the top is routed |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013% (VDD), 0.008% (VSS); top not run | d6cd8c1, quadrant_signoff, fifth run | open |
-| DRC, LVS, antennas, routing | none | quadrant clean; development top: LVS and routing clean, 3 antenna nets, DRC not run | d6cd8c1, quadrant_signoff; hit_buffer_routing | open at the top |
+| Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant_signoff | met |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
+| Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 6.871 ns at ss, 2.551 ns at ff (extracted) | 41227ad, `make top-tap-report-final` | missed |
+| Arrivals at the four partition taps | within 100 ps | 131 ps at ss, 55 ps at ff (extracted) | 41227ad, `make top-tap-report-final` | missed at ss |
+| Main-domain skew | at most 0.7 ns | 1.065 ns at ss, 0.375 ns at ff (extracted) | 41227ad, `make top-tap-report-final` | missed at ss |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013%; top within 2% at sign-off | eccf6a1 quadrant; 41227ad top sign-off | met |
+| Hold buffers | under 8% of cell area | not measured on this top (`make targets` not run) | | open |
+| DRC, LVS | none | quadrant clean; top of eccf6a1 clean; top of 41227ad not finished | eccf6a1; hit_buffer_routing | open |
 
-The top's clock figures come from the tree stage with placement parasitics and the routed
-quadrant's views, so they are estimates until the tap report runs on the extracted top
-(`make top-tap-report-final`).
+Clock figures are read by the project's tap report with late (5% derated) arrivals at ss. The
+partitions' registers are taken 2.11 to 2.72 ns behind their pins, as measured in the quadrant's
+own database.
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
 
