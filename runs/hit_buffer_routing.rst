@@ -279,7 +279,7 @@ RSZ-0074 while repairing those ``scan_en`` paths (setup -1.576 ns in the flow's 
 setup with ``scan_en`` and ``test_mode`` at 0 (setup +0.449 ns), and repaired only hold (-0.033 ns
 on ``ring_clk``, one buffer), after which the top routed with 0 violations and 0 antenna nets.
 
-Sign-off (``make top-signoff``, 8 threads), as far as it had run when this record was written:
+Sign-off (``make top-signoff``, 8 threads):
 
 .. code-block:: text
 
@@ -291,7 +291,15 @@ Sign-off (``make top-signoff``, 8 threads), as far as it had run when this recor
     FAIL  clocks       slew/func/tt_025C_1v80: 708.56 ps (at most 150), quadrant_ring_rst_n[1]$_DFF_P_/CLK; 223 of 1917 pins over
                        port_skew/shift/ss_100C_1v60/ring_clk: 2.131 ns (at most 1.5), quadrant_ring_rst_n[2]$_DFF_P_/CLK
 
-DRC and LVS were still running. Flat timing (``make flat-timing``) met setup in both modes at both
+The run ended with DRC and LVS passing:
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 1044 s
+    PASS  drc          3 of 3 items passed, 1634 s
+    SIGNOFF FAIL hit_buffer (not signed off): 28 passed; failed: clocks, electrical
+
+Flat timing (``make flat-timing``) met setup in both modes at both
 corners. Its one miss in each run is hold at the ``ring_tx_valid`` output (-0.102 ns at ss,
 -0.066 ns at ff), whose register now sits at its pin. The tap report on the extracted top:
 

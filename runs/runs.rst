@@ -181,10 +181,10 @@ Runs
      - 0 routing, 0 antenna nets, DRC clean
      - not recorded
    * - top, views with wires, arm to ring root, output registers at pins, sixth attempt (hit_buffer_routing)
-     - sign-off: slack, ir pass; FAIL electrical, clocks
+     - sign-off: 28 checks pass; FAIL electrical, clocks
      - +0.449 (flow view, extracted); sign-off slack passes
      - 0
      - -0.033 repaired (ff)
      - 0
-     - 0 routing, 0 antenna nets, DRC running
+     - 0 routing, 0 antenna nets, DRC clean
      - not recorded

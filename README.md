@@ -20,9 +20,9 @@ The design is not signed off. The quadrant gives SIGNOFF PASS on its own at the 
 utilization (run quadrant_signoff, eighth run, commit eccf6a1). The top of commit 41227ad is routed
 to GDS with the frozen RTL and passes setup and hold in both modes at every corner, IR drop, routing,
 antennas, grid, equivalence, crossings, gate simulation and the function group at sign-off. It
-fails the electrical check (SRAM clock pin slew, 1.59 ns at ss) and the clock check (clock slew at
-tt, 223 of 1,917 pins over 150 ps; `ring_clk` port skew in shift). DRC and LVS of this top had not
-finished when these figures were taken; on the previous top (commit eccf6a1) both passed. The RTL is
+passes DRC and LVS, and 28 checks in all. It fails only the electrical check (SRAM clock pin slew,
+1.59 ns at ss) and the clock check (clock slew at tt, 223 of 1,917 pins over 150 ps; `ring_clk`
+port skew in shift). The RTL is
 frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands in
 `signoff/pending`, and the run records are in runs/hit_buffer_routing.rst.
 
@@ -31,7 +31,7 @@ frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands 
 | Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 41227ad, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
 | Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns | eccf6a1, quadrant_signoff, eighth run | met |
-| Top sign-off, both modes | SIGNOFF PASS | slack, IR, routing, antennas pass; electrical and clocks fail | 41227ad, hit_buffer_routing, sixth attempt | open |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: clocks, electrical | 41227ad, hit_buffer_routing, sixth attempt | open |
 | Flat timing, both levels, extracted, both modes and corners | no negative slack | setup met everywhere; one hold miss, `ring_tx_valid` output, -0.102 ns at ss, -0.066 ns at ff | 41227ad, `make flat-timing` | open |
 | Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant_signoff, eighth run | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 41227ad, `make top-check-floorplan` | met |
@@ -45,7 +45,7 @@ frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands 
 | Main-domain skew | at most 0.7 ns | 1.065 ns at ss, 0.375 ns at ff (extracted) | 41227ad, `make top-tap-report-final` | missed at ss |
 | Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013%; top within 2% at sign-off | eccf6a1 quadrant; 41227ad top sign-off | met |
 | Hold buffers | under 8% of cell area | not measured on this top (`make targets` not run) | | open |
-| DRC, LVS | none | quadrant clean; top of eccf6a1 clean; top of 41227ad not finished | eccf6a1; hit_buffer_routing | open |
+| DRC, LVS | none | quadrant and top clean | eccf6a1 quadrant sign-off; 41227ad top sign-off | met |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals at ss. The
 partitions' registers are taken 2.11 to 2.72 ns behind their pins, as measured in the quadrant's
