@@ -723,6 +723,15 @@ of trunk and splits take 2.76 ns, or 2.90 ns with the 5% derate. Stages every 0.
 3.1 ns, so the stage spacing is part of the budget. In the partition a clock gate stage alone takes
 0.55 to 0.9 ns at ss, which leaves about 1.6 ns for the tap buffers and the leaf tree.
 
+Sign-off holds every clock pin to 150 ps of edge at tt, about 0.21 ns at ss. A clkbuf_16 meets
+that up to about 0.12 pF, some 650 um of met5, so the built tree has a stage at most every 650 um
+and a buffer at the foot of each riser, since a partition's ``clk`` pin alone loads 62 fF. That is
+13 stages from the corner pin to a tap, about 5.0 ns at ss on placement estimates, against 3.7 ns
+for the first built tree with stages of up to 2 mm, whose edges broke the limit. With the
+partition's own 2.0 to 2.5 ns the insertion target of 6.0 ns is missed, and the miss is listed
+with its figure. The tree's buffers are fixed at
+free sites near their planned places before legalizing, so that the logic moves around them.
+
 .. list-table:: Main-domain skew budget
    :header-rows: 1
 

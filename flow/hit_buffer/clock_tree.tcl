@@ -3,6 +3,7 @@ source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
 source flow/common/clock_insertion.tcl
+source flow/hit_buffer/clock_repair.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/3_place.odb
@@ -77,19 +78,18 @@ set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 
 # Every branch point has one clkbuf_16 for each arm leaving it, so a buffer drives one arm and
-# never its sibling. Long arms get repeaters at equal steps of at most stage_length. A stage takes
-# about 0.55 ns at ss with 1 mm of met5 and 0.8 ns with 1.9 mm, so fewer, longer stages are faster.
+# never its sibling. Long arms get repeaters at equal steps of at most stage_length. Stages of up
+# to 2 mm were faster, but left a 0.3 ns edge at ss and broke the 150 ps limit at tt. A clkbuf_16
+# keeps its edge within 0.20 ns at ss up to about 0.12 pF, some 650 um of met5. Each tap arm ends
+# with a buffer at the foot of its riser, since the partition's clk pin alone loads 62 fF.
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set stage_length 2000.0
+set stage_length 650.0
 set tree_instances {}
 set tree_nets {}
 
 proc place_buffer {name x y input} {
-  set x [expr {max($::core_margin_x, $::site_width * round($x / $::site_width))}]
-  set y [expr {$::core_margin_y + $::row_height * round(($y - $::core_margin_y) / $::row_height)}]
   set inst [odb::dbInst_create $::block $::tree_master $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
+  place_clock_cell $inst $x $y
   [$inst findITerm A] connect $input
   # the net takes a name of its own: a SPEF node such as clk_root:1 would read as a pin of the
   # buffer clk_root if the net had the buffer's name, and the net would lose its wires
@@ -140,7 +140,8 @@ set tap_nets {}
 foreach inst $quadrants x $tap_x index {0 1 2 3} {
   set junction [lindex $junctions [expr {$index / 2}]]
   set junction_x [lindex $split_x [expr {$index / 2}]]
-  set tap [arm clk_tap_$index $junction [list [list $junction_x [expr {$trunk_y + $row_height}]] [list $x $trunk_y] [list $x $tap_y]]]
+  set riser [arm clk_tap_$index $junction [list [list $junction_x [expr {$trunk_y + $row_height}]] [list $x $trunk_y]]]
+  set tap [place_buffer clk_tap_${index}_riser $x [expr {$trunk_y + $row_height}] $riser]
   [dict get $partition_pins $inst] connect $tap
   lappend tap_nets $tap
 }
@@ -158,8 +159,9 @@ foreach iterm $leaf_pins {
 }
 puts "clock tree: [llength $tree_instances] buffers, taps at x [join [lmap x $tap_x {format %.1f $x}] {, }] um, trunk at y [format %.1f $trunk_y] um"
 
-# trunk and splits at double width and spacing on met4 and met5
-create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+# Trunk and splits at double spacing on met4 and met5. The wire's resistance is small beside the
+# driver's, so a double width only added capacitance.
+create_ndr -name clock_trunk -spacing {met4:met5 *2}
 foreach net $tree_nets {
   if {$net ni [dict values $leaf_nets]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -183,6 +185,7 @@ set ring_box [$ring_port getBBox]
 set ring_x [ord::dbu_to_microns [$ring_box xMin]]
 set ring_y [ord::dbu_to_microns [$ring_box yMin]]
 set ring_root [place_buffer clk_ring_root [expr {$ring_x + 2.0}] $ring_y $ring_port_net]
+[$block findInst clk_ring_root] setPlacementStatus PLACED
 foreach iterm $ring_loads {
   $iterm disconnect
   $iterm connect $ring_root
@@ -211,20 +214,24 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# The builder left a leaf-tree level driving 0.89 pF (a 1.3 ns edge at ss), and sign-off holds every
-# clock pin to 150 ps at tt, about 0.22 ns at ss. The long clock nets below the branch buffers are
-# repaired against that, with the trunk, the splits and the taps left as scripted.
-set clock_slew_limit 0.22
-set scripted_nets [get_nets [lmap net $tree_nets {$net getName}]]
+# The builder left a leaf-tree level driving 0.89 pF (a 1.3 ns edge at ss). The long clock nets
+# below the branch buffers get repeaters every 750 um, with the trunk, the splits and the taps left
+# as scripted. The repair's own wire length, from the slew limit, came to 3.5 mm. The length stays
+# above the scripted stages, since a dont_touch net that it would buffer stops it (RSZ-3006).
+# The nets from the branch buffers and the ring root to the builder's roots are repaired too, since
+# the builder can put its root far from them.
+set scripted_names [lmap net $tree_nets {
+  expr {[regexp {^clk_(leaf_(left|right)|ring_root)_net$} [$net getName]] ? [continue] : [$net getName]}
+}]
+set scripted_nets [get_nets $scripted_names]
 set_dont_touch $scripted_nets
 set_max_transition $clock_slew_limit [all_clocks] -clock_path
-repair_clock_nets
+repair_clock_nets -max_wire_length 750
 unset_dont_touch $scripted_nets
 
 # That repair goes by wire length only. A level of the builder's leaf trees that fans out to many
 # branch buffers across the band (15 of them on 0.89 pF) is split by x into groups of four, each
 # behind a buffer at its middle.
-set scripted_names [lmap net $tree_nets {$net getName}]
 set groups 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] in $scripted_names} continue
@@ -255,16 +262,9 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 
 source flow/common/partition_insertion.tcl
-source flow/common/hold_back.tcl
 
-# Delay cells driving a group of flip-flops broke the clock slew limit, so the top holds back with
-# clock buffers alone, in more stages.
-set hold_back_cells {
-  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-}
-
-# Each leaf tree as a whole first, to the partitions' mean on its side, then each memory clock
-# pin, which the builder clocks early as a macro sink.
+# Each leaf tree as a whole first, against the partitions' mean on its side, then each memory clock
+# pin, which the builder can clock early as a macro sink, and each early group.
 set partition_offset [dict get [partition_insertion $::env(QUADRANT_INSERTION_SLOW)] mean]
 set partition_masters [lmap inst $quadrants {$inst getMaster}]
 set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
@@ -282,7 +282,7 @@ set tap_pins [lmap inst $quadrants {get_pins [$inst getName]/clk}]
 set leaf_mean [mean_arrival $top_sinks]
 puts [format "clock tree: top registers and memories at %.3f ns, partition registers at %.3f ns" \
   $leaf_mean [expr {[mean_arrival $tap_pins] + $partition_offset}]]
-hold_back clk_tap_hold_0 [lindex $tap_pins 0] \
+hold_back_clock clk_tap_hold_0 [lindex $tap_pins 0] \
   [list apply {{pin offset} {expr {[get_property $pin arrival_max_rise] + $offset}}} [lindex $tap_pins 0] $partition_offset] $leaf_mean
 # the cells in front of tap 0, walked back from its pin and then put in insertion order
 set tap_cells {}
@@ -303,6 +303,7 @@ foreach pin [lrange $tap_pins 1 end] index {1 2 3} {
   foreach cell $tap_cells stage [lsearch -all $tap_cells *] {
     insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name clk_tap_hold_${index}_$stage -net_name clk_tap_hold_${index}_${stage}_net
+    place_clock_cell [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst] {*}$location
   }
 }
 estimate_parasitics -placement
@@ -325,10 +326,12 @@ foreach side {left right} indexes {{0 1} {2 3}} {
       lappend memory_pins $pin
     }
   }
-  hold_back clk_match_$side [get_pins clk_leaf_$side/A] [list mean_arrival $side_sinks] $target
+  # The whole leaf tree is held back only until its latest pin reaches the target, since the memory
+  # pins came 0.5 ns late when it was held back to its mean. Early groups follow on their own.
+  hold_back_clock clk_match_$side [get_pins clk_leaf_$side/A] [list max_arrival $side_sinks] $target
   foreach pin $memory_pins {
     set name clk_match_[string map {. _ / _} [get_full_name $pin]]
-    hold_back $name $pin [list get_property $pin arrival_max_rise] $target
+    hold_back_clock $name $pin [list get_property $pin arrival_max_rise] $target
   }
 
   # Over half the strip the builder leaves some flip-flops up to 0.9 ns early, those near its
@@ -349,7 +352,7 @@ foreach side {left right} indexes {{0 1} {2 3}} {
   }
   dict for {driver pins} $clusters {
     if {[mean_arrival $pins] < $target - 0.1} {
-      hold_back clk_match_[string map {. _ \\ {} [ _ ] _} $driver] $pins [list mean_arrival $pins] $target
+      hold_back_clock clk_match_[string map {. _ \\ {} [ _ ] _} $driver] $pins [list mean_arrival $pins] $target
     }
   }
 
@@ -359,10 +362,43 @@ foreach side {left right} indexes {{0 1} {2 3}} {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin arrival_max_rise] < $target - 0.25} {
       set name clk_match_[string map {. _ / _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
-      hold_back $name $pin [list get_property $pin arrival_max_rise] $target
+      hold_back_clock $name $pin [list get_property $pin arrival_max_rise] $target
     }
   }
 }
+# The top's ring registers are held back to the partitions' ring registers, since a port register
+# of ring_clk came 2.1 ns before their mean in shift, where the limit is 1.5 ns.
+set ring_offset [dict get [partition_insertion $::env(QUADRANT_INSERTION_SLOW) ring_clk] mean]
+set ring_partition_pins [lmap inst $quadrants {get_pins [$inst getName]/ring_clk}]
+set ring_target [expr {[mean_arrival $ring_partition_pins] + $ring_offset}]
+set ring_sinks {}
+foreach pin [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "is_clock==1"] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] ni $partition_masters} {
+    lappend ring_sinks $pin
+  }
+}
+puts [format "clock tree: top ring registers at %.3f ns, partition ring registers at %.3f ns" [mean_arrival $ring_sinks] $ring_target]
+set clusters {}
+foreach pin $ring_sinks {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne ""} {
+    dict lappend clusters [[$driver getInst] getName] $pin
+  }
+}
+dict for {driver pins} $clusters {
+  if {[mean_arrival $pins] < $ring_target - 0.1} {
+    hold_back_clock clk_ring_match_[string map {. _ \\ {} [ _ ] _} $driver] $pins [list mean_arrival $pins] $ring_target
+  }
+}
+foreach pin $ring_sinks {
+  if {[get_property $pin arrival_max_rise] < $ring_target - 0.25} {
+    set name clk_ring_match_[string map {. _ / _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+    hold_back_clock $name $pin [list get_property $pin arrival_max_rise] $ring_target
+  }
+}
+
+# every clock net below the scripted ones within the slew limit
+repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
 report_clock_insertion clk
 report_clock_insertion ring_clk
 

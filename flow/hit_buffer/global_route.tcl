@@ -2,6 +2,7 @@ source flow/hit_buffer/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
+source flow/hit_buffer/clock_repair.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/4_cts.odb
@@ -21,6 +22,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # signal. The lower layers keep some room for the router's later passes.
 set_global_routing_layer_adjustment met1 $met1_adjustment
 set_global_routing_layer_adjustment met2-met5 $upper_adjustment
+
+# the scripted tree's nets, which keep their stages
+set scripted_nets [lmap net [[ord::get_db_block] getNets] {
+  expr {[regexp {^clk_(root|split_(left|right)|tap_\d|ring_feed)(_\d+|_riser)?_net$} [$net getName]] ? [$net getName] : [continue]}
+}]
 
 # Without -allow_congestion the router stops on overflow.
 global_route -congestion_report_file $build/5_grt_congestion.rpt -verbose
@@ -43,6 +49,7 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 # on leaf clock nets delay their registers, so hold is repaired again too.
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_clock_slew $clock_slew_limit $scripted_nets {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

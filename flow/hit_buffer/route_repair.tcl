@@ -2,6 +2,7 @@ source flow/hit_buffer/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
+source flow/hit_buffer/clock_repair.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/6_route.odb
@@ -36,9 +37,29 @@ set hold_slack [worst_slack -min]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
-set needs_repair [expr {$setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical]}]
-puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, repair %s" $setup_slack $hold_slack \
-  [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [expr {$needs_repair ? "run" : "skipped"}]]
+set clock_over {}
+foreach net [clock_network_nets] {
+  if {[net_driver $net] ne "" && [worst_load_slew $net] > $clock_slew_limit} {
+    lappend clock_over [$net getName]
+  }
+}
+
+# Routing spread the taps by 0.1 ns where the tree stage had them within 6 ps. The last stage in
+# front of each tap drives only the riser and the partition's clk pin, so its size trims the
+# tap's arrival by up to about 0.15 ns without a new wire.
+set tap_pins [lsort [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "quadrant" ? "[$inst getName]/clk" : [continue]}
+}]]
+proc tap_arrivals {} {
+  return [lmap name $::tap_pins {get_property [get_pins $name] arrival_max_rise}]
+}
+set arrivals [tap_arrivals]
+set tap_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "route repair: taps at %s ns, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] {, }] $tap_spread]
+
+set needs_repair [expr {$setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
+puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, %d clock nets over %.2f ns, repair %s" $setup_slack $hold_slack \
+  [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [llength $clock_over] $clock_slew_limit [expr {$needs_repair ? "run" : "skipped"}]]
 
 if {$needs_repair} {
   # cells as they stand, so that the nets of every cell that the repair adds, sizes or moves are found
@@ -46,6 +67,30 @@ if {$needs_repair} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Each tap's last stage is sized so that the taps come as near as they can to the latest one at
+  # its fastest, with the pin's edge within the clock slew limit.
+  if {$tap_spread > 0.05} {
+    set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    set drivers [lmap name $tap_pins {[net_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst}]
+    foreach driver $drivers {
+      replace_cell [$driver getName] [lindex [get_lib_cells */[lindex $sizes 0]] 0]
+    }
+    set target [tcl::mathfunc::max {*}[tap_arrivals]]
+    foreach driver $drivers name $tap_pins {
+      set best [lindex $sizes 0]
+      foreach size $sizes {
+        replace_cell [$driver getName] [lindex [get_lib_cells */$size] 0]
+        if {[get_property [get_pins $name] arrival_max_rise] > $target + 0.02 || [pin_slew [get_pins $name]] > $clock_slew_limit} break
+        set best $size
+      }
+      replace_cell [$driver getName] [lindex [get_lib_cells */$best] 0]
+      puts [format "route repair: %s driven by %s, %s, at %.3f ns" $name [$driver getName] $best [get_property [get_pins $name] arrival_max_rise]]
+    }
+    set arrivals [tap_arrivals]
+    puts [format "route repair: taps trimmed to %s ns, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] {, }] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
   }
 
   # Only the repairs that a miss calls for are run. Rebuffering for setup or slew stopped on a
@@ -63,6 +108,11 @@ if {$needs_repair} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   unset_dont_use [get_lib_cells $delay_cells]
+  # Clock drivers are sized up on the extracted wires. Nets that the repair adds have no
+  # parasitics until the next extraction, which sign-off and the final report make.
+  if {[llength $clock_over]} {
+    repair_clock_slew $clock_slew_limit {} list
+  }
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $hold_margin
   }

@@ -35,13 +35,15 @@ if {$source eq "final"} {
 }
 write_timing_model -library_name quadrant_$::corner_name($corner) -cell_name quadrant $build/abstract/quadrant_$corner.lib
 
-# insertion from the clk pin to every flip-flop on clk, for the top's tree
-set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"]
-set early [lmap pin $sinks {get_property $pin arrival_min_rise}]
-set late [lmap pin $sinks {get_property $pin arrival_max_rise}]
+# insertion from each clock pin to its flip-flops, for the top's trees
 set channel [open $build/abstract/quadrant_${corner}_insertion.txt w]
-puts $channel [format "clk %d %.4f %.4f %.4f" [llength $sinks] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
-  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+foreach clock {clk ring_clk} {
+  set sinks [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"]
+  set early [lmap pin $sinks {get_property $pin arrival_min_rise}]
+  set late [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  puts $channel [format "%s %d %.4f %.4f %.4f" $clock [llength $sinks] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+}
 close $channel
 
 if {$corner eq "slow"} {
