@@ -91,7 +91,6 @@ proc hold_back_clock {name load_pins measure target} {
   for {set stage 0} {$stage < 16 && $target - $arrival >= 0.1} {incr stage} {
     insert_buffer -buffer_cell [lindex $::hold_back_cells 0] -load_pins $load_pins -location $location \
       -buffer_name ${name}_$stage -net_name ${name}_${stage}_net
-    estimate_parasitics -placement
     set inst [[net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]] getInst]
     set low 0
     set high [expr {[llength $::hold_back_cells] - 1}]
@@ -172,6 +171,8 @@ proc repair_clock_slew {limit scripted estimate} {
       }
     }
     if {$long} {
+      # resized drivers leave their nets without parasitics, which stops the repair (EST-0104)
+      {*}$estimate
       if {[llength $scripted_nets]} {
         set_dont_touch $scripted_nets
       }
