@@ -68,13 +68,18 @@ proc clock_network_nets {} {
   return [dict values $nets]
 }
 
-# Clock pins that arrive early are held back by buffers in front of them, one stage at a time,
-# until they are within 0.1 ns of their target. Each stage is inserted at the loads' middle as the
-# strongest buffer and then given the slowest cell of the list that keeps the pins within 0.05 ns
-# past the target and their edge within the clock slew limit, since a weak stage in front of a
-# memory clock pin left a 1.59 ns edge there. Arrivals are at the slow corner.
+# Clock pins that arrive early are held back until they are within 0.1 ns of their target. The
+# first stage goes in front of the pins at their middle, as the slowest clock buffer that keeps
+# their edge within the clock slew limit, since a weak stage in front of a memory clock pin left a
+# 1.59 ns edge there. Further stages go in front of that one, where they drive a single input, so
+# delay buffers of up to 0.9 ns can serve. Each stage is the slowest cell of its list that keeps the
+# pins within 0.05 ns past the target. Arrivals are at the slow corner.
 set hold_back_cells {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+}
+set hold_back_delay_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 
 proc hold_back_clock {name load_pins measure target} {
@@ -88,18 +93,20 @@ proc hold_back_clock {name load_pins measure target} {
   set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
   set arrival [{*}$measure]
+  set stage_pins $load_pins
+  set cells $::hold_back_cells
   for {set stage 0} {$stage < 16 && $target - $arrival >= 0.1} {incr stage} {
-    insert_buffer -buffer_cell [lindex $::hold_back_cells 0] -load_pins $load_pins -location $location \
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $stage_pins -location $location \
       -buffer_name ${name}_$stage -net_name ${name}_${stage}_net
-    set inst [[net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]] getInst]
+    set inst [[net_driver [[sta::sta_to_db_pin [lindex $stage_pins 0]] getNet]] getInst]
     set low 0
-    set high [expr {[llength $::hold_back_cells] - 1}]
+    set high [expr {[llength $cells] - 1}]
     set best 0
     while {$low <= $high} {
       set middle [expr {($low + $high) / 2}]
-      replace_cell [$inst getName] [lindex [get_lib_cells */[lindex $::hold_back_cells $middle]] 0]
+      replace_cell [$inst getName] [lindex [get_lib_cells */[lindex $cells $middle]] 0]
       estimate_parasitics -placement
-      set slew [tcl::mathfunc::max {*}[lmap pin $load_pins {pin_slew $pin}]]
+      set slew [tcl::mathfunc::max {*}[lmap pin $stage_pins {pin_slew $pin}]]
       if {[{*}$measure] <= $target + 0.05 && $slew <= $::clock_slew_limit} {
         set best $middle
         set low [expr {$middle + 1}]
@@ -107,26 +114,30 @@ proc hold_back_clock {name load_pins measure target} {
         set high [expr {$middle - 1}]
       }
     }
-    replace_cell [$inst getName] [lindex [get_lib_cells */[lindex $::hold_back_cells $best]] 0]
+    replace_cell [$inst getName] [lindex [get_lib_cells */[lindex $cells $best]] 0]
     place_clock_cell $inst {*}$location
     estimate_parasitics -placement
     set arrival [{*}$measure]
+    if {$stage == 0} {
+      set stage_pins [get_pins [$inst getName]/A]
+      set cells $::hold_back_delay_cells
+      set location [lmap value [lrange [[$inst findITerm A] getAvgXY] 1 2] {ord::dbu_to_microns $value}]
+    }
     if {$arrival > $target + 0.05} break
   }
   puts [format "clock tree: %s at %.3f ns against %.3f ns after %d stages" $name $arrival $target $stage]
 }
 
-# Clock nets whose loads see an edge over the limit: a buffer driver is sized up to clkbuf_16.
-# Long nets then get repeaters from repair_clock_nets every 750 um, beyond the scripted stages,
-# and short nets with many loads are split by x into two groups behind a
-# clkbuf_16 each. Splitting a long net that way only moved its wire in front of the new buffers
-# (0.6 ns edges at ss). Scripted nets are left as they are and only reported. The estimate
-# command refreshes the parasitics after each change.
+# Clock nets whose loads see an edge over the limit: a buffer driver that legalizing may move is
+# sized up to clkbuf_16, and a net of at most 400 um with many loads is split by x into two groups
+# behind a clkbuf_16 each. Splitting a longer net that way only moved its wire in front of the new
+# buffers (0.6 ns edges at ss), so those nets, and the scripted ones, are only reported. Calling
+# repair_clock_nets here stopped the stage with EST-0104. The estimate command refreshes the
+# parasitics after each round.
 proc repair_clock_slew {limit scripted estimate} {
   set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   set resized 0
   set groups 0
-  set scripted_nets [get_nets -quiet $scripted]
   for {set round 0} {$round < 3} {incr round} {
     set over {}
     foreach net [clock_network_nets] {
@@ -136,14 +147,16 @@ proc repair_clock_slew {limit scripted estimate} {
       }
     }
     if {![llength $over]} break
-    set long 0
+    set changed 0
     foreach net $over {
       set driver [[net_driver $net] getInst]
       set master [[$driver getMaster] getName]
       if {[regexp {__(clkbuf|buf)_\d+$} $master] && $master ne [lindex $sizes end]} {
-        $driver setPlacementStatus PLACED
-        replace_cell [$driver getName] [lindex [get_lib_cells */[lindex $sizes end]] 0]
-        incr resized
+        if {[$driver getPlacementStatus] ne "FIRM"} {
+          replace_cell [$driver getName] [lindex [get_lib_cells */[lindex $sizes end]] 0]
+          incr resized
+          incr changed
+        }
         continue
       }
       set loads [lsort -integer -index 0 [lmap iterm [net_loads $net] {
@@ -155,11 +168,7 @@ proc repair_clock_slew {limit scripted estimate} {
       lappend xs $driver_x
       lappend ys $driver_y
       set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-      if {$span > 400.0} {
-        incr long
-        continue
-      }
-      if {[llength $loads] < 2} continue
+      if {$span > 400.0 || [llength $loads] < 2} continue
       set half [expr {([llength $loads] + 1) / 2}]
       foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
@@ -168,19 +177,10 @@ proc repair_clock_slew {limit scripted estimate} {
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name clk_slew_$groups -net_name clk_slew_${groups}_net
         incr groups
+        incr changed
       }
     }
-    if {$long} {
-      # resized drivers leave their nets without parasitics, which stops the repair (EST-0104)
-      {*}$estimate
-      if {[llength $scripted_nets]} {
-        set_dont_touch $scripted_nets
-      }
-      repair_clock_nets -max_wire_length 750
-      if {[llength $scripted_nets]} {
-        unset_dont_touch $scripted_nets
-      }
-    }
+    if {!$changed} break
     {*}$estimate
   }
   set left {}

@@ -398,6 +398,8 @@ foreach pin $ring_sinks {
 }
 
 # every clock net below the scripted ones within the slew limit
+estimate_parasitics -placement
+write_db $build/4_cts_balanced.odb
 repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
 report_clock_insertion clk
 report_clock_insertion ring_clk
