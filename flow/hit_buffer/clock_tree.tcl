@@ -261,6 +261,10 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# every clock net below the scripted ones within the slew limit before the balancing
+repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
+estimate_parasitics -placement
+
 source flow/common/partition_insertion.tcl
 
 # Each leaf tree as a whole first, against the partitions' mean on its side, then each memory clock
@@ -397,7 +401,7 @@ foreach pin $ring_sinks {
   }
 }
 
-# every clock net below the scripted ones within the slew limit
+# and again after it
 estimate_parasitics -placement
 write_db $build/4_cts_balanced.odb
 repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
