@@ -294,3 +294,36 @@ SIGNOFF PASS with the seventh run's figures, now recorded in runs/signoff.csv:
 
     figures: ... cell_area_um2=3.607e+05 ... setup_slack_ns=0.10612 hold_slack_ns=0.04057 ...
     SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Ninth run: rebuilt on an empty build folder
+-------------------------------------------
+
+The quadrant was built again from a clean build folder on another machine with the flow of the
+eighth run (the quadrant's scripts and RTL are unchanged since commit eccf6a1; only its view step
+now also writes the ``ring_clk`` insertion). Synthesis to routing took about 1 h 50 min at six
+threads, most of it in the detailed route and its antenna rounds. ``make quadrant-signoff RECORD=1``
+gave the same figures as the eighth run, so the pinned thread count repeats the database:
+
+.. code-block:: text
+
+    figures: ... cell_area_um2=3.607e+05 ... setup_slack_ns=0.10612 hold_slack_ns=0.04057 ...
+    SIGNOFF PASS quadrant: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The views written from this database give the top these insertions from the partition's pins to
+its registers (``quadrant_*_insertion.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns, least, most, mean)
+     - ``ring_clk`` (ns, least, most, mean)
+   * - ss
+     - 2.113, 2.725, 2.512
+     - 0.599, 0.702, 0.675
+   * - tt
+     - 1.189, 1.538, 1.396
+     - 0.346, 0.410, 0.392
+   * - ff
+     - 0.787, 1.014, 0.919
+     - 0.238, 0.281, 0.269
