@@ -1,14 +1,22 @@
 .PHONY: top-cts top-tap-report top-tap-report-final
 
-# scripted H-tree to the partition taps, leaf trees, ring_clk, then repair
+# scripted H-tree to the partition taps, leaf trees, ring_clk, balanced to the partitions
 top-cts: $(TOP)/4_cts.odb
 
-$(TOP)/4_cts.key: $(TOP)/3_place.odb FORCE
+$(TOP)/4_cts_balanced.key: $(TOP)/3_place.odb FORCE
 	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/clock_tree.tcl flow/hit_buffer/clock_repair.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
 		flow/common/clock_insertion.tcl flow/common/cells.tcl flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(TOP_SDC) $(TOP_SDC_SOURCED)
 
+$(TOP)/4_cts_balanced.odb: $(TOP)/4_cts_balanced.key
+	$(TOP_OPENROAD) -log $(TOP)/4_cts_balanced.log flow/hit_buffer/clock_tree.tcl
+
+# clock slew repair, then setup and hold repair
+$(TOP)/4_cts.key: $(TOP)/4_cts_balanced.odb FORCE
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/cts_repair.tcl flow/hit_buffer/clock_slew.tcl flow/hit_buffer/clock_repair.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
+		flow/common/clock_insertion.tcl flow/common/cells.tcl flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(TOP_SDC) $(TOP_SDC_SOURCED)
+
 $(TOP)/4_cts.odb: $(TOP)/4_cts.key
-	$(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/hit_buffer/clock_tree.tcl
+	$(TOP_OPENROAD) -log $(TOP)/4_cts.log flow/hit_buffer/cts_repair.tcl
 
 # Tap arrivals, insertion and skew at each corner, one session a corner. Both corners are
 # reported before the target fails, and the report is kept only when both pass.

@@ -225,7 +225,7 @@ set scripted_names [lmap net $tree_nets {
 }]
 set scripted_nets [get_nets $scripted_names]
 set_dont_touch $scripted_nets
-set_max_transition $clock_slew_limit [all_clocks] -clock_path
+set_max_transition $hold_back_slew_limit [all_clocks] -clock_path
 repair_clock_nets -max_wire_length 750
 unset_dont_touch $scripted_nets
 
@@ -259,10 +259,6 @@ foreach net [$block getNets] {
   }
   puts [format "clock tree: %s, %d loads over %.0f um, split into groups of four" [$net getName] [llength $loads] $span]
 }
-estimate_parasitics -placement
-
-# every clock net below the scripted ones within the slew limit before the balancing
-repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
 estimate_parasitics -placement
 
 source flow/common/partition_insertion.tcl
@@ -401,41 +397,9 @@ foreach pin $ring_sinks {
   }
 }
 
-# and again after it
+# The balanced tree is a stage of its own, since its hold-back takes most of the stage's time and the
+# slew repair after it is judged on a fresh estimate.
 estimate_parasitics -placement
+report_clock_insertion clk
+report_clock_insertion ring_clk
 write_db $build/4_cts_balanced.odb
-repair_clock_slew $clock_slew_limit $scripted_names {estimate_parasitics -placement}
-report_clock_insertion clk
-report_clock_insertion ring_clk
-
-# setup with plain cells, then hold with the delay cells as well
-set delay_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}
-set_dont_use [get_lib_cells $delay_cells]
-repair_design
-repair_timing -setup -repair_tns 100
-unset_dont_use [get_lib_cells $delay_cells]
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-optimize_mirroring
-check_placement
-global_connect
-
-# timing at the slow corner, hold at both
-estimate_parasitics -placement
-report_clock_insertion clk
-report_clock_insertion ring_clk
-report_check_types -scenes slow -max_delay -format slack_only
-report_check_types -scenes slow -min_delay -format slack_only
-report_check_types -scenes fast -min_delay -format slack_only
-report_tns -max
-report_tns -min
-report_checks -path_delay max -corner slow -format full_clock_expanded -group_path_count 5
-report_checks -path_delay min -corner fast -format full_clock_expanded -group_path_count 5
-report_design_area
-
-set faults [expr {[check_constrained] + [check_supplies] + [check_macros]}]
-write_db $build/4_cts.unchecked.odb
-if {$faults} {
-  error "cts: $faults faults, database kept as 4_cts.unchecked.odb"
-}
-file rename -force $build/4_cts.unchecked.odb $build/4_cts.odb

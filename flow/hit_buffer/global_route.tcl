@@ -2,7 +2,7 @@ source flow/hit_buffer/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
-source flow/hit_buffer/clock_repair.tcl
+source flow/hit_buffer/clock_slew.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/4_cts.odb
@@ -49,7 +49,7 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 # on leaf clock nets delay their registers, so hold is repaired again too.
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_clock_slew $clock_slew_limit $scripted_nets {estimate_parasitics -global_routing}
+repair_clock_slew $clock_slew_limit $scripted_nets {estimate_parasitics -global_routing} 0
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

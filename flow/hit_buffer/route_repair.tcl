@@ -2,7 +2,7 @@ source flow/hit_buffer/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
-source flow/hit_buffer/clock_repair.tcl
+source flow/hit_buffer/clock_slew.tcl
 
 set build $::env(BUILD_DIR)
 read_db $build/6_route.odb
@@ -111,7 +111,7 @@ if {$needs_repair} {
   # Clock drivers are sized up on the extracted wires. Nets that the repair adds have no
   # parasitics until the next extraction, which sign-off and the final report make.
   if {[llength $clock_over]} {
-    repair_clock_slew $clock_slew_limit {} list
+    repair_clock_slew $clock_slew_limit {} list 0
   }
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $hold_margin
