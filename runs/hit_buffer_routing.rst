@@ -332,3 +332,64 @@ hold at ``ring_tx_valid`` are the next work.
    * - flat timing
      - setup -0.980 ns, hold -0.680 ns
      - setup met, hold -0.102 ns
+
+Seventh attempt: a tree within the clock slew limit (commit 2710eff)
+--------------------------------------------------------------------
+
+The sixth attempt failed sign-off's clock check (708.56 ps of edge at tt against 150 ps, 223 of
+1,917 pins over; ``ring_clk`` port skew 2.131 ns in shift against 1.5 ns) and its electrical check
+(``u_bank_2.u_sram/clk0`` 1.591 ns at ss against 1 ns). Its build folder was lost with the machine,
+so the diagnosis rests on the recorded lines and on a rebuild. With a clkbuf_16 every 2 mm the
+scripted stages themselves carried 0.3 ns edges at ss, which is about 0.2 ns at tt. The hold-back
+chose the slowest buffer that met its arrival and never looked at the edge, so a clkbuf_2 drove a
+memory clock pin over a long wire after legalizing moved it away. The top's ``ring_clk`` registers
+were clocked from the stock tree alone, about 2 ns before the partitions' ring registers.
+
+Changes to the tree stage, tried on a scratch build with views from the quadrant's tree stage and
+then run on the rebuilt quadrant:
+
+* Scripted stages every 650 um at most, with a buffer at the foot of each riser (the partition's
+  ``clk`` pin loads 62 fF), and the trunk rule at double spacing only. Stages of 650 um take
+  0.42 to 0.48 ns at ss, so the corner pin to a tap takes 13 stages and about 5.0 ns, against
+  3.7 ns for the sixth attempt's five stages.
+* Tree buffers and hold-back cells fixed at a free site near their place before legalizing. A
+  hold-back cell in front of a branch buffer had been legalized 330 um away.
+* Hold-back: one clock buffer in front of the pins, chosen within 0.20 ns of edge at ss, then
+  delay buffers in front of it. This took about 2 stages a group where clock buffers alone took
+  4 to 6, and the stage ran in about 35 minutes.
+* The leaf trees are held back until their latest pin, not their mean, reaches the partitions'
+  mean, since the memory pins came 0.5 ns late the other way.
+* The top's ``ring_clk`` registers are held back to the partitions' ring registers, whose
+  insertion the quadrant's views now give (0.675 ns at ss).
+* The tree stage is split in two. ``4_cts_balanced`` builds and balances the tree, and ``4_cts``
+  sizes clock buffers up where an edge is over 0.22 ns at ss and repairs setup and hold.
+
+Three repairs of the clock slew were tried after the balancing and dropped. Splitting long nets at
+their loads' middle only moved the wire in front of the new buffers (0.6 ns edges at ss).
+``repair_clock_nets`` inside the repair loop stopped with EST-0104, and so did ``insert_buffer``
+after a resized cell that was not yet estimated. Splits and halfway repeaters in six rounds took the
+clock pins below 150 ps at tt but the top's clock pins from 7.8 to 10.7 ns at ss:
+
+.. code-block:: text
+
+    clock slew repair: 17 drivers sized up, 386 groups split, ...
+    clock clk all   sinks  1805  insertion min 4.390 mean 8.639 max 10.708 ns  skew 6.318 ns
+
+so the repair stage now only sizes buffers up (17 of them, 37 nets still over 0.22 ns at ss). The balanced database of this run was written by
+the tree stage of commit 32fca74, whose steps up to that point are those of the committed
+``clock_tree.tcl``; the stage key was written for the committed scripts and the repair stage was
+run from it, so the 40 minutes of balancing were not run a second time.
+
+Tap report on the tree stage (placement parasitics):
+
+.. code-block:: text
+
+    ss  insertion 7.888 ns (6.0)   tap spread 0.034 ns (0.100)   skew 0.759 ns (0.7)   FAIL
+    ff  insertion 2.985 ns         tap spread 0.013 ns           skew 0.311 ns          pass
+
+Clock pin edges at tt on the same database, read with the typical Liberty and placement
+estimates by a scratch script outside the flow: 226 of 2,932 pins over 150 ps, the worst 244 ps
+(memory hold-back inputs on one builder leaf net, and the memory clock pins behind the repair's
+long-wire buffers), against 708.56 ps worst in the sixth attempt's sign-off. Three of the four
+``quadrant_ring_rst_n`` registers arrive 6.5 to 8.1 ns at ss, against about 5.1 ns for the ring's mean,
+so the ``ring_clk`` port skew in shift is expected to stay over its limit.
