@@ -17,12 +17,12 @@ banks 0 to 5 in a row, the control block at the left end (6,728.9 x 1,379.0 um, 
 ## Status
 
 The design is not signed off. The quadrant gives SIGNOFF PASS on its own at the core sized for 48%
-utilization (run quadrant_signoff, eighth run, commit eccf6a1). The top of commit 41227ad is routed
-to GDS with the frozen RTL and passes setup and hold in both modes at every corner, IR drop, routing,
-antennas, grid, equivalence, crossings, gate simulation and the function group at sign-off. It
-passes DRC and LVS, and 28 checks in all. It fails only the electrical check (SRAM clock pin slew,
-1.59 ns at ss) and the clock check (clock slew at tt, 223 of 1,917 pins over 150 ps; `ring_clk`
-port skew in shift). The RTL is
+utilization, and a rebuild from an empty build folder gave the same figures (run quadrant_signoff,
+ninth run). The top of commit 41227ad was routed to GDS and passed 28 checks at sign-off, among
+them setup and hold in both modes at every corner, DRC and LVS. It failed the electrical check
+(SRAM clock pin slew, 1.59 ns at ss) and the clock check (clock slew at tt, 223 of 1,917 pins over
+150 ps; `ring_clk` port skew in shift). The flow since commit 2710eff builds the tree within the
+clock slew limit, at the cost of insertion (run hit_buffer_routing, seventh attempt). The RTL is
 frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands in
 `signoff/pending`, and the run records are in runs/hit_buffer_routing.rst.
 
@@ -40,9 +40,9 @@ frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands 
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant_signoff | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
 | Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 6.871 ns at ss, 2.551 ns at ff (extracted) | 41227ad, `make top-tap-report-final` | missed |
-| Arrivals at the four partition taps | within 100 ps | 131 ps at ss, 55 ps at ff (extracted) | 41227ad, `make top-tap-report-final` | missed at ss |
-| Main-domain skew | at most 0.7 ns | 1.065 ns at ss, 0.375 ns at ff (extracted) | 41227ad, `make top-tap-report-final` | missed at ss |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 6.871 ns at ss, 2.551 ns at ff (extracted); 7.888 ns at ss, 2.985 ns at ff (tree stage, placement estimates) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed |
+| Arrivals at the four partition taps | within 100 ps | 131 ps at ss, 55 ps at ff (extracted); 34 ps at ss, 13 ps at ff (tree stage) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed at ss when extracted |
+| Main-domain skew | at most 0.7 ns | 1.065 ns at ss, 0.375 ns at ff (extracted); 0.759 ns at ss, 0.311 ns at ff (tree stage) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed at ss |
 | Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013%; top within 2% at sign-off | eccf6a1 quadrant; 41227ad top sign-off | met |
 | Hold buffers | under 8% of cell area | not measured on this top (`make targets` not run) | | open |
 | DRC, LVS | none | quadrant and top clean | eccf6a1 quadrant sign-off; 41227ad top sign-off | met |
