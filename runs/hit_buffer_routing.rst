@@ -393,3 +393,49 @@ estimates by a scratch script outside the flow: 226 of 2,932 pins over 150 ps, t
 long-wire buffers), against 708.56 ps worst in the sixth attempt's sign-off. Three of the four
 ``quadrant_ring_rst_n`` registers arrive 6.5 to 8.1 ns at ss, against about 5.1 ns for the ring's mean,
 so the ``ring_clk`` port skew in shift is expected to stay over its limit.
+
+The routed top of this attempt (``make top-final top-spef`` at commit 2710eff):
+
+* Global route without overflow (21.29% of the resources used). Its setup misses, down to
+  -3.14 ns, are paths from ``scan_en``, which only the flow's constraints time.
+* Detailed route with 0 violations, antenna rounds of 209, 34, 12, 7, 2 and 0 nets.
+* Route repair on the extracted wires: setup +0.374 ns with ``scan_en`` and ``test_mode`` at 0,
+  hold -0.036 ns, 48 clock nets over 0.22 ns at ss. Ten cells were added, sized or moved and the
+  top routed again with 0 violations and 0 antenna nets. The taps came 0.083 ns apart, so the tap
+  trim kept clkbuf_16 at every riser (a clkbuf_8 overshot the latest tap).
+
+Tap report on the extracted top (``make top-tap-report-final``):
+
+.. code-block:: text
+
+    ss  insertion 8.419 ns (6.0)   tap spread 0.080 ns (0.100)   skew 0.882 ns (0.7)   FAIL
+    ff  insertion 3.187 ns         tap spread 0.031 ns           skew 0.343 ns          pass
+
+The taps are at 5.42 to 5.50 ns at ss, 0.4 ns later than the estimate of the tree stage, since
+the extracted stages are slower.
+
+Flat timing across both levels (``make flat-timing``) now passes in both modes at both corners.
+The hold miss at ``ring_tx_valid`` is gone, since the top's ring registers are now clocked with
+the partitions' ring registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, ss
+     - +0.134
+     - +0.255
+   * - func, ff
+     - +4.888
+     - +0.033
+   * - shift, ss
+     - +6.699
+     - +0.255
+   * - shift, ff
+     - +8.645
+     - +0.033
+
+Scan flush through every chain passes at both levels (``make scan-flush-quadrant``,
+``make scan-flush-top``).
