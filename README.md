@@ -12,7 +12,7 @@ through all five blocks.
 ![routed top](runs/hit_buffer_routed.png)
 
 The routed top (met1 to met5): quadrants 0 to 3 along the top edge, the crossbar band under them,
-banks 0 to 5 in a row, the control block at the left end (6,728.9 x 1,379.0 um, commit 41227ad).
+banks 0 to 5 in a row, the control block at the left end (6,728.9 x 1,379.0 um, commit 2710eff, seventh attempt).
 
 ## Status
 
