@@ -18,34 +18,35 @@ banks 0 to 5 in a row, the control block at the left end (6,728.9 x 1,379.0 um, 
 
 The design is not signed off. The quadrant gives SIGNOFF PASS on its own at the core sized for 48%
 utilization, and a rebuild from an empty build folder gave the same figures (run quadrant_signoff,
-ninth run). The top of commit 41227ad was routed to GDS and passed 28 checks at sign-off, among
-them setup and hold in both modes at every corner, DRC and LVS. It failed the electrical check
-(SRAM clock pin slew, 1.59 ns at ss) and the clock check (clock slew at tt, 223 of 1,917 pins over
-150 ps; `ring_clk` port skew in shift). The flow since commit 2710eff builds the tree within the
-clock slew limit, at the cost of insertion (run hit_buffer_routing, seventh attempt). The RTL is
+ninth run). The top of commit 2710eff is routed to GDS and passes 28 checks at sign-off, among
+them setup and hold in both modes at every corner, IR drop, DRC and LVS, and flat timing across
+both levels passes. It fails the clock check (clock slew at tt, 70 of 1,917 pins over 150 ps;
+`ring_clk` port skew in shift at the quadrants' ring reset registers) and the electrical check
+(8 port buffer inputs behind the partitions' scan outputs). Its tree meets the tap target and
+misses insertion and skew (run hit_buffer_routing, seventh attempt). The RTL is
 frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands in
 `signoff/pending`, and the run records are in runs/hit_buffer_routing.rst.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 41227ad, top sign-off (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 2710eff, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
 | Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns | eccf6a1, quadrant_signoff, eighth run | met |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: clocks, electrical | 41227ad, hit_buffer_routing, sixth attempt | open |
-| Flat timing, both levels, extracted, both modes and corners | no negative slack | setup met everywhere; one hold miss, `ring_tx_valid` output, -0.102 ns at ss, -0.066 ns at ff | 41227ad, `make flat-timing` | open |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: clocks (clock slew 197.32 ps at tt, 70 of 1,917 pins; `ring_clk` port skew 2.078 ns in shift), electrical (8 port buffer inputs, worst 1.353 ns at ss) | 2710eff, hit_buffer_routing, seventh attempt | open |
+| Flat timing, both levels, extracted, both modes and corners | no negative slack | setup +0.134 ns, hold +0.033 ns at worst | 2710eff, `make flat-timing` | met |
 | Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant_signoff, eighth run | met |
-| Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 41227ad, `make top-check-floorplan` | met |
-| Channels between partitions | at most 40 um | 39.56 um each | 41227ad, top floorplan | met |
+| Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
+| Channels between partitions | at most 40 um | 39.56 um each | 2710eff, `make targets` | met |
 | Quadrant size | about 15,000 cells planned | 26,632 cells synthesized (limit's bar 45,000) | c3efbbb, quadrant synthesis | over the plan |
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant_signoff | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
 | Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 6.871 ns at ss, 2.551 ns at ff (extracted); 7.888 ns at ss, 2.985 ns at ff (tree stage, placement estimates) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed |
-| Arrivals at the four partition taps | within 100 ps | 131 ps at ss, 55 ps at ff (extracted); 34 ps at ss, 13 ps at ff (tree stage) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed at ss when extracted |
-| Main-domain skew | at most 0.7 ns | 1.065 ns at ss, 0.375 ns at ff (extracted); 0.759 ns at ss, 0.311 ns at ff (tree stage) | 41227ad, `make top-tap-report-final`; 2710eff, `make top-tap-report` | missed at ss |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | quadrant 0.013%; top within 2% at sign-off | eccf6a1 quadrant; 41227ad top sign-off | met |
-| Hold buffers | under 8% of cell area | not measured on this top (`make targets` not run) | | open |
-| DRC, LVS | none | quadrant and top clean | eccf6a1 quadrant sign-off; 41227ad top sign-off | met |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 8.419 ns at ss, 3.187 ns at ff (extracted); best 6.871 ns at ss on 41227ad, whose tree broke the clock slew limit | 2710eff, `make top-tap-report-final` | missed |
+| Arrivals at the four partition taps | within 100 ps | 80 ps at ss, 31 ps at ff (extracted) | 2710eff, `make top-tap-report-final` | met |
+| Main-domain skew | at most 0.7 ns | 0.882 ns at ss, 0.343 ns at ff (extracted) | 2710eff, `make top-tap-report-final` | missed at ss |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.619% (partition 0.008%, top 1.611%), VSS 1.268% | 2710eff, `make targets` | met |
+| Hold buffers | under 8% of cell area | 0.62% of the assembled block (quadrant 0.65%, top 0.41%) | 2710eff, `make targets` | met |
+| DRC, LVS | none | quadrant and top clean | quadrant_signoff, ninth run; 2710eff top sign-off | met |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals at ss. The
 partitions' registers are taken 2.11 to 2.72 ns behind their pins, as measured in the quadrant's
