@@ -439,3 +439,73 @@ the partitions' ring registers:
 
 Scan flush through every chain passes at both levels (``make scan-flush-quadrant``,
 ``make scan-flush-top``).
+
+Sign-off (``make top-signoff``, 8 threads):
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   slew/func/ss_100C_1v60: 8 pins over; worst output19582/A 1.353 ns (at most 1)
+    FAIL  clocks       slew/func/tt_025C_1v80: 197.32 ps (at most 150), quadrant_ring_rst_n[1]$_DFF_P_/CLK; 70 of 1917 pins over
+                       port_skew/shift/ss_100C_1v60/ring_clk: 2.0782 ns (at most 1.5), quadrant_ring_rst_n[2]$_DFF_P_/CLK at 6.981, mean 4.903
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed, 1017 s
+    PASS  drc          3 of 3 items passed, 1779 s
+    SIGNOFF FAIL hit_buffer (not signed off): 28 passed; failed: clocks, electrical, record
+
+The record check failed because runs/signoff.csv held no row for the top, since the failing runs
+before had not been recorded. The run was repeated with ``RECORD=1`` so that the top's figures
+stand there.
+
+The memory clock pins no longer fail. The clock slew misses fell from 223 pins to 70 and the worst
+from 708.56 to 197.32 ps, at the ``quadrant_ring_rst_n`` registers, which sit beside each
+partition's ring reset pin far from the ``ring_clk`` tree and are reached through six repeaters
+from one split group (6.5 to 8.1 ns at ss on the tree stage). The same registers set the
+``ring_clk`` port skew. The new electrical misses are the port buffers of ``scan_out[13]`` to
+``scan_out[16]``, whose nets run from the partitions' scan outputs to the bottom edge and were not
+buffered by the route repair's ``repair_design``. The next work is to clock those reset registers
+from a branch of their own and hold them back with the rest, and to buffer the partitions' scan
+outputs at placement.
+
+The project's own targets (``make targets``) all pass on this top:
+
+.. code-block:: text
+
+    PASS hold_buffers/assembled     1019 cells, 10217.3 of 1642019.8 um2, 0.62% (under 8%)
+    PASS utilization/quadrant       46.86% with tap cells (at most 48.0%), 45.19% without
+    PASS channels                   widest 39.56 um (at most 40.0 um)
+    PASS ir_drop/VDD                1.6187% (at most 3.0%), 29.137 mV: partition 0.0076% (0.137 mV), top 1.6111% (29.000 mV)
+    PASS ir_drop/VSS                1.2677% (at most 3.0%), 22.837 mV: partition 0.0076% (0.137 mV), top 1.2601% (22.700 mV)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth attempt (41227ad)
+     - Seventh attempt (2710eff)
+   * - clock slew at tt, worst, pins over 150 ps
+     - 708.56 ps, 223
+     - 197.32 ps, 70
+   * - memory clock pin slew at ss
+     - 1.591 ns
+     - within 1 ns
+   * - ``ring_clk`` port skew in shift
+     - 2.131 ns
+     - 2.078 ns
+   * - insertion at ss, extracted
+     - 6.871 ns
+     - 8.419 ns
+   * - tap spread at ss, extracted
+     - 0.131 ns
+     - 0.080 ns
+   * - main-domain skew at ss, extracted
+     - 1.065 ns
+     - 0.882 ns
+   * - flat timing
+     - hold -0.102 ns at ``ring_tx_valid``
+     - met, hold +0.033 ns
+
+``make signoff`` was not run as one command in this session. Its steps were run one by one on the
+same build folder: ``quadrant-final``, ``quadrant-views``, ``top-final``, ``top-spef``,
+``quadrant-signoff``, ``top-signoff``, ``top-tap-report-final``, ``flat-timing``, ``targets``,
+``scan-flush-quadrant`` and ``scan-flush-top``; ``xcheck`` ran in CI.
