@@ -188,3 +188,19 @@ Runs
      - 0
      - 0 routing, 0 antenna nets, DRC clean
      - not recorded
+   * - quadrant, rebuilt from an empty build folder (quadrant_signoff, ninth run)
+     - sign-off, all design checks pass, utilization 46.86%
+     - 0.106 (extracted, func, ss)
+     - 0
+     - 0.041 (ff)
+     - 0
+     - 0
+     - 360,700 (cells)
+   * - top, tree within the clock slew limit, ring registers held back, seventh attempt (hit_buffer_routing)
+     - sign-off: 28 checks pass; FAIL clocks, electrical
+     - +0.374 (flow view, extracted); sign-off slack passes
+     - 0
+     - -0.036 repaired (ff)
+     - 0
+     - 0 routing, 0 antenna nets, DRC clean
+     - 5,346,817 (design area with macros)
