@@ -1022,7 +1022,8 @@ set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,7
      - none (top routing record, fourth attempt)
    * - clock insertion, tap spread, main-domain skew at ss
      - 5.5 ns, 0.10 ns, 0.70 ns
-     - 6.29 ns, 0.02 ns, 0.87 ns on placement parasitics (top routing record, fifth attempt)
+     - 8.42 ns, 0.08 ns, 0.88 ns extracted, with the tree within the clock slew limit (top
+       routing record, seventh attempt)
    * - static IR drop, quadrant
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)
