@@ -454,8 +454,14 @@ Sign-off (``make top-signoff``, 8 threads):
     SIGNOFF FAIL hit_buffer (not signed off): 28 passed; failed: clocks, electrical, record
 
 The record check failed because runs/signoff.csv held no row for the top, since the failing runs
-before had not been recorded. The run was repeated with ``RECORD=1`` so that the top's figures
-stand there.
+before had not been recorded. The run was repeated with ``RECORD=1``. It gave the same two failures,
+with the record check not applicable, and wrote the top's figures (setup slack +0.459 ns, hold
+slack +0.049 ns, 199,221 um2 of cells, 171.3 mW) to runs/signoff.csv:
+
+.. code-block:: text
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hit_buffer (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, faults, record
 
 The memory clock pins no longer fail. The clock slew misses fell from 223 pins to 70 and the worst
 from 708.56 to 197.32 ps, at the ``quadrant_ring_rst_n`` registers, which sit beside each

@@ -32,7 +32,7 @@ frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands 
 | Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 2710eff, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
 | Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns | eccf6a1, quadrant_signoff, eighth run | met |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: clocks (clock slew 197.32 ps at tt, 70 of 1,917 pins; `ring_clk` port skew 2.078 ns in shift), electrical (8 port buffer inputs, worst 1.353 ns at ss) | 2710eff, hit_buffer_routing, seventh attempt | open |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, setup +0.459 ns, hold +0.049 ns; failed: clocks (clock slew 197.32 ps at tt, 70 of 1,917 pins; `ring_clk` port skew 2.078 ns in shift), electrical (8 port buffer inputs, worst 1.353 ns at ss) | 2710eff, hit_buffer_routing, seventh attempt (figures in runs/signoff.csv) | open |
 | Flat timing, both levels, extracted, both modes and corners | no negative slack | setup +0.134 ns, hold +0.033 ns at worst | 2710eff, `make flat-timing` | met |
 | Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant_signoff, eighth run | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
