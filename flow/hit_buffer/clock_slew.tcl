@@ -23,24 +23,43 @@ proc worst_slew {iterms} {
   return $worst
 }
 
-# A net whose clock pins see an edge over the limit gets its driver sized up, and then a clkbuf_8
-# beside each group of those pins away from the driver, a group keeping to sink_group pins and
-# sink_span um. The wire then runs in front of the new buffers, whose inputs are held only to the
-# clock-path limit. Splitting whole nets into halves instead, in the seventh attempt's repair,
-# took 624 splits and left 345 nets over.
+# A net whose clock pins see an edge over the limit, or whose clock tree cells see one over the
+# clock-path limit, gets its driver sized up, and then a buffer beside each group of its loads away
+# from the driver, a group keeping to sink_group loads and sink_span um: a clkbuf_8 for a group of
+# clock pins, a clkbuf_16 for a group that holds tree cells. A group further than repeat_length
+# from the driver is reached through clkbuf_16 repeaters at equal steps of at most repeat_length,
+# laid along its own path, so that no long wire runs in front of the new buffer: in the eighth
+# attempt one builder net drove such buffers from 500 to 3,080 um and handed 1.44 ns to the
+# furthest at ss. A halfway repeater shared by all of a net's loads on one side (the tenth
+# attempt) put every one of them behind it, the memories too. Splitting whole nets into halves
+# instead, in the seventh attempt's repair, took 624 splits and left 345 nets over.
 set sink_group 16
 set sink_span 100.0
+set repeat_length 800.0
+
+proc tree_loads {net} {
+  return [lmap iterm [net_loads $net] {expr {[tree_cell [$iterm getInst]] ? $iterm : [continue]}}]
+}
+
+proc edge_over {net limit} {
+  set sinks [net_sinks $net]
+  if {[llength $sinks] && [worst_slew $sinks] > $limit} {
+    return 1
+  }
+  set tree [tree_loads $net]
+  return [expr {[llength $tree] && [worst_slew $tree] > $::clock_path_limit}]
+}
 
 proc repair_sink_edges {limit scripted} {
   set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   set resized 0
   set local 0
+  set repeaters 0
   for {set round 0} {$round < 3} {incr round} {
     set over {}
     foreach net [clock_network_nets] {
       if {[$net getName] in $scripted || [net_driver $net] eq ""} continue
-      set sinks [net_sinks $net]
-      if {[llength $sinks] && [worst_slew $sinks] > $limit} {
+      if {[edge_over $net $limit]} {
         lappend over $net
       }
     }
@@ -66,7 +85,9 @@ proc repair_sink_edges {limit scripted} {
 
     foreach net $split {
       lassign [lrange [[net_driver $net] getAvgXY] 1 2] driver_x driver_y
-      set points [lsort -real -index 0 [lmap iterm [net_sinks $net] {
+      set driver_x [ord::dbu_to_microns $driver_x]
+      set driver_y [ord::dbu_to_microns $driver_y]
+      set points [lsort -real -index 0 [lmap iterm [net_loads $net] {
         lassign [$iterm getAvgXY] found x y
         list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm
       }]]
@@ -88,10 +109,33 @@ proc repair_sink_edges {limit scripted} {
       foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-        set distance [expr {abs($x - [ord::dbu_to_microns $driver_x]) + abs($y - [ord::dbu_to_microns $driver_y])}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set tree [llength [lmap entry $group {expr {[tree_cell [[lindex $entry 2] getInst]] ? 1 : [continue]}}]]
+        # a group near the driver stays on its net; so does a far group of tree cells whose
+        # edge is within the clock-path limit
         if {[llength $groups] == 1 && $distance < $::sink_span} continue
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap entry $group {sta_pin [lindex $entry 2]}] \
+        if {$tree && $distance <= $::repeat_length} continue
+        set cell [expr {$tree ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+        insert_buffer -buffer_cell $cell -load_pins [lmap entry $group {sta_pin [lindex $entry 2]}] \
           -location [list $x $y] -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
+        # repeaters from the group back towards the driver, along x first from the driver
+        set steps [expr {int(ceil($distance / $::repeat_length))}]
+        set input [get_pins clk_sink_$local/A]
+        for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+          set along [expr {$distance * $step / $steps}]
+          set dx [expr {abs($x - $driver_x)}]
+          if {$along <= $dx} {
+            set px [expr {$driver_x + ($x > $driver_x ? $along : -$along)}]
+            set py $driver_y
+          } else {
+            set px $x
+            set py [expr {$driver_y + ($y > $driver_y ? 1 : -1) * ($along - $dx)}]
+          }
+          insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $input -location [list $px $py] \
+            -buffer_name clk_sink_${local}_repeat_$step -net_name clk_sink_${local}_repeat_${step}_net
+          set input [get_pins clk_sink_${local}_repeat_$step/A]
+          incr repeaters
+        }
         incr local
       }
     }
@@ -101,12 +145,11 @@ proc repair_sink_edges {limit scripted} {
   set left {}
   foreach net [clock_network_nets] {
     if {[net_driver $net] eq ""} continue
-    set sinks [net_sinks $net]
-    if {[llength $sinks] && [worst_slew $sinks] > $limit} {
-      lappend left [format "%s %.3f" [$net getName] [worst_slew $sinks]]
+    if {[edge_over $net $limit]} {
+      lappend left [format "%s %.3f" [$net getName] [worst_load_slew $net]]
     }
   }
-  puts "clock sink edges: $resized drivers sized up, $local buffers beside groups of clock pins, [llength $left] nets with clock pins over [format %.2f $limit] ns: [lrange $left 0 9]"
+  puts "clock sink edges: $resized drivers sized up, $local buffers beside groups of loads, $repeaters repeaters in front of far groups, [llength $left] nets with clock pins over [format %.2f $limit] ns or tree pins over [format %.2f $::clock_path_limit] ns: [lrange $left 0 9]"
   return [llength $left]
 }
 

@@ -17,13 +17,13 @@ source flow/common/parasitics.tcl
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock wires are estimated on met5 across and met4 up and down, where the trunk runs. The leaf
-# nets are short, so the difference to met3 is small there.
-foreach corner $::corners {
-  lassign $::layer_rc($corner,met5) h_res h_cap
-  lassign $::layer_rc($corner,met4) v_res v_cap
-  set_wire_rc -corner $corner -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
-}
+# Clock nets without clock pins (the trunk and the builder's inner levels) are estimated on met3
+# across and met4 up and down, where the router puts them, at the triple width that the clock
+# wire rule below gives every such net of some length. The eighth attempt estimated them on met5,
+# was routed on met3, and its trunk handed on 0.62 ns in place of 0.48 and bank 0 came 0.8 ns
+# later than estimated.
+source flow/hit_buffer/clock_wires.tcl
+clock_wire_rc
 
 # macros by kind, in x order
 set block [ord::get_db_block]
@@ -161,12 +161,11 @@ foreach iterm $leaf_pins {
 }
 puts "clock tree: [llength $tree_instances] buffers, taps at x [join [lmap x $tap_x {format %.1f $x}] {, }] um, trunk at y [format %.1f $trunk_y] um"
 
-# Trunk and splits at double spacing on met4 and met5. The wire's resistance is small beside the
-# driver's, so a double width only added capacitance.
-create_ndr -name clock_trunk -spacing {met4:met5 *2}
+# the trunk and the splits on the clock wire rule
+create_clock_wire_rule
 foreach net $tree_nets {
   if {$net ni [dict values $leaf_nets]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr $::clock_wire_rule -net [$net getName]
   }
 }
 
@@ -269,7 +268,7 @@ estimate_parasitics -placement
 set trunk_names [lmap net $tree_nets {
   expr {[regexp {^clk_(leaf_(left|right)|ring_root)_net$} [$net getName]] ? [continue] : [$net getName]}
 }]
-repair_sink_edges $clock_slew_limit $trunk_names
+repair_sink_edges $hold_back_slew_limit $trunk_names
 estimate_parasitics -placement
 
 source flow/common/partition_insertion.tcl
@@ -423,6 +422,9 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   }
 }
 puts "clock tree: [llength $edge_over] clock pins over [format %.2f $clock_slew_limit] ns at ss: [lrange $edge_over 0 9]"
+
+# every other clock net without clock pins, of some length, on the clock wire rule too
+assign_clock_wire_rule
 
 # The balanced tree is a stage of its own, since its hold-back takes most of the stage's time and the
 # slew repair after it is judged on a fresh estimate.
