@@ -118,9 +118,11 @@ proc repair_sink_edges {limit scripted} {
         set cell [expr {$tree ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
         insert_buffer -buffer_cell $cell -load_pins [lmap entry $group {sta_pin [lindex $entry 2]}] \
           -location [list $x $y] -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
-        # repeaters from the group back towards the driver, along x first from the driver
+        # repeaters from the group back towards the driver, along x first from the driver; each
+        # new cell is found as the driver of the net it drives, since insert_buffer appends a
+        # number to the name it is given
         set steps [expr {int(ceil($distance / $::repeat_length))}]
-        set input [get_pins clk_sink_$local/A]
+        set input [sta_pin [[[net_driver [[lindex $group 0 2] getNet]] getInst] findITerm A]]
         for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
           set along [expr {$distance * $step / $steps}]
           set dx [expr {abs($x - $driver_x)}]
@@ -133,7 +135,7 @@ proc repair_sink_edges {limit scripted} {
           }
           insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $input -location [list $px $py] \
             -buffer_name clk_sink_${local}_repeat_$step -net_name clk_sink_${local}_repeat_${step}_net
-          set input [get_pins clk_sink_${local}_repeat_$step/A]
+          set input [sta_pin [[[net_driver [[sta::sta_to_db_pin $input] getNet]] getInst] findITerm A]]
           incr repeaters
         }
         incr local
