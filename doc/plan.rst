@@ -603,6 +603,11 @@ them as rules, and the review record holds their failing cases.
 Floorplan
 ---------
 
+The strip holds four rows, from the bottom: the bottom band, the SRAM row, the crossbar band and the
+partition row, with a strip of column input buffers above the partitions and the control block at
+the left end. The placements, bands, channels and pins below are read from the routed top by
+``make floorplan-table``, which is run again whenever the top is routed again.
+
 .. list-table:: Regions
    :header-rows: 1
 
@@ -610,54 +615,76 @@ Floorplan
      - Place (um)
      - Contents
    * - partition row
-     - y 693.60 to 1,221.28, quadrant q at x = 39.56 + q x 1,439.80, R0
+     - y 840.48 to 1,357.28, quadrant q at x = 39.56 + q x 1,672.10, R0
      - four quadrants, column pins on their top edges in column order
    * - column input buffers
-     - y above 1,221.28, full width
+     - y 1,357.28 to 1,368.16, full width
      - the top's input buffer of every column port, straight above its quadrant pin
    * - crossbar band
-     - y 533.12 to 693.60, full width
-     - clock trunk and splits, read selects, bank registers, return chains, broadcast, match and
-       allocation repeaters, event builder and allocator at the middle (x 2,600 to 3,200)
+     - y 580.40 to 840.48, full width
+     - clock trunk and splits 80 um under the partitions, read selects, bank registers, return
+       chains, broadcast, match and allocation repeaters, event builder (x 2,516.66 to 4,289.50) and
+       allocator about the middle of the strip
    * - SRAM row
-     - y 106.08 to 533.12
-     - six banks in R0, ``dout1`` facing up, 40 um channels beside every bank
+     - y 163.86 to 580.40
+     - six banks in R0, ``dout1`` facing up, 80.04 um channels between banks 1 to 5
    * - bottom band
-     - y 0 to 106.08, full width
-     - write buses, write selects, scan wiring, output registers at the middle
+     - y 10.88 to 163.86, full width
+     - write buses, write selects under their banks, scan wiring, output registers beside the
+       output pins
    * - control block
-     - x 0 to 358, y 106.08 to 533.12
+     - x 9.66 to 514.28, left of bank 0, and the left end of the crossbar band under quadrant 0
      - trigger queue, crossing counter, ring master, reset synchronizers
+
+.. include:: plan_floorplan.inc
+
+Most cells of a top unit lose the unit's name in flat synthesis, so the unit placement table places
+each unit by its registers and the few other cells that keep the name. The event builder's cells in
+the bottom band are its output registers beside the output pins. Four of the trigger queue's cells
+are its ``hits_present`` flags, one under the middle of each quadrant, where the column pins that
+feed them are nearest. Most of the allocator's named cells sit in the crossbar band near the middle
+of the strip, and the rest are spread from bank 0 to bank 4.
 
 .. list-table:: Banks
    :header-rows: 1
 
    * - Bank
-     - x (um)
+     - Centre x (um)
+     - Under
      - Home of
    * - 0
-     - 398.1 to 1,081.2
-     - quadrant 0 (under its middle)
+     - 855.83
+     - the middle of quadrant 0
+     - quadrant 0
    * - 1
-     - 1,751.5 to 2,434.6
+     - 2,673.75
+     - quadrant 1, 145.82 um right of its middle
      - quadrant 1
    * - 2
-     - 2,514.6 to 3,197.7
-     - spare, at the middle
+     - 3,436.89
+     - the channel between quadrants 1 and 2, 72.45 um right of the middle of the strip
+     - spare
    * - 3
-     - 3,277.7 to 3,960.8
-     - quadrant 2 (under its middle)
+     - 4,200.03
+     - the middle of quadrant 2
+     - quadrant 2
    * - 4
-     - 4,040.8 to 4,723.9
+     - 4,963.17
+     - the channel between quadrants 2 and 3
      - spare
    * - 5
-     - 4,803.9 to 5,487.0
+     - 5,726.31
+     - quadrant 3, 145.82 um left of its middle
      - quadrant 3
 
-Bank 0 sits under the middle of quadrant 0, and banks 1 to 5 follow at a pitch of 763.1 um centred
-on quadrant 2, so every home bank is the one nearest its quadrant and the spares sit between. The
-space between banks 0 and 1 (x 1,081 to 1,752) and right of bank 5 holds top cells and supply
-straps.
+Bank 0 sits under the middle of quadrant 0 and bank 3 under the middle of quadrant 2. Banks 1 to 5
+follow at a pitch of 763.14 um centred on bank 3, one bank and two 40 um channels rounded to the
+site grid, so the channels between them are 80.04 um wide. Every home bank is then the one nearest
+its quadrant's ``clk`` pin. Banks 1 and 5 are 145.82 um from the middles of quadrants 1 and 3, and
+the spares are 908.96 um from them and 763.14 um from the middle of quadrant 2. The gap of
+1,134.82 um between banks 0 and 1 carries the same soft blockage as the channels. It and the
+651.36 um right of bank 5 hold almost no logic, and the top's logic is placed in the bands and the
+control block.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -666,25 +693,30 @@ straps.
      - Pins
    * - top
      - ``col_valid``, ``col_data``, group g straight above its pins on quadrant g / 8
-   * - left
+   * - left, beside the SRAM row
      - ``trig_valid``, ``trig_bcid``, ``trig_bcid_reset``, ``ring_rx_*``, ``ring_tx_*``, ``ring_clk``,
        ``rst_n``, ``ring_rst_n``
-   * - lower-left corner
+   * - left, at the lower-left corner
      - ``clk``
-   * - bottom, middle
+   * - bottom, under the channel between banks 1 and 2, the one nearest the middle
      - ``out_valid``, ``out_data``, ``out_ready``
-   * - bottom, left part
+   * - bottom, under the control block
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
    * - bottom, full width
      - supply, the met4 strap ends
 
 The quadrant has its column pins on its top edge in group order, its ring input on its left edge and
 its ring output on its right edge at the same heights, ``clk`` at the middle of its bottom edge and
-every other pin on its bottom edge (174 pins). On the bottom edge the write pins are centred 334 um
-from the left edge, over the left channel of bank 0 for quadrant 0 and of bank 3 for quadrant 2, and
-within 90 um of a left channel for quadrants 1 and 3. The ring enters quadrant 0 from the control
-block up the left margin, crosses each partition channel at the partition row, and returns from
-quadrant 3 down the right margin and along the crossbar band.
+every other pin on its bottom edge (174 pins). Along the bottom edge from the left come the test,
+reset and broadcast pins, then the write pins (356.73 to 806.61 um from the left corner), ``clk``,
+the read pins, and the allocation and match pins at the right. The write pins of quadrant 0 lie over
+the control block and the left half of bank 0, those of quadrant 1 over the gap between banks 0 and
+1 and the left end of bank 1, those of quadrant 2 over the channel between banks 2 and 3 and the
+left half of bank 3, and those of quadrant 3 over bank 5 from near its left end past its middle.
+Because met1 to met4 are closed over the banks, the write buses reach the bottom band through the
+gaps of the SRAM row. The ring enters quadrant 0 from the control block up the left margin, crosses
+each partition channel at the partition row, and returns from quadrant 3 down the right margin and
+along the crossbar band.
 
 Partitions route on met1 to met4 and the top adds met5. The top's signals cross the partitions only
 on met5.
