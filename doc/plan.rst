@@ -335,21 +335,30 @@ seventh run).
      - 1,400.24 x 527.68
      - 48.0%
 
-The first floorplan takes the top of the estimate, 1,400.24 x 527.68 um, so that the partition
-fits whatever the synthesis reports within the estimate. The outline is set again from the first
-synthesis figure, and the strip height below changes by the same amount.
+The first floorplan took the top of the estimate, 1,400.24 x 527.68 um, so that the partition
+would fit whatever the synthesis reported within the estimate. The outline was set again from the
+synthesis figure as described above, and the strip below is derived from the quadrant's outline of
+1,632.54 x 516.80 um.
 
 Strip width
 ~~~~~~~~~~~
 
-The strip is as wide as the matrix above it. Four partitions of 1,400.24 um with channels of
-39.56 um (86 sites, within the limit of 40 um) between them and at both ends give::
+The strip is as wide as the matrix above it. The floorplan script places the four partitions in a
+row with channels of 39.56 um between them, the widest multiple of two sites (0.92 um) within the
+limit of 40 um, and adds 40 um at each end before rounding the width up to two sites::
 
-    W = 4 x 1,400.24 + 5 x 39.56 = 5,798.76 um
+    W = 4 x 1,632.54 + 3 x 39.56 + 2 x 40 = 6,728.84, rounded up to 6,728.88 um
 
-If the matrix width differs, the partition width is (W - 5 x 39.56) / 4 and the heights follow
-from the formulas above. The SRAM row fits within this width with room to spare: six banks with a
-40 um channel on each side take 6 x 763.1 = 4,578.6 um, and the control block takes about 360 um.
+The row is centred on the die and its start is rounded to two sites, which leaves 39.56 um at the
+left end and 40.48 um at the right end (table Channels of the partition row, section Floorplan). If
+the matrix width differs, the partition width is (W - 3 x 39.56 - 80) / 4 and its height follows
+from its area as above.
+
+The SRAM row fits within this width with room to spare. Bank 0 is placed under the middle of
+quadrant 0, and banks 1 to 5 follow at a pitch of one bank and two 40 um channels, centred on bank 3
+under the middle of quadrant 2 (section Floorplan). On the site grid the pitch is 763.14 um, so
+banks 1 to 5 span 5 x 763.14 - 80.04 = 3,735.66 um. The control block is the 504.62 um that bank 0
+leaves at the left end of the core, and the floorplan script stops if it is narrower than 200 um.
 
 Band heights
 ~~~~~~~~~~~~
