@@ -395,18 +395,21 @@ track pitches of the sky130hd tech LEF.
 
 At no more than 70% of the tracks, a band carries 1.966 signals per um of height.
 
-The count uses the placement below. Quadrant q's write pins are centred 334 um from its left edge,
-over the left channel of its home bank, and its other bank and match pins lie near its middle. The
-write bus of each quadrant goes down its channel into the bottom band and runs along it to the write
-select in the left channel of every bank. The read request runs along the crossbar band to the read
-select in the right channel of every bank. The return bus of each quadrant is chained through all
-six bank registers and converges on the quadrant. The match streams and the allocation signals run
-to the event builder and the allocator at the middle. The crossing, trigger and reset broadcasts
-run from the control block at the left end to quadrant 3. The ring returns from the right edge of
-quadrant 3 to the control block along the crossbar band, and the scan chains run from the test pins
-at the bottom left along the bottom band.
+The count rests on the planned routes of the buses over the placement of section Floorplan. The
+write pins of a quadrant lie 356.73 to 806.61 um from its left corner, over the left part of its
+home bank or the space left of it, and its read, allocation and match pins lie right of its middle.
+The write bus of each quadrant reaches the bottom band through a gap of the SRAM row and runs along
+the band to the write selects, each placed under its bank. The read request runs along the
+crossbar band to the read select in the right channel of every bank. The return bus of each
+quadrant is chained through all six bank registers and converges on the quadrant. The match streams
+and the allocation signals run to the event builder and the allocator at the middle. The crossing,
+trigger and reset broadcasts run from the control block at the left end to quadrant 3. The ring
+returns from the right edge of quadrant 3 to the control block along the crossbar band, and the
+scan chains run from the test pins at the bottom left along the bottom band. In the routed top the
+placer put most read selects in the bottom band near the middle of the strip, so the read addresses
+run there rather than in the crossbar band.
 
-.. list-table:: Signals crossing the cut between quadrants 0 and 1 (x = 1,459.6 um)
+.. list-table:: Signals crossing the cut between quadrants 0 and 1 (x = 1,691.88 um)
    :header-rows: 1
 
    * - Group
@@ -487,10 +490,17 @@ bank, where the SRAM row adds no tracks, gives these maxima.
      - 204 / 0.7 = 291
      - 103.7 um, taken as 106.08 um (39 rows)
 
-The clock wires run on met5 at twice the width and spacing, so the trunk and the branch beside it
-take 8 tracks. The cells of the bands (bank registers, selects, return chain, event builder,
+The count keeps 8 tracks for the clock trunk and the branch beside it, which were planned on met5
+at twice the width and spacing. The flow gives the trunk double spacing on met4 and met5 but no
+extra width, since a double width only added capacitance, and the router put it on met3 and met4
+(section Clocking). The cells of the bands (bank registers, selects, return chain, event builder,
 allocator, repeaters and delay cells, about 80,000 um2 in the crossbar band as an estimate) need
-far less than the band area, so the count sets the heights.
+far less than the band area, so the plan set the heights from the count.
+
+The flow does not use these heights. It sets bands of 260 and 150 um (260.08 and 152.98 um on the
+row and memory grids), because the first top floorplan's bands of 200 and 90 um overflowed in global
+routing around the middle of the strip, where the event builder sits and the write buses come down
+(section Bands as placed).
 
 Strip height
 ~~~~~~~~~~~~
