@@ -505,37 +505,27 @@ routing around the middle of the strip, where the event builder sits and the wri
 Strip height
 ~~~~~~~~~~~~
 
-.. list-table:: Rows of the strip, bottom to top
-   :header-rows: 1
+The floorplan script stacks the rows from the bottom edge of the core, 10.88 um (four rows) above
+the die edge. The top edge of the memories is raised to 0.8 um above a multiple of 6.9 um, where
+their pins route, and the partition row is set on the row grid::
 
-   * - Region
-     - Height (um)
-     - y (um)
-   * - bottom band
-     - 106.08
-     - 0 to 106.08
-   * - SRAM row, macros with 5.25 um above and below
-     - 427.04
-     - 106.08 to 533.12
-   * - crossbar band
-     - 160.48
-     - 533.12 to 693.60
-   * - partition row
-     - 527.68
-     - 693.60 to 1,221.28
-   * - column input buffers
-     - 10.88
-     - 1,221.28 to 1,232.16
+    y_memory_top = 10.88 + 150 + 416.54 = 577.42, raised to 84 x 6.9 + 0.8 = 580.40 um
+    y_partition  = 10.88 + 2.72 x round((580.40 + 260 - 10.88) / 2.72) = 840.48 um
+    H            = 840.48 + 516.80 + 10.88 + 10.88 = 1,379.04 um
 
-The strip is 5,798.76 x 1,232.16 um, 4.71 times as wide as it is tall. With the low end of the cell
-estimate it is 5,798.76 x 1,180.48 um (4.91).
+Here 150 and 260 um are the flow's bands, 416.54 um is the height of the memory and 516.80 um that
+of the partition. The last two terms of H are the rows for the column ports' input buffers and the
+core margin. The bottom band comes to 152.98 um and the crossbar band to 260.08 um, and table Bands,
+bottom to top, in section Floorplan gives every row. The strip is 6,728.88 x 1,379.04 um, 4.88
+times as wide as it is tall.
 
 Bands as placed
 ~~~~~~~~~~~~~~~
 
-The count above covers the buses but not the nets of the logic placed in the bands. The placed top
-has about 806 nets across its busiest cut, at x = 3,450 um in the middle of the strip, where the
-event builder and the return chains meet. With bands of 200 um and 90 um, global routing overflowed
+The count above covers the buses but not the nets of the logic placed in the bands. The first
+placed top, on the narrower quadrant of the first routed builds, had about 806 nets across its
+busiest cut, at x = 3,450 um near the middle of that strip, where the event builder and the return
+chains meet. With bands of 200 um and 90 um, global routing overflowed
 by 30,915 around the event builder and the channel between banks 2 and 3. The bands were raised to
 260.08 um (crossbar) and 152.98 um (bottom), with soft placement blockages over the channels
 between banks, each bank's write select placed under its bank, a placement density of 0.40 and
