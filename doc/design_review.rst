@@ -96,7 +96,8 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        band, event builder at the middle, and band heights from a cut count at no more than 70% of
        the tracks. The count gives 620 at that cut before these fixes and 455 after them. The
        busiest cuts carry 305 signals in the crossbar band and 204 in the bottom band, which set
-       them at 160.48 um and 106.08 um.
+       them at 160.48 um and 106.08 um in the plan. The flow later raised them to 260.08 um and
+       152.98 um after global routing overflowed (DR-23).
      - the cut count in the plan, section Band heights. Top global route with no overflow.
    * - DR-10
      - A hit word of crossing, group and data leaves no room for the quadrant number on the 32-bit
@@ -121,7 +122,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        226,000 um2, and the total to 300,000 to 335,000 um2.
      - minor
      - The outline follows from the cell area at 48% (the plan, section Partition outline), 1,400.24
-       x 527.68 um until the first synthesis.
+       x 527.68 um until the first synthesis and 1,632.54 x 516.80 um as set from it.
      - first synthesis report in runs/.
    * - DR-14
      - The SRAM's pins lie on all four edges (port 1's address and select on the right, port 0's
