@@ -1137,10 +1137,10 @@ set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,7
      - 300,000 to 335,000 um2 (estimate)
      - 360,700 um2 (quadrant sign-off, eighth run)
    * - quadrant outline
-     - 1,400.24 x 527.68 um
+     - 1,632.54 x 516.80 um from the synthesis figure (first floorplan 1,400.24 x 527.68 um)
      - 1,632.54 x 516.80 um
    * - strip outline
-     - 5,798.76 x 1,232.16 um
+     - 6,728.88 x 1,379.04 um from the quadrant's outline (first floorplan 5,798.76 x 1,232.16 um)
      - 6,728.88 x 1,379.04 um
    * - top global route overflow
      - none
