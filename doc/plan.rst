@@ -264,11 +264,12 @@ the channels beside every bank.
      - ``dout1[31:0]``, ``clk1``, ``addr1[1:0]``
      - met4
 
-The write select therefore sits in the left channel and the bottom band, the read select in the
-right channel and the crossbar band, and the bank register above the bank. Two read address bits
-(``addr1[8:7]``) are on the bottom edge and are taken down the right channel. The SRAM's timing in
-the typical view (setup 0.103 ns, output 0.38 to 0.53 ns after the falling edge, minimum period
-1.956 ns) carries a 10% derate, and every figure that rests on it is an estimate.
+The write select is therefore placed in the bottom band under the left part of its bank, the read
+select is planned in the right channel and the crossbar band, and the bank register sits above the
+bank. Two read address bits (``addr1[8:7]``) are on the bottom edge and are taken down the right
+channel. The SRAM's timing in the typical view (setup 0.103 ns, output 0.38 to 0.53 ns after the
+falling edge, minimum period 1.956 ns) carries a 10% derate, and every figure that rests on it is an
+estimate.
 
 Sizes and margins
 -----------------
