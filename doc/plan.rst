@@ -526,12 +526,11 @@ Bands as placed
 The count above covers the buses but not the nets of the logic placed in the bands. The first
 placed top, on the narrower quadrant of the first routed builds, had about 806 nets across its
 busiest cut, at x = 3,450 um near the middle of that strip, where the event builder and the return
-chains meet. With bands of 200 um and 90 um, global routing overflowed
-by 30,915 around the event builder and the channel between banks 2 and 3. The bands were raised to
-260.08 um (crossbar) and 152.98 um (bottom), with soft placement blockages over the channels
-between banks, each bank's write select placed under its bank, a placement density of 0.40 and
-timing-driven global placement, and the top then routed globally with no overflow (top placement
-record).
+chains meet. With bands of 200 um and 90 um, global routing overflowed by 30,915 around the event
+builder and the channel between banks 2 and 3. The bands were raised to 260.08 um (crossbar) and
+152.98 um (bottom), with soft placement blockages over the channels between banks, each bank's
+write select placed under its bank, a placement density of 0.40 and timing-driven global
+placement, and the top then routed globally with no overflow (top placement record).
 
 .. list-table:: The strip as placed
    :header-rows: 1
