@@ -264,11 +264,12 @@ the channels beside every bank.
      - ``dout1[31:0]``, ``clk1``, ``addr1[1:0]``
      - met4
 
-The write select therefore sits in the left channel and the bottom band, the read select in the
-right channel and the crossbar band, and the bank register above the bank. Two read address bits
-(``addr1[8:7]``) are on the bottom edge and are taken down the right channel. The SRAM's timing in
-the typical view (setup 0.103 ns, output 0.38 to 0.53 ns after the falling edge, minimum period
-1.956 ns) carries a 10% derate, and every figure that rests on it is an estimate.
+The write select is therefore placed in the bottom band under the left part of its bank, the read
+select is planned in the right channel and the crossbar band, and the bank register sits above the
+bank. Two read address bits (``addr1[8:7]``) are on the bottom edge and are taken down the right
+channel. The SRAM's timing in the typical view (setup 0.103 ns, output 0.38 to 0.53 ns after the
+falling edge, minimum period 1.956 ns) carries a 10% derate, and every figure that rests on it is an
+estimate.
 
 Sizes and margins
 -----------------
@@ -335,21 +336,30 @@ seventh run).
      - 1,400.24 x 527.68
      - 48.0%
 
-The first floorplan takes the top of the estimate, 1,400.24 x 527.68 um, so that the partition
-fits whatever the synthesis reports within the estimate. The outline is set again from the first
-synthesis figure, and the strip height below changes by the same amount.
+The first floorplan took the top of the estimate, 1,400.24 x 527.68 um, so that the partition
+would fit whatever the synthesis reported within the estimate. The outline was set again from the
+synthesis figure as described above, and the strip below is derived from the quadrant's outline of
+1,632.54 x 516.80 um.
 
 Strip width
 ~~~~~~~~~~~
 
-The strip is as wide as the matrix above it. Four partitions of 1,400.24 um with channels of
-39.56 um (86 sites, within the limit of 40 um) between them and at both ends give::
+The strip is as wide as the matrix above it. The floorplan script places the four partitions in a
+row with channels of 39.56 um between them, the widest multiple of two sites (0.92 um) within the
+limit of 40 um, and adds 40 um at each end before rounding the width up to two sites::
 
-    W = 4 x 1,400.24 + 5 x 39.56 = 5,798.76 um
+    W = 4 x 1,632.54 + 3 x 39.56 + 2 x 40 = 6,728.84, rounded up to 6,728.88 um
 
-If the matrix width differs, the partition width is (W - 5 x 39.56) / 4 and the heights follow
-from the formulas above. The SRAM row fits within this width with room to spare: six banks with a
-40 um channel on each side take 6 x 763.1 = 4,578.6 um, and the control block takes about 360 um.
+The row is centred on the die and its start is rounded to two sites, which leaves 39.56 um at the
+left end and 40.48 um at the right end (table Channels of the partition row, section Floorplan). If
+the matrix width differs, the partition width is (W - 3 x 39.56 - 80) / 4 and its height follows
+from its area as above.
+
+The SRAM row fits within this width with room to spare. Bank 0 is placed under the middle of
+quadrant 0, and banks 1 to 5 follow at a pitch of one bank and two 40 um channels, centred on bank 3
+under the middle of quadrant 2 (section Floorplan). On the site grid the pitch is 763.14 um, so
+banks 1 to 5 span 5 x 763.14 - 80.04 = 3,735.66 um. The control block is the 504.62 um that bank 0
+leaves at the left end of the core, and the floorplan script stops if it is narrower than 200 um.
 
 Band heights
 ~~~~~~~~~~~~
@@ -386,18 +396,21 @@ track pitches of the sky130hd tech LEF.
 
 At no more than 70% of the tracks, a band carries 1.966 signals per um of height.
 
-The count uses the placement below. Quadrant q's write pins are centred 334 um from its left edge,
-over the left channel of its home bank, and its other bank and match pins lie near its middle. The
-write bus of each quadrant goes down its channel into the bottom band and runs along it to the write
-select in the left channel of every bank. The read request runs along the crossbar band to the read
-select in the right channel of every bank. The return bus of each quadrant is chained through all
-six bank registers and converges on the quadrant. The match streams and the allocation signals run
-to the event builder and the allocator at the middle. The crossing, trigger and reset broadcasts
-run from the control block at the left end to quadrant 3. The ring returns from the right edge of
-quadrant 3 to the control block along the crossbar band, and the scan chains run from the test pins
-at the bottom left along the bottom band.
+The count rests on the planned routes of the buses over the placement of section Floorplan. The
+write pins of a quadrant lie 356.73 to 806.61 um from its left corner, over the left part of its
+home bank or the space left of it, and its read, allocation and match pins lie right of its middle.
+The write bus of each quadrant reaches the bottom band through a gap of the SRAM row and runs along
+the band to the write selects, each placed under its bank. The read request runs along the
+crossbar band to the read select in the right channel of every bank. The return bus of each
+quadrant is chained through all six bank registers and converges on the quadrant. The match streams
+and the allocation signals run to the event builder and the allocator at the middle. The crossing,
+trigger and reset broadcasts run from the control block at the left end to quadrant 3. The ring
+returns from the right edge of quadrant 3 to the control block along the crossbar band, and the
+scan chains run from the test pins at the bottom left along the bottom band. In the routed top the
+placer put most read selects in the bottom band near the middle of the strip, so the read addresses
+run there rather than in the crossbar band.
 
-.. list-table:: Signals crossing the cut between quadrants 0 and 1 (x = 1,459.6 um)
+.. list-table:: Signals crossing the cut between quadrants 0 and 1 (x = 1,691.88 um)
    :header-rows: 1
 
    * - Group
@@ -478,50 +491,46 @@ bank, where the SRAM row adds no tracks, gives these maxima.
      - 204 / 0.7 = 291
      - 103.7 um, taken as 106.08 um (39 rows)
 
-The clock wires run on met5 at twice the width and spacing, so the trunk and the branch beside it
-take 8 tracks. The cells of the bands (bank registers, selects, return chain, event builder,
+The count keeps 8 tracks for the clock trunk and the branch beside it, which were planned on met5
+at twice the width and spacing. The flow gives the trunk double spacing on met4 and met5 but no
+extra width, since a double width only added capacitance, and the router put it on met3 and met4
+(section Clocking). The cells of the bands (bank registers, selects, return chain, event builder,
 allocator, repeaters and delay cells, about 80,000 um2 in the crossbar band as an estimate) need
-far less than the band area, so the count sets the heights.
+far less than the band area, so the plan set the heights from the count.
+
+The flow does not use these heights. It sets bands of 260 and 150 um (260.08 and 152.98 um on the
+row and memory grids), because the first top floorplan's bands of 200 and 90 um overflowed in global
+routing around the middle of the strip, where the event builder sits and the write buses come down
+(section Bands as placed).
 
 Strip height
 ~~~~~~~~~~~~
 
-.. list-table:: Rows of the strip, bottom to top
-   :header-rows: 1
+The floorplan script stacks the rows from the bottom edge of the core, 10.88 um (four rows) above
+the die edge. The top edge of the memories is raised to 0.8 um above a multiple of 6.9 um, where
+their pins route, and the partition row is set on the row grid::
 
-   * - Region
-     - Height (um)
-     - y (um)
-   * - bottom band
-     - 106.08
-     - 0 to 106.08
-   * - SRAM row, macros with 5.25 um above and below
-     - 427.04
-     - 106.08 to 533.12
-   * - crossbar band
-     - 160.48
-     - 533.12 to 693.60
-   * - partition row
-     - 527.68
-     - 693.60 to 1,221.28
-   * - column input buffers
-     - 10.88
-     - 1,221.28 to 1,232.16
+    y_memory_top = 10.88 + 150 + 416.54 = 577.42, raised to 84 x 6.9 + 0.8 = 580.40 um
+    y_partition  = 10.88 + 2.72 x round((580.40 + 260 - 10.88) / 2.72) = 840.48 um
+    H            = 840.48 + 516.80 + 10.88 + 10.88 = 1,379.04 um
 
-The strip is 5,798.76 x 1,232.16 um, 4.71 times as wide as it is tall. With the low end of the cell
-estimate it is 5,798.76 x 1,180.48 um (4.91).
+Here 150 and 260 um are the flow's bands, 416.54 um is the height of the memory and 516.80 um that
+of the partition. The last two terms of H are the rows for the column ports' input buffers and the
+core margin. The bottom band comes to 152.98 um and the crossbar band to 260.08 um, and table Bands,
+bottom to top, in section Floorplan gives every row. The strip is 6,728.88 x 1,379.04 um, 4.88
+times as wide as it is tall.
 
 Bands as placed
 ~~~~~~~~~~~~~~~
 
-The count above covers the buses but not the nets of the logic placed in the bands. The placed top
-has about 806 nets across its busiest cut, at x = 3,450 um in the middle of the strip, where the
-event builder and the return chains meet. With bands of 200 um and 90 um, global routing overflowed
-by 30,915 around the event builder and the channel between banks 2 and 3. The bands were raised to
-260.08 um (crossbar) and 152.98 um (bottom), with soft placement blockages over the channels
-between banks, each bank's write select placed under its bank, a placement density of 0.40 and
-timing-driven global placement, and the top then routed globally with no overflow (top placement
-record).
+The count above covers the buses but not the nets of the logic placed in the bands. The first
+placed top, on the narrower quadrant of the first routed builds, had about 806 nets across its
+busiest cut, at x = 3,450 um near the middle of that strip, where the event builder and the return
+chains meet. With bands of 200 um and 90 um, global routing overflowed by 30,915 around the event
+builder and the channel between banks 2 and 3. The bands were raised to 260.08 um (crossbar) and
+152.98 um (bottom), with soft placement blockages over the channels between banks, each bank's
+write select placed under its bank, a placement density of 0.40 and timing-driven global
+placement, and the top then routed globally with no overflow (top placement record).
 
 .. list-table:: The strip as placed
    :header-rows: 1
@@ -1128,10 +1137,10 @@ set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,7
      - 300,000 to 335,000 um2 (estimate)
      - 360,700 um2 (quadrant sign-off, eighth run)
    * - quadrant outline
-     - 1,400.24 x 527.68 um
+     - 1,632.54 x 516.80 um from the synthesis figure (first floorplan 1,400.24 x 527.68 um)
      - 1,632.54 x 516.80 um
    * - strip outline
-     - 5,798.76 x 1,232.16 um
+     - 6,728.88 x 1,379.04 um from the quadrant's outline (first floorplan 5,798.76 x 1,232.16 um)
      - 6,728.88 x 1,379.04 um
    * - top global route overflow
      - none
