@@ -24,7 +24,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 top-tap-report: $(TOP)/tap_report.txt
 
 $(TOP)/tap_report.key: $(TOP)/4_cts.odb FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< scripts/tap_report.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/cells.tcl \
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< scripts/tap_report.tcl flow/hit_buffer/clock_wires.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/cells.tcl \
 		flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(QUADRANT_LIB_TYPICAL) $(QUADRANT_INSERTION_TYPICAL) $(TOP_SDC) $(TOP_SDC_SOURCED)
 
 $(TOP)/tap_report.txt: $(TOP)/tap_report.key

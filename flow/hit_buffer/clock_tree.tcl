@@ -85,7 +85,9 @@ set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 # memories and partitions, so each tap arm ends with a buffer at the foot of its riser and the
 # leaf trees start at a branch buffer beside their loads.
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set stage_length 1800.0
+# On met3 at triple width, where the router puts the trunk, the first split of 1.68 mm handed on
+# 0.61 ns at ss on the tree stage's estimate, so the stages are held to 1.45 mm.
+set stage_length 1450.0
 set tree_instances {}
 set tree_nets {}
 
@@ -412,6 +414,12 @@ foreach pin $ring_sinks {
     hold_back_clock $name $pin [list get_property $pin arrival_max_rise] $ring_target
   }
 }
+
+# The hold-back moves clock pins off their leaf nets, and the nets left behind can come out over
+# the edge limit (16 pins at up to 0.28 ns at ss in the sixth tree attempt), so the edges are
+# repaired once more.
+estimate_parasitics -placement
+repair_sink_edges $hold_back_slew_limit $trunk_names
 
 # edges at the clock pins after the balancing, at ss on placement parasitics
 estimate_parasitics -placement
