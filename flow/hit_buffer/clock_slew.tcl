@@ -23,19 +23,18 @@ proc worst_slew {iterms} {
   return $worst
 }
 
-# A net whose clock pins see an edge over the limit, or whose clock tree cells see one over the
-# clock-path limit, gets its driver sized up, and then a buffer beside each group of its loads away
-# from the driver, a group keeping to sink_group loads and sink_span um: a clkbuf_8 for a group of
-# clock pins, a clkbuf_16 for a group that holds tree cells. A group further than repeat_length
-# from the driver is reached through clkbuf_16 repeaters at equal steps of at most repeat_length,
-# laid along its own path, so that no long wire runs in front of the new buffer: in the eighth
-# attempt one builder net drove such buffers from 500 to 3,080 um and handed 1.44 ns to the
-# furthest at ss. A halfway repeater shared by all of a net's loads on one side (the tenth
-# attempt) put every one of them behind it, the memories too. Splitting whole nets into halves
-# instead, in the seventh attempt's repair, took 624 splits and left 345 nets over.
+# A net whose clock pins see an edge over the limit, or whose tree cells see one over the
+# clock-path limit, gets its driver sized up first. Its loads are then grouped (sink_group loads
+# within sink_span um), and each group away from the driver is given a branch of its own: a
+# clkbuf_8 beside a group of clock pins, clkbuf_16 repeaters every repeat_length um back along the
+# path, and a clkbuf_16 beside the driver that starts the branch, so that the driver sees only short
+# wires. A buffer put only beside its far group leaves the long wire in front of it (one builder
+# net of the eighth attempt handed 1.44 ns to such a buffer 1.7 mm away), and a repeater halfway to
+# all of a net's loads on one side (the tenth) put the memories behind it as well.
 set sink_group 16
 set sink_span 100.0
 set repeat_length 800.0
+set branch_length 400.0
 
 proc tree_loads {net} {
   return [lmap iterm [net_loads $net] {expr {[tree_cell [$iterm getInst]] ? $iterm : [continue]}}]
@@ -55,7 +54,7 @@ proc repair_sink_edges {limit scripted} {
   set resized 0
   set local 0
   set repeaters 0
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     set over {}
     foreach net [clock_network_nets] {
       if {[$net getName] in $scripted || [net_driver $net] eq ""} continue
@@ -84,6 +83,10 @@ proc repair_sink_edges {limit scripted} {
     }
 
     foreach net $split {
+      # a net whose driver already sees a slow edge waits until the net in front is repaired
+      set input [[[net_driver $net] getInst] findITerm A]
+      if {$input ne "NULL" && [pin_slew [sta_pin $input]] > $::clock_path_limit} continue
+
       lassign [lrange [[net_driver $net] getAvgXY] 1 2] driver_x driver_y
       set driver_x [ord::dbu_to_microns $driver_x]
       set driver_y [ord::dbu_to_microns $driver_y]
@@ -111,21 +114,26 @@ proc repair_sink_edges {limit scripted} {
         set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         set tree [llength [lmap entry $group {expr {[tree_cell [[lindex $entry 2] getInst]] ? 1 : [continue]}}]]
-        # a group near the driver stays on its net; so does a far group of tree cells whose
-        # edge is within the clock-path limit
         if {[llength $groups] == 1 && $distance < $::sink_span} continue
-        if {$tree && $distance <= $::repeat_length} continue
-        set cell [expr {$tree ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-        insert_buffer -buffer_cell $cell -load_pins [lmap entry $group {sta_pin [lindex $entry 2]}] \
-          -location [list $x $y] -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
-        # repeaters from the group back towards the driver, along x first from the driver; each
-        # new cell is found as the driver of the net it drives, since insert_buffer appends a
-        # number to the name it is given
+        if {$tree && $distance < 2 * $::sink_span} continue
+
+        # cells of the branch from the group back to the driver, each at a distance along the path
+        set branch {}
+        if {!$tree} {
+          lappend branch [list $distance sky130_fd_sc_hd__clkbuf_8]
+        }
         set steps [expr {int(ceil($distance / $::repeat_length))}]
-        set input [sta_pin [[[net_driver [[lindex $group 0 2] getNet]] getInst] findITerm A]]
         for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-          set along [expr {$distance * $step / $steps}]
-          set dx [expr {abs($x - $driver_x)}]
+          lappend branch [list [expr {$distance * $step / $steps}] sky130_fd_sc_hd__clkbuf_16]
+        }
+        if {$tree || $distance > $::branch_length} {
+          lappend branch [list [expr {min(10.0, $distance)}] sky130_fd_sc_hd__clkbuf_16]
+        }
+
+        set pins [lmap entry $group {sta_pin [lindex $entry 2]}]
+        set dx [expr {abs($x - $driver_x)}]
+        foreach cell $branch {
+          lassign $cell along master
           if {$along <= $dx} {
             set px [expr {$driver_x + ($x > $driver_x ? $along : -$along)}]
             set py $driver_y
@@ -133,12 +141,15 @@ proc repair_sink_edges {limit scripted} {
             set px $x
             set py [expr {$driver_y + ($y > $driver_y ? 1 : -1) * ($along - $dx)}]
           }
-          insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $input -location [list $px $py] \
-            -buffer_name clk_sink_${local}_repeat_$step -net_name clk_sink_${local}_repeat_${step}_net
-          set input [sta_pin [[[net_driver [[sta::sta_to_db_pin $input] getNet]] getInst] findITerm A]]
-          incr repeaters
+          insert_buffer -buffer_cell $master -load_pins $pins -location [list $px $py] \
+            -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
+          # insert_buffer appends a number to the name, so the new cell is found by its net
+          set pins [list [sta_pin [[[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst] findITerm A]]]
+          incr local
+          if {$master eq "sky130_fd_sc_hd__clkbuf_16"} {
+            incr repeaters
+          }
         }
-        incr local
       }
     }
     estimate_parasitics -placement
@@ -151,7 +162,7 @@ proc repair_sink_edges {limit scripted} {
       lappend left [format "%s %.3f" [$net getName] [worst_load_slew $net]]
     }
   }
-  puts "clock sink edges: $resized drivers sized up, $local buffers beside groups of loads, $repeaters repeaters in front of far groups, [llength $left] nets with clock pins over [format %.2f $limit] ns or tree pins over [format %.2f $::clock_path_limit] ns: [lrange $left 0 9]"
+  puts "clock sink edges: $resized drivers sized up, $local buffers on branches of their own ($repeaters of them clkbuf_16), [llength $left] nets with clock pins over [format %.2f $limit] ns or tree pins over [format %.2f $::clock_path_limit] ns: [lrange $left 0 9]"
   return [llength $left]
 }
 

@@ -232,38 +232,6 @@ set_max_transition $hold_back_slew_limit [all_clocks] -clock_path
 repair_clock_nets -max_wire_length [expr {$stage_length + 200.0}]
 unset_dont_touch $scripted_nets
 
-# That repair goes by wire length only. A level of the builder's leaf trees that fans out to many
-# branch buffers across the band (15 of them on 0.89 pF) is split by x into groups of four, each
-# behind a buffer at its middle.
-set groups 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] in $scripted_names} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
-    }
-  }
-  if {[llength $loads] < 6} continue
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$span < 600.0} continue
-  set loads [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first 4} {
-    set group [lrange $loads $first [expr {$first + 3}]]
-    set pins [lmap load $group {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
-    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clk_split_group_$groups -net_name clk_split_group_${groups}_net
-    incr groups
-  }
-  puts [format "clock tree: %s, %d loads over %.0f um, split into groups of four" [$net getName] [llength $loads] $span]
-}
-estimate_parasitics -placement
-
 # The clock pins below the scripted tree are brought within the edge limit before the balancing,
 # so that the balancing sees the repair's buffers. Repaired after it, the leaf nets of the seventh
 # attempt left 70 register clock pins over 150 ps at tt.
