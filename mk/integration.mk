@@ -1,4 +1,4 @@
-.PHONY: pin-table floorplan-table
+.PHONY: pin-table floorplan-table leg-lengths
 
 # Pin table of the integration notes, read from the routed top as it stands. The output is
 # committed beside the notes, so this target is run again whenever the top is routed again.
@@ -14,3 +14,8 @@ FLOORPLAN_TABLE := doc/plan_floorplan.inc
 floorplan-table:
 	@if [ ! -f $(TOP)/final.odb ]; then echo "floorplan-table: missing $(TOP)/final.odb, the routed top is read as it stands"; exit 1; fi
 	DATABASE=$(TOP)/final.odb OUT=$(FLOORPLAN_TABLE) openroad -no_init -no_splash -exit -threads 1 scripts/views/floorplan_table.tcl
+
+# Lengths of the longest legs between partitions and banks, for the leg arithmetic of the plan.
+leg-lengths:
+	@if [ ! -f $(TOP)/final.odb ]; then echo "leg-lengths: missing $(TOP)/final.odb, the routed top is read as it stands"; exit 1; fi
+	DATABASE=$(TOP)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/views/leg_lengths.tcl
