@@ -107,6 +107,7 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make views` | the hand-off views into `build/views`, each checked (section Hand-off views) |
 | `make pin-table` | the pin table of the integration notes, generated from the routed top |
 | `make floorplan-table` | the floorplan tables of the plan, generated from the routed top |
+| `make leg-lengths` | the route, routed length and repeaters of every bit on the longest legs between partitions and banks, read from the routed top for the plan's leg arithmetic |
 | `make targets`, `make flat-timing` | the project's own target scripts and flat timing across both levels (need the routed top) |
 | `make xcheck`, `make scan-flush-quadrant`, `make scan-flush-top` | the project's own checks |
 | `make clock-transition`, `make clock-transition-bad` | the clock-path transition limit at every pin of the top's clock tree, each mode at ss, tt and ff on the routed top, and the same check seen to fail on a limit that the tree cannot meet |
