@@ -385,12 +385,12 @@ proc point_text {point} {
 }
 
 puts "SRAM row y [um $row_bottom] to [um $row_top] um, gaps at x [join [lmap gap $gaps {format %.2f-%.2f [um [lindex $gap 0]] [um [lindex $gap 1]]}] {, }] um"
-set format "%-14s %-20s %-20s %8s %8s %8s %8s %5s %9s %5s  %-10s %s"
+set format "%-14s %-20s %-20s %8s %8s %8s %8s %8s %5s %9s %5s  %-10s %s"
 foreach entry $legs {
   lassign $entry title pairs
   puts ""
   puts "leg: $title"
-  puts [format $format "Sink pin" "Source (um)" "Sink (um)" "Route" "Shortest" "Routed" "Wire" "Nets" "Repeaters" "Logic" "Crossing" "Source"]
+  puts [format $format "Sink pin" "Source (um)" "Sink (um)" "Route" "Shortest" "Placed" "Routed" "Wire" "Nets" "Repeaters" "Logic" "Crossing" "Source"]
   set rows {}
   foreach pair $pairs {
     lassign $pair source is_source sink
@@ -403,6 +403,7 @@ foreach entry $legs {
     if {$source eq ""} {
       set source [lindex $path 0 0]
     }
+    set placed 0
     set routed 0
     set wire 0
     set repeaters 0
@@ -424,6 +425,7 @@ foreach entry $legs {
       }
       set net [$from getNet]
       lassign [wire_path_length $net $from $to] length crossings
+      set placed [expr {$placed + [manhattan [concat [list [place $from]] $crossings [list [place $to]]]]}]
       set routed [expr {$routed + $length}]
       set wire [expr {$wire + [wire_length $net]}]
       lappend waypoints {*}$crossings
@@ -432,6 +434,7 @@ foreach entry $legs {
 
     # Route along the bands through the path's logic cells and the places where its wire crosses
     # the SRAM row, and the shortest such route, through the logic cells and the nearest gaps.
+    # The placed length also passes every repeater.
     set from [place $source]
     set to [place $sink]
     set route [manhattan [concat [list $from] $waypoints [list $to]]]
@@ -439,7 +442,7 @@ foreach entry $legs {
     set sink_name [[$sink getMTerm] getName]
     lappend rows [list $sink_name $route $routed $repeaters]
     puts [format $format $sink_name [point_text $from] [point_text $to] [format %.1f [um $route]] \
-      [format %.1f [um $shortest]] [format %.1f [um $routed]] [format %.1f [um $wire]] [llength $path] $repeaters \
+      [format %.1f [um $shortest]] [format %.1f [um $placed]] [format %.1f [um $routed]] [format %.1f [um $wire]] [llength $path] $repeaters \
       [llength $logic] [expr {[llength $crossed] ? "x [join $crossed /]" : "-"}] [pin_text $source]]
   }
 
