@@ -1073,20 +1073,74 @@ register (see Hold).
 Leg arithmetic
 ~~~~~~~~~~~~~~
 
-The longest legs run from quadrant 0 to bank 5. The read address goes 4.7 mm along the crossbar
-band to the right channel of bank 5 and down it to ``addr1[8:7]`` on the bottom edge, 5.3 mm in all.
-The write bus goes down the left channel of bank 0 and 4.4 mm along the bottom band to the left
-channel of bank 5, about 5.2 mm. The figures below are for ss, 1.60 V, 100 C, with met4 at 0.157
-ohm/um and 0.2 fF/um including coupling, and ``sky130_fd_sc_hd__buf_8`` every 500 um (0.42 ns a
-stage).
+The longest legs run between quadrant 0 and bank 5, and the broadcasts run from the control block
+to quadrant 3. The lengths below are those of the routed top, read from its database by ``make
+leg-lengths``. The route of a bit is its Manhattan length from pin to pin along the bands, through
+its select gates and the place where its wire crosses the SRAM row.
+
+The read address crosses the SRAM row in the gap between banks 0 and 1 or in the channel between
+banks 2 and 3, and runs along the bottom band to the read selects near the middle of the strip
+(x 4,260 to 4,730 um) and on to bank 5. Its longest bit is ``addr1[0]`` on the top edge of the bank,
+which goes back up the channel between banks 4 and 5. The read enable is selected in the crossbar
+band and reaches ``csb1`` down the right channel of bank 5. The write bus crosses the row left of
+bank 0, in the gap between banks 0 and 1 or in a channel beside bank 2, and runs along the bottom
+band to the write select under bank 5. Its longest bit is ``din0[30]``, which crosses left of bank 0
+and therefore first runs 344 um away from bank 5. Through the nearest gap it would take 5.68 mm. The
+return chain and the broadcasts stay in the crossbar band.
+
+.. list-table:: Legs of the routed top, every bit
+   :header-rows: 1
+
+   * - Leg
+     - Bits
+     - Route (mm)
+     - Routed wire (mm)
+     - Repeaters a bit
+     - Longest route
+   * - read, ``rd_addr`` and ``rd_en[5]`` of quadrant 0 to ``addr1`` and ``csb1`` of bank 5
+     - 10
+     - 5.44 to 6.24
+     - 5.42 to 6.72
+     - 11 to 14
+     - ``addr1[0]``
+   * - write, ``wr_addr``, ``wr_data`` and ``wr_en[5]`` of quadrant 0 to ``addr0``, ``din0`` and
+       ``csb0`` of bank 5
+     - 42
+     - 5.67 to 6.36
+     - 5.92 to 7.21
+     - 11 to 16
+     - ``din0[30]``
+   * - return, ``dout1`` of bank 5 to ``rd_data`` of quadrant 0
+     - 32
+     - 4.80 to 4.91
+     - 4.90 to 5.37
+     - 10 to 14
+     - ``rd_data[31]``
+   * - broadcast, control block registers to ``bcid``, ``bcid_step``, ``trig_valid`` and
+       ``trig_bcid`` of quadrant 3
+     - 20
+     - 4.93 to 5.14
+     - 5.12 to 6.01
+     - 10 to 12
+     - ``trig_bcid[6]``
+
+The routed wire of a bit is summed over the nets of its path, each from its driver's pin to the
+next pin of the path along the wire. It is up to 1.32 mm longer than the route. Up to 0.71 mm of
+that comes from repeaters placed off the route, some above a bank and the next one under it, and the
+rest from the router's detours. The repeaters are those of the flow's repair, mostly ``buf_4`` and
+``buf_12``, 10 to 16 on a bit against the 10 to 13 stages of the model below.
+
+The figures below are for ss, 1.60 V, 100 C, with met4 at 0.157 ohm/um and 0.2 fF/um including
+coupling, and ``sky130_fd_sc_hd__buf_8`` every 500 um (0.42 ns a stage). A leg of L mm takes 2L
+stages, rounded up, each with the 5% derate.
 
 .. list-table:: Read address, quadrant 0 to bank 5, outside the quadrant
    :header-rows: 1
 
    * - Step
      - ns
-   * - repeated wire, 5.3 mm in 11 stages, with the 5% derate
-     - 4.90
+   * - repeated wire, 6.24 mm in 13 stages, with the 5% derate
+     - 5.73
    * - read select AND-OR
      - 0.47
    * - SRAM setup 0.103 ns with the 10% derate (estimate)
@@ -1094,7 +1148,7 @@ stage).
    * - ``clk1`` of the bank later than the quadrant's mean arrival, at most the main-domain skew
      - 0.70
    * - total, against 9.0 (estimate)
-     - 6.18
+     - 7.01
 
 .. list-table:: Return of ``rd_data``, bank 5 to quadrant 0, outside the quadrant
    :header-rows: 1
@@ -1103,19 +1157,30 @@ stage).
      - ns
    * - bank register clock to output, with the derate
      - 0.78
-   * - 4.3 mm of return chain, nine stages and the AND-OR of six banks, with the derate
-     - 4.64
+   * - 4.91 mm of return chain in ten stages, with the derate
+     - 4.41
+   * - AND-OR of six banks along the chain, with the derate
+     - 0.67
    * - clock skew
      - 0.70
    * - total, against 9.0
-     - 6.12
+     - 6.56
+
+The write bus, 6.36 mm at its longest bit, also takes 13 stages and, with its select taken at the
+read select's 0.47 ns, comes to the same 7.01 ns (estimate). The broadcasts, up to 5.14 mm, take 11 stages (4.85 ns) and come
+to 6.33 ns with 0.78 ns from their register's clock, as for the bank register, and the skew. At the
+longest routed wire of each leg (6.72, 7.21, 5.37 and 6.01 mm) the same model gives 7.45, 7.90,
+7.00 and 7.21 ns. Every total is within the 9.0 ns of its budget.
+
+The run records give no slack for these legs by name. In the eighth attempt, sign-off and flat
+timing at ss missed setup on one path only, from ``out_ready``, by 0.033 and 0.001 ns (top routing
+record, eighth attempt), so every leg above met its cycle on extracted wires.
 
 Inside the quadrant an output takes 0.74 ns from the port register's clock, 0.3 ns in the port
 buffer and 0.375 ns of uncertainty, 1.42 ns of the 3.5 ns. An input takes 0.2 ns in the port
 buffer, up to 2.36 ns in two hold delay cells, 0.3 ns of setup and 0.375 ns of uncertainty, 3.24 ns
-of the 3.5 ns. The broadcast legs from the control block to quadrant 3 are about 5.0 mm and come to the
-same 6.1 ns. A column input takes about 0.3 ns in the top's input buffer and the short wire to the
-quadrant pin below it, within the 0.6 ns allowed.
+of the 3.5 ns. A column input takes about 0.3 ns in the top's input buffer and the short wire to
+the quadrant pin below it, within the 0.6 ns allowed.
 
 Status
 ------
