@@ -1018,7 +1018,7 @@ block, as [min, max] in ns. Every port is driven by ``sky130_fd_sc_hd__buf_4`` a
      - ``clk``
      - [0.0, 9.0]
      -
-     - one-cycle leg from a register of the control block, up to 5.2 mm
+     - one-cycle leg from a register of the control block, up to 5.14 mm to quadrant 3
    * - ``rst_n``
      - ``clk``
      - [0.0, 6.0]
@@ -1029,7 +1029,7 @@ block, as [min, max] in ns. Every port is driven by ``sky130_fd_sc_hd__buf_4`` a
      - ``clk``
      - [0.0, 9.0]
      -
-     - bank register, return chain, up to 5.2 mm
+     - bank register, return chain, up to 4.91 mm from bank 5 to quadrant 0
    * - ``bank_grant``, ``bank_grant_id``, ``match_credit``
      - ``clk``
      - [0.0, 9.0]
@@ -1039,7 +1039,8 @@ block, as [min, max] in ns. Every port is driven by ``sky130_fd_sc_hd__buf_4`` a
      - ``clk``
      -
      - [0.0, 9.0]
-     - bank select AND-OR, up to 5.2 mm and the SRAM's setup with its 10% derate
+     - bank select AND-OR, up to 6.36 mm from quadrant 0 to bank 5 and the SRAM's setup with its
+       10% derate
    * - ``bank_req``, ``bank_free``, ``bank_free_id``, ``match_valid``, ``match_last``,
        ``match_data``
      - ``clk``
