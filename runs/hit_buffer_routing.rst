@@ -822,3 +822,98 @@ then sized within the limit. But the repeaters fell on the left memory tree: ban
 2.21 ns on placement parasitics (6.40 and 0.81 ns on the eighth attempt's tree stage). A tree net
 with loads spread far needs its loads split into groups, each behind its own buffer, ahead of the
 balancing, rather than a repeater halfway to all of them.
+
+Ninth attempt: clock nets estimated where they are routed, and a branch for each far group
+------------------------------------------------------------------------------------------
+
+The eighth attempt was balanced on clock wires estimated on met5 and routed on met3, and its
+misses follow from that and from one builder net. The trunk's first split, planned on met5, handed
+on 0.62 ns at ss on met3, where a minimum-width wire has 8.8 times the resistance per um and 1.4
+times the capacitance (the platform's layer values). Bank 0's ``clk0`` came 0.8 ns later than on
+the tree stage. The builder net ``clknet_leaf_12_clk_leaf_left_net`` drove edge-repair buffers from
+x 500 to 3,080 um and handed 1.44 ns to the furthest. The changes, all on the tree stage and the
+route repair (commits da127f9 to 728f8a3):
+
+* Every clock net without clock pins of more than 200 um of span, the trunk and splits among them,
+  runs on a wire rule of triple width on met3 and met4 and double spacing on met3 to met5
+  (``clock_wide``, flow/hit_buffer/clock_wires.tcl). A wider met3 wire adds little capacitance,
+  since fringe and coupling are most of it (the technology LEF gives 0.012 fF/um2 of area against
+  0.041 fF/um of edge), and its resistance falls to a third.
+* Those nets are estimated on met3 across and met4 up and down at that width, on the tree stage, in
+  the tree's repair stage and in the tap report. The tap report had estimated them on met5 like the
+  eighth tree stage, so its first reading of this tree (ss insertion 6.489 ns, skew 0.883 ns) was
+  not the tree that was balanced (7.456 and 1.285 ns on the tree's own estimate).
+* The trunk's stages are held to 1.45 mm, since on met3 at triple width the first split of 1.68 mm
+  handed on 0.61 ns at ss on that estimate. Each first split now has two stages, seven in all from
+  the corner pin to a partition's ``clk`` pin.
+* The edge repair judges every net of the tree below the trunk, its tree pins against the
+  clock-path limit of 0.55 ns as well as its clock pins against 0.20 ns at ss, and repairs upstream
+  nets first. A group of loads away from the driver gets a branch of its own: a ``clkbuf_16``
+  beside the driver, ``clkbuf_16`` repeaters every 800 um along the group's path, and a
+  ``clkbuf_8`` beside a group of clock pins. The older split into groups of four branch buffers,
+  which had left nets of 1.6 mm handing on 0.91 ns, is dropped. The repair runs once more after
+  the balancing, which had left 16 clock pins over 0.22 ns at ss on the first run of this tree.
+* The route repair repairs setup wherever the functional slack is under 0.10 ns (0.05 ns, and only
+  on a negative slack, before).
+
+Two runs of the tree stage were stopped and their code fixed before the one kept: the first placed
+no repeaters, since ``insert_buffer`` appends a number to the name that it is given and the script
+looked the new cell up by that name (``RSZ-3015``, no loads), and the second still carried the
+groups of four. The kept tree stage (commit 728f8a3, 4 threads, 54 minutes):
+
+.. code-block:: text
+
+    clock tree: 17 buffers, taps at x 855.8, 2527.9, 4200.0, 5872.1 um, trunk at y 760.5 um
+    clock sink edges: 47 drivers sized up, 163 buffers on branches of their own (81 of them clkbuf_16), 49 nets ... over
+    clock tree: top registers and memories at 6.326 ns, partition registers at 6.802 ns
+    clock tree: taps held back by 0 stages ()
+    clock sink edges: 0 drivers sized up, 0 buffers on branches of their own (0 of them clkbuf_16), 1 nets ... over
+    clock tree: 0 clock pins over 0.22 ns at ss
+    clock wires: 121 more clock nets without clock pins on clock_wide, 61399 um of half-perimeter
+
+The tap report on this stage (``make top-tap-report``, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Taps (ns)
+     - Memory clock pins (ns)
+     - Insertion (ns)
+     - Tap spread (ns)
+     - Main-domain skew (ns)
+     - Worst edge at a clock pin (ns)
+   * - ss
+     - 4.28 to 4.30
+     - 6.70 to 7.07
+     - 7.438
+     - 0.021
+     - 1.047
+     - 0.210
+   * - tt
+     -
+     -
+     - 4.234
+     - 0.012
+     - 0.608
+     - 0.136, none over 0.150
+   * - ff
+     -
+     -
+     - 2.797
+     - 0.007
+     - 0.418
+     - 0.102
+
+Every clock pin was within 150 ps at tt on placement parasitics, so the tree was routed. On this
+estimate the memories' clock pins lie within 0.37 ns of one another (0.97 ns on the first run of
+this tree, where bank 0's ``clk0`` came last at 7.46 ns behind three repeaters), and the latest pin
+is a flip-flop of the bank crossbar (``u_bank_crossbar.g_bank[0].read_owner[0]``, 7.438 ns) behind
+the left leaf tree. The seventh trunk stage and the more resistive estimate put the taps at 4.3 ns,
+so the insertion budget of 6.6 ns is missed on this estimate by the trunk alone with the partition's
+own 2.72 ns behind it.
+
+Global route ended without overflow after 32 extra iterations (4,083,813 um of wire, 22.01% of the
+resources). Setup on the routes' estimate was -0.90 ns, on paths from ``scan_en`` to scan enable
+pins and to the partitions' ``scan_en`` bound, which no sign-off mode times (``scan_en`` is held
+constant in both).
