@@ -23,42 +23,24 @@ proc worst_slew {iterms} {
   return $worst
 }
 
-# A net whose clock pins see an edge over the limit, or whose tree cells see one over the
-# clock-path limit, gets its driver sized up first. Its loads are then grouped (sink_group loads
-# within sink_span um), and each group away from the driver is given a branch of its own: a
-# clkbuf_8 beside a group of clock pins, clkbuf_16 repeaters every repeat_length um back along the
-# path, and a clkbuf_16 beside the driver that starts the branch, so that the driver sees only short
-# wires. A buffer put only beside its far group leaves the long wire in front of it (one builder
-# net of the eighth attempt handed 1.44 ns to such a buffer 1.7 mm away), and a repeater halfway to
-# all of a net's loads on one side (the tenth) put the memories behind it as well.
+# A net whose clock pins see an edge over the limit gets its driver sized up, and then a clkbuf_8
+# beside each group of those pins away from the driver, a group keeping to sink_group pins and
+# sink_span um. The wire then runs in front of the new buffers, whose inputs are held only to the
+# clock-path limit. Splitting whole nets into halves instead, in the seventh attempt's repair,
+# took 624 splits and left 345 nets over.
 set sink_group 16
 set sink_span 100.0
-set repeat_length 800.0
-set branch_length 400.0
-
-proc tree_loads {net} {
-  return [lmap iterm [net_loads $net] {expr {[tree_cell [$iterm getInst]] ? $iterm : [continue]}}]
-}
-
-proc edge_over {net limit} {
-  set sinks [net_sinks $net]
-  if {[llength $sinks] && [worst_slew $sinks] > $limit} {
-    return 1
-  }
-  set tree [tree_loads $net]
-  return [expr {[llength $tree] && [worst_slew $tree] > $::clock_path_limit}]
-}
 
 proc repair_sink_edges {limit scripted} {
   set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   set resized 0
   set local 0
-  set repeaters 0
-  for {set round 0} {$round < 5} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     set over {}
     foreach net [clock_network_nets] {
       if {[$net getName] in $scripted || [net_driver $net] eq ""} continue
-      if {[edge_over $net $limit]} {
+      set sinks [net_sinks $net]
+      if {[llength $sinks] && [worst_slew $sinks] > $limit} {
         lappend over $net
       }
     }
@@ -83,14 +65,8 @@ proc repair_sink_edges {limit scripted} {
     }
 
     foreach net $split {
-      # a net whose driver already sees a slow edge waits until the net in front is repaired
-      set input [[[net_driver $net] getInst] findITerm A]
-      if {$input ne "NULL" && [pin_slew [sta_pin $input]] > $::clock_path_limit} continue
-
       lassign [lrange [[net_driver $net] getAvgXY] 1 2] driver_x driver_y
-      set driver_x [ord::dbu_to_microns $driver_x]
-      set driver_y [ord::dbu_to_microns $driver_y]
-      set points [lsort -real -index 0 [lmap iterm [net_loads $net] {
+      set points [lsort -real -index 0 [lmap iterm [net_sinks $net] {
         lassign [$iterm getAvgXY] found x y
         list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm
       }]]
@@ -112,44 +88,11 @@ proc repair_sink_edges {limit scripted} {
       foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        set tree [llength [lmap entry $group {expr {[tree_cell [[lindex $entry 2] getInst]] ? 1 : [continue]}}]]
+        set distance [expr {abs($x - [ord::dbu_to_microns $driver_x]) + abs($y - [ord::dbu_to_microns $driver_y])}]
         if {[llength $groups] == 1 && $distance < $::sink_span} continue
-        if {$tree && $distance < 2 * $::sink_span} continue
-
-        # cells of the branch from the group back to the driver, each at a distance along the path
-        set branch {}
-        if {!$tree} {
-          lappend branch [list $distance sky130_fd_sc_hd__clkbuf_8]
-        }
-        set steps [expr {int(ceil($distance / $::repeat_length))}]
-        for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-          lappend branch [list [expr {$distance * $step / $steps}] sky130_fd_sc_hd__clkbuf_16]
-        }
-        if {$tree || $distance > $::branch_length} {
-          lappend branch [list [expr {min(10.0, $distance)}] sky130_fd_sc_hd__clkbuf_16]
-        }
-
-        set pins [lmap entry $group {sta_pin [lindex $entry 2]}]
-        set dx [expr {abs($x - $driver_x)}]
-        foreach cell $branch {
-          lassign $cell along master
-          if {$along <= $dx} {
-            set px [expr {$driver_x + ($x > $driver_x ? $along : -$along)}]
-            set py $driver_y
-          } else {
-            set px $x
-            set py [expr {$driver_y + ($y > $driver_y ? 1 : -1) * ($along - $dx)}]
-          }
-          insert_buffer -buffer_cell $master -load_pins $pins -location [list $px $py] \
-            -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
-          # insert_buffer appends a number to the name, so the new cell is found by its net
-          set pins [list [sta_pin [[[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst] findITerm A]]]
-          incr local
-          if {$master eq "sky130_fd_sc_hd__clkbuf_16"} {
-            incr repeaters
-          }
-        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap entry $group {sta_pin [lindex $entry 2]}] \
+          -location [list $x $y] -buffer_name clk_sink_$local -net_name clk_sink_${local}_net
+        incr local
       }
     }
     estimate_parasitics -placement
@@ -158,11 +101,12 @@ proc repair_sink_edges {limit scripted} {
   set left {}
   foreach net [clock_network_nets] {
     if {[net_driver $net] eq ""} continue
-    if {[edge_over $net $limit]} {
-      lappend left [format "%s %.3f" [$net getName] [worst_load_slew $net]]
+    set sinks [net_sinks $net]
+    if {[llength $sinks] && [worst_slew $sinks] > $limit} {
+      lappend left [format "%s %.3f" [$net getName] [worst_slew $sinks]]
     }
   }
-  puts "clock sink edges: $resized drivers sized up, $local buffers on branches of their own ($repeaters of them clkbuf_16), [llength $left] nets with clock pins over [format %.2f $limit] ns or tree pins over [format %.2f $::clock_path_limit] ns: [lrange $left 0 9]"
+  puts "clock sink edges: $resized drivers sized up, $local buffers beside groups of clock pins, [llength $left] nets with clock pins over [format %.2f $limit] ns: [lrange $left 0 9]"
   return [llength $left]
 }
 

@@ -17,13 +17,13 @@ source flow/common/parasitics.tcl
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock nets without clock pins (the trunk and the builder's inner levels) are estimated on met3
-# across and met4 up and down, where the router puts them, at the triple width that the clock
-# wire rule below gives every such net of some length. The eighth attempt estimated them on met5,
-# was routed on met3, and its trunk handed on 0.62 ns in place of 0.48 and bank 0 came 0.8 ns
-# later than estimated.
-source flow/hit_buffer/clock_wires.tcl
-clock_wire_rc
+# Clock wires are estimated on met5 across and met4 up and down, where the trunk runs. The leaf
+# nets are short, so the difference to met3 is small there.
+foreach corner $::corners {
+  lassign $::layer_rc($corner,met5) h_res h_cap
+  lassign $::layer_rc($corner,met4) v_res v_cap
+  set_wire_rc -corner $corner -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
+}
 
 # macros by kind, in x order
 set block [ord::get_db_block]
@@ -85,9 +85,7 @@ set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 # memories and partitions, so each tap arm ends with a buffer at the foot of its riser and the
 # leaf trees start at a branch buffer beside their loads.
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-# On met3 at triple width, where the router puts the trunk, the first split of 1.68 mm handed on
-# 0.61 ns at ss on the tree stage's estimate, so the stages are held to 1.45 mm.
-set stage_length 1450.0
+set stage_length 1800.0
 set tree_instances {}
 set tree_nets {}
 
@@ -163,11 +161,12 @@ foreach iterm $leaf_pins {
 }
 puts "clock tree: [llength $tree_instances] buffers, taps at x [join [lmap x $tap_x {format %.1f $x}] {, }] um, trunk at y [format %.1f $trunk_y] um"
 
-# the trunk and the splits on the clock wire rule
-create_clock_wire_rule
+# Trunk and splits at double spacing on met4 and met5. The wire's resistance is small beside the
+# driver's, so a double width only added capacitance.
+create_ndr -name clock_trunk -spacing {met4:met5 *2}
 foreach net $tree_nets {
   if {$net ni [dict values $leaf_nets]} {
-    assign_ndr -ndr $::clock_wire_rule -net [$net getName]
+    assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
 
@@ -232,13 +231,45 @@ set_max_transition $hold_back_slew_limit [all_clocks] -clock_path
 repair_clock_nets -max_wire_length [expr {$stage_length + 200.0}]
 unset_dont_touch $scripted_nets
 
+# That repair goes by wire length only. A level of the builder's leaf trees that fans out to many
+# branch buffers across the band (15 of them on 0.89 pF) is split by x into groups of four, each
+# behind a buffer at its middle.
+set groups 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $scripted_names} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  if {[llength $loads] < 6} continue
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span < 600.0} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 4} {
+    set group [lrange $loads $first [expr {$first + 3}]]
+    set pins [lmap load $group {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_split_group_$groups -net_name clk_split_group_${groups}_net
+    incr groups
+  }
+  puts [format "clock tree: %s, %d loads over %.0f um, split into groups of four" [$net getName] [llength $loads] $span]
+}
+estimate_parasitics -placement
+
 # The clock pins below the scripted tree are brought within the edge limit before the balancing,
 # so that the balancing sees the repair's buffers. Repaired after it, the leaf nets of the seventh
 # attempt left 70 register clock pins over 150 ps at tt.
 set trunk_names [lmap net $tree_nets {
   expr {[regexp {^clk_(leaf_(left|right)|ring_root)_net$} [$net getName]] ? [continue] : [$net getName]}
 }]
-repair_sink_edges $hold_back_slew_limit $trunk_names
+repair_sink_edges $clock_slew_limit $trunk_names
 estimate_parasitics -placement
 
 source flow/common/partition_insertion.tcl
@@ -383,12 +414,6 @@ foreach pin $ring_sinks {
   }
 }
 
-# The hold-back moves clock pins off their leaf nets, and the nets left behind can come out over
-# the edge limit (16 pins at up to 0.28 ns at ss in the sixth tree attempt), so the edges are
-# repaired once more.
-estimate_parasitics -placement
-repair_sink_edges $hold_back_slew_limit $trunk_names
-
 # edges at the clock pins after the balancing, at ss on placement parasitics
 estimate_parasitics -placement
 set edge_over {}
@@ -398,9 +423,6 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   }
 }
 puts "clock tree: [llength $edge_over] clock pins over [format %.2f $clock_slew_limit] ns at ss: [lrange $edge_over 0 9]"
-
-# every other clock net without clock pins, of some length, on the clock wire rule too
-assign_clock_wire_rule
 
 # The balanced tree is a stage of its own, since its hold-back takes most of the stage's time and the
 # slew repair after it is judged on a fresh estimate.

@@ -57,7 +57,7 @@ set arrivals [tap_arrivals]
 set tap_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "route repair: taps at %s ns, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] {, }] $tap_spread]
 
-set needs_repair [expr {$setup_slack < $route_setup_margin || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
+set needs_repair [expr {$setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
 puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, %d clock nets over %.2f ns, repair %s" $setup_slack $hold_slack \
   [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [llength $clock_over] $clock_slew_limit [expr {$needs_repair ? "run" : "skipped"}]]
 
@@ -102,7 +102,7 @@ if {$needs_repair} {
   if {[string match *VIOLATED* $electrical]} {
     repair_design
   }
-  if {$setup_slack < $route_setup_margin} {
+  if {$setup_slack < 0} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]

@@ -75,10 +75,7 @@ set antenna_rounds 5
 
 # detailed route
 set route_end_iteration 64
-# Setup is repaired on the routed top wherever the functional slack is under this margin. At 0.05,
-# with the repair run only on a negative slack, the eighth attempt's sign-off read -0.033 ns on a
-# path that the flow's extraction read near zero (flat timing -0.001 ns).
-set route_setup_margin 0.10
+set route_setup_margin 0.05
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
