@@ -37,6 +37,18 @@ set hold_slack [worst_slack -min]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
+# Clock nets whose loads come near the electrical limit of 1.0 ns at ss. Sign-off's extraction read
+# the release build's two far loads of one builder net at 1.002 and 1.014 ns, where the flow read
+# them under the limit, so these nets are judged at 0.9 ns.
+set electrical_clock_limit 0.9
+set far_clock {}
+foreach net [clock_network_nets] {
+  if {[net_driver $net] ne "" && [worst_load_slew $net] > $electrical_clock_limit} {
+    lappend far_clock $net
+  }
+}
+puts "route repair: [llength $far_clock] clock nets with a load over $electrical_clock_limit ns: [lmap net $far_clock {$net getName}]"
+
 set clock_over {}
 foreach net [clock_network_nets] {
   if {[net_driver $net] ne "" && [worst_load_slew $net] > $clock_slew_limit} {
@@ -57,7 +69,7 @@ set arrivals [tap_arrivals]
 set tap_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "route repair: taps at %s ns, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] {, }] $tap_spread]
 
-set needs_repair [expr {$setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
+set needs_repair [expr {[llength $far_clock] || $setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
 puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, %d clock nets over %.2f ns, repair %s" $setup_slack $hold_slack \
   [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [llength $clock_over] $clock_slew_limit [expr {$needs_repair ? "run" : "skipped"}]]
 
@@ -98,6 +110,29 @@ if {$needs_repair} {
   # database read from disk), with and without a fresh global route. Hold repair adds buffers at
   # the load pins and needs no such tree.
   global_route -start_incremental
+
+  # each load of those nets more than 800 um from the driver gets a clkbuf_16 halfway along its path
+  set far_loads 0
+  foreach net $far_clock {
+    lassign [lmap value [lrange [[net_driver $net] getAvgXY] 1 2] {ord::dbu_to_microns $value}] driver_x driver_y
+    foreach iterm [net_loads $net] {
+      lassign [lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= 800.0} continue
+      set along [expr {$distance / 2}]
+      set dx [expr {abs($x - $driver_x)}]
+      if {$along <= $dx} {
+        set location [list [expr {$driver_x + ($x > $driver_x ? $along : -$along)}] $driver_y]
+      } else {
+        set location [list $x [expr {$driver_y + ($y > $driver_y ? 1 : -1) * ($along - $dx)}]]
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [sta_pin $iterm] -location $location \
+        -buffer_name clk_far_$far_loads -net_name clk_far_${far_loads}_net
+      incr far_loads
+    }
+  }
+  puts "route repair: $far_loads far clock loads repeated halfway"
+
   set_dont_use [get_lib_cells $delay_cells]
   if {[string match *VIOLATED* $electrical]} {
     repair_design
