@@ -917,3 +917,25 @@ Global route ended without overflow after 32 extra iterations (4,083,813 um of w
 resources). Setup on the routes' estimate was -0.90 ns, on paths from ``scan_en`` to scan enable
 pins and to the partitions' ``scan_en`` bound, which no sign-off mode times (``scan_en`` is held
 constant in both).
+
+The ninth attempt routed with 0 violations, and its route repair read the taps at 3.86 to 3.93 ns at
+ss on its own extraction. That extraction, however, left 64 of the nets on the wide rule with loads
+missing: their RC networks fall apart at the points where the router changes from the rule's width
+to the pins' (``report_parasitic_annotation``: 64 partly annotated drivers, all on the clock
+network, for example ``clk_root_2_net``, whose resistors form four pieces). The project's tap
+report, clock-transition check and views check stop on them, and flat timing leaves a section
+unproduced. Sign-off's own extraction finds the same nets (``signoff run --only timing``, out folder
+``build/signoff/hit_buffer_timing``):
+
+.. code-block:: text
+
+    FAIL  parasitics   0 of 3 items passed
+          fail ss_100C_1v60: 64 of 17464 loaded nets have no or partial parasitics (unrouted or open?): clk_sink_160_net20706, ...
+    FAIL  slack        36 of 42 items passed
+          fail setup/func/ss_100C_1v60: -0.17026 ns (at least 0), out_ready to u_event_builder.out_data[24]$_SDFFE_PN0P_/D
+          fail hold/func/ff_n40C_1v95: -0.07473 ns (at least 0), col_valid[29] to u_quadrant_3/col_valid[5]
+
+Its slacks are read on broken clock networks and say little. The wide rule cannot be judged by
+either extraction, so the ninth attempt is not adopted, and the tree scripts went back to those of
+commit 790eb78 (commit d0a1377). A clock wire of lower resistance needs another way: a rule that
+the extractor follows (a width without tapering at the pins), or the trunk held to met5.
