@@ -54,3 +54,83 @@ run had emptied it (``ir_drop/top``: no ``report.json``). ``make signoff`` now r
 sign-offs (commit 514fc05). The lock check was not applicable in the clone, since the locked limits
 are compared from the project's own checkout. The clone's ``runs/signoff.csv`` was left unchanged
 by the recorded runs, since every figure equalled the one already recorded.
+
+Release build, commit 790eb78
+-----------------------------
+
+A second ``make signoff RECORD=1`` ran from an empty build folder in the project's own checkout at
+commit 790eb78, beside other flow work on the machine. It took 4 hours 3 minutes (18:58 to 23:01)
+and ended with status 2, since the top failed sign-off's electrical check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Threads
+     - From, to
+     - Result
+   * - quadrant, synthesis to GDS and views
+     - 6
+     - 18:58, 20:36
+     - built
+   * - quadrant sign-off, scan flush, four-state check
+     - 6, beside the top's build
+     - 20:36, 20:47
+     - SIGNOFF PASS, setup +0.106 ns, hold +0.041 ns; pass; pass
+   * - top, synthesis to placement
+     - 4
+     - 20:36, 20:39
+     - built
+   * - top tree
+     - 4
+     - 20:39, 21:28
+     - built
+   * - top global route, route with antenna rounds, repair, fill, GDS, SPEF
+     - 4
+     - 21:28, 22:30
+     - built
+   * - top sign-off
+     - 8, beside the top's checks
+     - 22:30, 23:01
+     - SIGNOFF FAIL: electrical (2 pins)
+   * - tap reports, views, flat timing, scan flush, clock-path transition, targets
+     - 4
+     - 22:30, 23:02
+     - tap reports fail, views pass, flat timing passes, scan flush passes, clock-path transition fails, targets pass
+
+The top of this commit is the placement of the ``scan_en`` change (1e95688) with the eighth
+attempt's tree scripts and the clock layers met3 to met5 from its first stage. It is therefore a
+new database, not the eighth attempt's, and its figures differ from it. Sign-off of the top:
+
+.. code-block:: text
+
+    FAIL  electrical   17 of 19 items passed
+          fail slew/func/ss_100C_1v60: 2 pins over; worst clk_sink_1420576/A 1.014 ns (at most 1), clk_sink_1620578/A 1.002 ns (at most 1)
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    figures: ... power_mw=171.97 setup_slack_ns=0.2669 hold_slack_ns=0.037502
+    SIGNOFF FAIL hit_buffer (not signed off): 29 passed; failed: electrical
+
+The two pins are the far loads of one builder net (``clknet_leaf_12_clk_leaf_left_net``), the net
+of the eighth attempt's electrical miss. The route repair did not see them, since the flow's
+extraction read them under 1.0 ns and neither sizing nor ``repair_design`` touches a clock net
+whose driver is already a ``clkbuf_16``. The route repair of the next commit repeats such loads.
+
+The project's own checks on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tap report, extracted (ss, tt, ff)
+     - insertion 6.784, 3.817, 2.500 ns; tap spread 0.184, 0.111, 0.065 ns (limit 0.100); skew 0.969, 0.540, 0.344 ns; worst edge at tt 0.142 ns, none over 0.150 ns
+   * - clock-path transition
+     - 38 pins over 0.55 ns at ss and 6 at tt, worst 1.012 ns at ``clk_sink_14``
+   * - flat timing
+     - func and shift, ss and ff: no negative slack
+   * - targets
+     - pass: hold buffers 0.62%, partition utilization 46.86%, channels 39.56 um, IR drop VDD 1.619% and VSS 1.268%
+   * - scan flush, four-state check
+     - pass
