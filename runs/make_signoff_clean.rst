@@ -98,9 +98,11 @@ and ended with status 2, since the top failed sign-off's electrical check.
      - 22:30, 23:02
      - tap reports fail, views pass, flat timing passes, scan flush passes, clock-path transition fails, targets pass
 
-The top of this commit is the placement of the ``scan_en`` change (1e95688) with the eighth
-attempt's tree scripts and the clock layers met3 to met5 from its first stage. It is therefore a
-new database, not the eighth attempt's, and its figures differ from it. Sign-off of the top:
+The top of this commit carries the ``scan_en`` change of commit 1e95688 and the clock layers met3 to
+met5 from its first stage. Its tree stage gave the eighth attempt's tap report to the last digit
+(insertion 6.400 ns and skew 0.805 ns at ss, worst edge 0.140 ns at tt), so neither changed the
+placement or the tree. The routed top differs from the eighth attempt's, whose global route had
+been run with ``make -o`` after the clock layers changed. Sign-off of the top:
 
 .. code-block:: text
 
