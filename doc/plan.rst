@@ -742,7 +742,9 @@ of neighbours. ``ring_clk`` is built by the stock tree builder at both levels. T
 on met4 and met5. The global router routes every clock net first within the clock layers, and held
 to met4 and met5 the top's 1,002 clock nets overflowed there, so the clock layers are met3 to met5
 and the router puts the trunk on met3 and met4 (top routing record, eighth attempt). A layer range
-for the trunk's nets alone is open.
+for the trunk's nets alone is open. A rule of triple width on met3 and met4 for the trunk and the
+builder's inner nets (ninth attempt) routed, but the extraction of the flow and of sign-off left 64
+of those nets with their loads missing, so the trunk keeps the minimum width.
 
 .. list-table:: Clock insertion at ss, eighth attempt
    :header-rows: 1
@@ -1193,6 +1195,11 @@ wires. Later RTL changes need a reason from a report, a review or a failing test
 set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,728.88 x
 1,379.04 um.
 
+Release 1.0 (README, section Release 1.0) gives SIGNOFF PASS at both levels: the top of one
+``make signoff`` from an empty build folder at commit 790eb78, with the route repair of commit
+2d64220 run on it. Its clock misses the insertion, skew, tap spread and clock-path transition
+figures of section Clocking at ss, which sign-off does not judge and the pending list holds.
+
 .. list-table:: Figures from runs
    :header-rows: 1
 
@@ -1213,8 +1220,8 @@ set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,7
      - none (top routing record, fourth attempt)
    * - clock insertion, tap spread, main-domain skew at ss
      - 6.6 ns (derived from the built tree; first estimate 5.5 ns), 0.10 ns, 0.70 ns
-     - 7.04 ns, 0.04 ns, 1.14 ns extracted, taps at 3.79 to 3.83 ns behind six stages (top
-       routing record, eighth attempt)
+     - 6.76 ns, 0.18 ns, 0.95 ns extracted, taps at 3.70 to 3.89 ns behind six stages (release
+       build; the eighth attempt gave 7.04, 0.04 and 1.14 ns)
    * - static IR drop, quadrant
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)

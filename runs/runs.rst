@@ -220,3 +220,27 @@ Runs
      - 0
      - 0 routing, 0 antenna nets, DRC clean
      - as the seventh attempt
+   * - top, clock nets without clock pins on a triple-width met3/met4 rule, seven trunk stages, a branch for each far group, ninth attempt (hit_buffer_routing), not adopted
+     - routed, 0 violations; both extractions leave 64 wide-rule clock nets with loads missing (sign-off parasitics FAIL)
+     - not judged (broken clock networks)
+     - not judged
+     - not judged
+     - 0
+     - 0 routing
+     - not recorded
+   * - both levels, one ``make signoff`` from an empty build folder at 790eb78, 4 h 3 min, release build (make_signoff_clean)
+     - quadrant SIGNOFF PASS; top SIGNOFF FAIL, electrical only (2 pins, 1.014 ns at ss)
+     - quadrant +0.106, top +0.267 (sign-off)
+     - 0
+     - quadrant +0.041, top +0.038
+     - 0
+     - 0 routing, 0 antenna nets, LVS clean
+     - 204,696 (top cells)
+   * - top, release build with the route repair of far clock loads at 2d64220 (hit_buffer_routing, section Release build)
+     - SIGNOFF PASS, both levels (top 29 checks, DRC and LVS clean)
+     - +0.268 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 routing, 0 antenna nets
+     - 204,819 (top cells)

@@ -11,56 +11,72 @@ through all five blocks.
 
 ![routed top](runs/hit_buffer_routed.png)
 
-The routed top of the eighth attempt: quadrants 0 to 3 along the top edge, the crossbar band under
-them, banks 0 to 5 in a row, the control block at the left end and the six-stage clock trunk in red
-(6,728.9 x 1,379.0 um; placement and tree of commit 1e40779, routed from b2edfca).
+The routed top of release 1.0: quadrants 0 to 3 along the top edge, the crossbar band under them,
+banks 0 to 5 in a row, the control block at the left end and the six-stage clock trunk in red
+(6,728.9 x 1,379.0 um).
 
 ## Status
 
-The design is not signed off. The quadrant gives SIGNOFF PASS on its own at the core sized for 48%
-utilization. One `make signoff` command from an empty build folder (commit fe71921, 3 h 56 min,
-runs/make_signoff_clean.rst) built both levels again and repeated the quadrant's figures and the
-seventh top attempt's to the last digit. The top's eighth attempt lays the clock trunk out for delay,
-six stages of up to 1.8 mm in place of 13 of 650 um, and judges the edge at every clock pin on the
-tree stage before routing. Its taps come at 3.79 to 3.83 ns at ss (5.42 to 5.50 ns before), and
-sign-off's clock slew misses at tt fell from 70 pins at 197 ps to 4 pins at 152 ps. The `ring_clk`
-port skew and the scan outputs' electrical misses of the seventh attempt pass. Sign-off still fails
-clocks (those 4 pins), electrical (one clock buffer input at 1.437 ns at ss, behind a builder net
-that the edge repair did not judge) and slack (setup -0.033 ns on one path from `out_ready`). The
-project's clock-path transition check fails on the same builder net and on the trunk, which the
-router put on met3, and flat timing misses setup by 1 ps on the same path. Insertion (7.04 ns) and
-skew (1.14 ns) miss the budgets that the plan now derives from the built tree (6.6 ns and 0.7 ns at
-ss). The RTL is frozen at commit 6e21625 (doc/plan.rst, section Status). Everything open stands in
-`signoff/pending`, and the run records are in runs/hit_buffer_routing.rst.
+Both levels give SIGNOFF PASS on the release 1.0 build. The quadrant passes on its own at the core
+sized for 48% utilization. The top passes every sign-off check (29 passed, setup +0.268 ns, hold
++0.051 ns, DRC and LVS clean, 172.1 mW) on the top of one `make signoff` from an empty build folder
+at commit 790eb78, with the route repair of commit 2d64220 run on it. That clean run alone failed
+only the electrical check, on two clock buffer inputs at the far end of one builder net (1.014 and
+1.002 ns at ss against 1.0 ns), and the route repair now gives such loads a buffer halfway along
+their path (runs/hit_buffer_routing.rst, section Release build). Flat timing across both levels
+passes in both modes. Four of the plan's own clock targets are still missed at ss: insertion
+(6.762 ns against 6.6 ns), main-domain skew (0.947 ns against 0.7 ns), the spread of the four
+partition taps (0.184 ns against 0.100 ns) and the clock-path transition limit of 0.55 ns (32 tree
+pins, worst 0.635 ns behind the trunk's first split, which the router puts on met3). They stand in
+`signoff/pending` with their causes, and sign-off does not judge them. A triple-width clock wire
+rule (ninth attempt) was routed and not adopted, because neither the flow's extraction nor
+sign-off's could read 64 of its nets. The RTL is frozen at commit 6e21625 (doc/plan.rst, section
+Status).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 2710eff, top sign-off (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 2d64220, release build, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
-| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns | eccf6a1, quadrant_signoff, eighth run | met |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: clocks (clock slew 152.42 ps at tt, 4 of 1,917 pins), electrical (1 pin, 1.437 ns at ss), slack (setup -0.033 ns, one path); the seventh attempt also failed `ring_clk` port skew and 8 scan output pins, which now pass | 1e40779 routed from b2edfca, hit_buffer_routing, eighth attempt (figures in runs/signoff.csv) | open |
-| Flat timing, both levels, extracted, both modes and corners | no negative slack | setup -0.001 ns at ss (func, one path from `out_ready`), hold +0.023 ns at ff; shift met | 1e40779 routed from b2edfca, `make flat-timing` | open |
-| Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant_signoff, eighth run | met |
+| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns; PASS with the release bars | 790eb78, `make signoff` from empty; release bars on the same build | met |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), setup +0.268 ns, hold +0.051 ns, 172.1 mW | 2d64220, release build with the route repair of far clock loads (runs/hit_buffer_routing.rst, section Release build) | met |
+| Top sign-off of the clean run | SIGNOFF PASS | SIGNOFF FAIL, electrical only: 2 clock buffer inputs at 1.014 and 1.002 ns at ss against 1.0 ns | 790eb78, `make signoff` from empty (runs/make_signoff_clean.rst) | replaced by the row above |
+| Flat timing, both levels, extracted, both modes and corners | no negative slack | no negative slack: setup +0.134 ns at ss, hold +0.016 ns at ff (func); shift met | 2d64220, release build, `make flat-timing` | met |
+| Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant sign-off; the same quadrant in the release build | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
-| Channels between partitions | at most 40 um | 39.56 um each | 1e40779 routed from b2edfca, `make targets` | met |
+| Channels between partitions | at most 40 um | 39.56 um each | release build, `make targets` | met |
 | Quadrant size | about 26,600 cells planned (plan, Cell counts; first estimate 15,000) | 26,632 cells synthesized, 7,370 of them flip-flops (ceiling 30,000) | c3efbbb, quadrant synthesis | met |
-| Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant_signoff | met |
+| Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant sign-off | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
 | Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns (first estimate); 6.6 ns derived from the built tree (plan, Clocking) | 7.044 ns at ss (bank 0 `clk0`), 3.982 ns at tt, 2.581 ns at ff, extracted; taps at 3.79 to 3.83 ns | 1e40779 routed from b2edfca, `make top-tap-report-final` | missed at ss |
-| Arrivals at the four partition taps | within 100 ps | 39 ps at ss, 31 ps at tt, 19 ps at ff (extracted) | 1e40779 routed from b2edfca, `make top-tap-report-final` | met |
-| Main-domain skew | at most 0.7 ns | 1.140 ns at ss, 0.658 ns at tt, 0.395 ns at ff (extracted) | 1e40779 routed from b2edfca, `make top-tap-report-final` | missed at ss |
-| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | 48 pins over at ss (trunk on met3 0.62 ns, one builder net 1.436 ns), 1 at tt and ff | 1e40779 routed from b2edfca, `make clock-transition` | open |
-| Clock edge at every register, memory and partition clock pin on the tree stage | at most 150 ps at tt | 140 ps, none over (placement parasitics); 152 ps, 4 over, once routed | 1e40779, `make top-tap-report`, `make top-tap-report-final` | met on the tree stage, open routed |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 0.450% (partition 0.008%, top 0.442%), VSS 0.393% | 1e40779 routed from b2edfca, `make targets` | met |
-| Hold buffers | under 8% of cell area | 0.61% of the assembled block (quadrant 0.65%, top 0.29%) | 1e40779 routed from b2edfca, `make targets` | met |
-| DRC, LVS | none | quadrant and top clean | quadrant sign-off, make_signoff_clean; eighth top attempt (DRC in its full sign-off, LVS run again on its own after the quadrant was signed off again) | met |
+| Insertion, corner pin to any clock pin | at most 6.0 ns (first estimate); 6.6 ns derived from the built tree (plan, Clocking) | 6.762 ns at ss, 3.811 ns at tt, 2.500 ns at ff, extracted; taps at 3.70 to 3.89 ns at ss | 2d64220, release build, `make top-tap-report-final` | missed at ss |
+| Arrivals at the four partition taps | within 100 ps | 184 ps at ss, 111 ps at tt, 65 ps at ff (extracted) | 2d64220, release build, `make top-tap-report-final` | missed at ss and tt |
+| Main-domain skew | at most 0.7 ns | 0.947 ns at ss, 0.534 ns at tt, 0.344 ns at ff (extracted) | 2d64220, release build, `make top-tap-report-final` | missed at ss |
+| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | 32 pins over at ss, worst 0.635 ns behind the first split on met3; none at tt and ff | 2d64220, release build, `make clock-transition` | missed at ss |
+| Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 140 ps on the tree stage (placement parasitics); 142 ps routed, none over | 790eb78 tree stage; 2d64220 release build, `make top-tap-report-final` | met |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | @@IR@@ | 2d64220, release build, `make targets` | @@IRSTATE@@ |
+| Hold buffers | under 8% of cell area | 0.62% of the assembled block (quadrant 0.65%, top 0.37%) | 2d64220, release build, `make targets` | met |
+| DRC, LVS | none | quadrant and top clean (top DRC 1,725 s in sign-off, LVS 11 of 11) | quadrant: release run; top: 2d64220 release build, sign-off | met |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals at ss. The
 partitions' registers are taken 2.11 to 2.72 ns behind their pins, as measured in the quadrant's
 own database.
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
+
+## Release 1.0
+
+Release 1.0 is commit @@RELCOMMIT@@. Its build is the one `make signoff` from an empty build folder
+at commit 790eb78 (4 h 3 min, runs/make_signoff_clean.rst, section Release build), whose stage keys
+up to detailed routing are the same at the release commit, with the route repair of commit 2d64220
+and the fill, GDS and SPEF stages run on a copy of that folder. A single `make signoff` from an
+empty folder at the release commit has not been run. `signoff run --release` on that build:
+
+| Level | Verdict with the release bars | Out folder |
+|---|---|---|
+| quadrant | SIGNOFF PASS (28 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/quadrant_release` |
+| top | @@TOPRELEASE@@ | `build/signoff/hit_buffer_release` |
+
+@@RELTEXT@@
 
 ## Hand-off views
 
