@@ -1,19 +1,19 @@
 name,figure,value
 hit_buffer,bench_cycles,31905
 hit_buffer,bench_lost_hits,0
-hit_buffer,cell_area_um2,205415
+hit_buffer,cell_area_um2,204819
 hit_buffer,core_area_um2,9.10675e+06
 hit_buffer,die_area_um2,9.27939e+06
 hit_buffer,excepted_endpoints,256
 hit_buffer,exceptions,8
-hit_buffer,hold_slack_ns,0.022025
+hit_buffer,hold_slack_ns,0.050608
 hit_buffer,max_delays_ns,12.5
 hit_buffer,period_ns,12.5
-hit_buffer,power_mw,92.2017
-hit_buffer,setup_slack_ns,-0.032911
+hit_buffer,power_mw,172.075
+hit_buffer,setup_slack_ns,0.267922
 hit_buffer,synth_cells,7690
 hit_buffer,timed_endpoints,10482
-hit_buffer,wire_length_um,3.68766e+06
+hit_buffer,wire_length_um,3.69583e+06
 quadrant,bench_cycles,31905
 quadrant,bench_lost_hits,0
 quadrant,cell_area_um2,360700

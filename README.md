@@ -53,7 +53,7 @@ Status).
 | Main-domain skew | at most 0.7 ns | 0.947 ns at ss, 0.534 ns at tt, 0.344 ns at ff (extracted) | 2d64220, release build, `make top-tap-report-final` | missed at ss |
 | Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | 32 pins over at ss, worst 0.635 ns behind the first split on met3; none at tt and ff | 2d64220, release build, `make clock-transition` | missed at ss |
 | Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 140 ps on the tree stage (placement parasitics); 142 ps routed, none over | 790eb78 tree stage; 2d64220 release build, `make top-tap-report-final` | met |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | @@IR@@ | 2d64220, release build, `make targets` | @@IRSTATE@@ |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.619% (partition 0.008%, top 1.612%), VSS 1.268% | 2d64220, release build, `make targets` | met |
 | Hold buffers | under 8% of cell area | 0.62% of the assembled block (quadrant 0.65%, top 0.37%) | 2d64220, release build, `make targets` | met |
 | DRC, LVS | none | quadrant and top clean (top DRC 1,725 s in sign-off, LVS 11 of 11) | quadrant: release run; top: 2d64220 release build, sign-off | met |
 
@@ -65,7 +65,8 @@ The figures of every run are in `runs/`, with a record of each run that decided 
 
 ## Release 1.0
 
-Release 1.0 is commit @@RELCOMMIT@@. Its build is the one `make signoff` from an empty build folder
+Release 1.0 is the flow of commit 2d64220. Later commits change only documents, records and the
+pending list. Its build is the one `make signoff` from an empty build folder
 at commit 790eb78 (4 h 3 min, runs/make_signoff_clean.rst, section Release build), whose stage keys
 up to detailed routing are the same at the release commit, with the route repair of commit 2d64220
 and the fill, GDS and SPEF stages run on a copy of that folder. A single `make signoff` from an
@@ -76,7 +77,9 @@ empty folder at the release commit has not been run. `signoff run --release` on 
 | quadrant | SIGNOFF PASS (28 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/quadrant_release` |
 | top | @@TOPRELEASE@@ | `build/signoff/hit_buffer_release` |
 
-@@RELTEXT@@
+The release is signed off at both levels. Open are the plan's own clock targets at ss listed in
+Status (insertion, main-domain skew, tap spread and the clock-path transition limit), the trunk's
+routing on met3 in place of met4 and met5, and the clean run at the release commit itself.
 
 ## Hand-off views
 
