@@ -75,7 +75,7 @@ empty folder at the release commit has not been run. `signoff run --release` on 
 | Level | Verdict with the release bars | Out folder |
 |---|---|---|
 | quadrant | SIGNOFF PASS (28 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/quadrant_release` |
-| top | @@TOPRELEASE@@ | `build/signoff/hit_buffer_release` |
+| top | SIGNOFF PASS (30 passed, the record of the sign-off run among them; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/hit_buffer_release` |
 
 The release is signed off at both levels. Open are the plan's own clock targets at ss listed in
 Status (insertion, main-domain skew, tap spread and the clock-path transition limit), the trunk's
