@@ -4,7 +4,7 @@
 top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/4_cts_balanced.key: $(TOP)/3_place.odb FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/clock_tree.tcl flow/hit_buffer/trunk_wires.tcl flow/hit_buffer/clock_repair.tcl flow/hit_buffer/clock_slew.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/clock_tree.tcl flow/hit_buffer/clock_wire_rc.tcl flow/hit_buffer/trunk_wires.tcl flow/hit_buffer/clock_repair.tcl flow/hit_buffer/clock_slew.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
 		flow/common/clock_insertion.tcl flow/common/cells.tcl flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(TOP_SDC) $(TOP_SDC_SOURCED)
 
 $(TOP)/4_cts_balanced.odb: $(TOP)/4_cts_balanced.key
@@ -12,7 +12,7 @@ $(TOP)/4_cts_balanced.odb: $(TOP)/4_cts_balanced.key
 
 # clock slew repair, then setup and hold repair
 $(TOP)/4_cts.key: $(TOP)/4_cts_balanced.odb FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/cts_repair.tcl flow/hit_buffer/clock_slew.tcl flow/hit_buffer/clock_repair.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< flow/hit_buffer/cts_repair.tcl flow/hit_buffer/clock_wire_rc.tcl flow/hit_buffer/clock_slew.tcl flow/hit_buffer/clock_repair.tcl flow/common/constraints.tcl flow/common/stage_checks.tcl \
 		flow/common/clock_insertion.tcl flow/common/cells.tcl flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(TOP_SDC) $(TOP_SDC_SOURCED)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.key
@@ -24,7 +24,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.key
 top-tap-report: $(TOP)/tap_report.txt
 
 $(TOP)/tap_report.key: $(TOP)/4_cts.odb FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< scripts/tap_report.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/cells.tcl \
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $< scripts/tap_report.tcl flow/hit_buffer/clock_wire_rc.tcl flow/common/partition_insertion.tcl flow/common/constraints.tcl flow/common/cells.tcl \
 		flow/common/parasitics.tcl $(TOP_COMMON_TCL) $(TOP_VIEWS) $(QUADRANT_LIB_TYPICAL) $(QUADRANT_INSERTION_TYPICAL) $(TOP_SDC) $(TOP_SDC_SOURCED)
 
 $(TOP)/tap_report.txt: $(TOP)/tap_report.key

@@ -12,11 +12,8 @@ set partition_lib $::env(QUADRANT_LIB_[string toupper $corner])
 read_liberty -corner $corner $partition_lib
 source flow/common/cells.tcl
 source flow/common/parasitics.tcl
-foreach layer_corner $::corners {
-  lassign $::layer_rc($layer_corner,met5) h_res h_cap
-  lassign $::layer_rc($layer_corner,met4) v_res v_cap
-  set_wire_rc -corner $layer_corner -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
-}
+# clock wires estimated as the tree stage estimates them
+source flow/hit_buffer/clock_wire_rc.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 

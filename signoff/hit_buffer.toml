@@ -114,7 +114,7 @@ reason = "in shift mode the synchroniser stages are scan flip-flops fed from the
 
 [[allow]]
 what = "drivers"
-names = ["clk_root_net", "clk_root_1_net", "clk_root_2_net", "clk_split_left_net", "clk_split_right_net"]
+names = ["clk_root_net", "clk_root_1_net", "clk_root_2_net", "clk_split_left_net", "clk_split_right_net", "clk_split_left_1_net", "clk_split_right_1_net"]
 reason = "each trunk and first-split stage is two clkbuf_16 in parallel on one input net and one output net, placed in adjacent rows at one x and switching together"
 
 # clock-domain crossings of the ring master's node

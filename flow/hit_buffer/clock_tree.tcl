@@ -18,13 +18,7 @@ source flow/common/parasitics.tcl
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock wires are estimated on met5 across and met4 up and down, where the trunk runs. The leaf
-# nets are short, so the difference to met3 is small there.
-foreach corner $::corners {
-  lassign $::layer_rc($corner,met5) h_res h_cap
-  lassign $::layer_rc($corner,met4) v_res v_cap
-  set_wire_rc -corner $corner -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
-}
+source flow/hit_buffer/clock_wire_rc.tcl
 
 # macros by kind, in x order
 set block [ord::get_db_block]
@@ -136,13 +130,20 @@ foreach stage {1 2} {
   dict set laid_levels $trunk $trunk_level
 }
 
-# first split, a pair on each side of the middle driving the arm to its junction
+# First split: a pair on each side of the middle drives the arm halfway to its junction, and a
+# second pair there drives the rest. Routed, the arm of 1.66 mm carried 0.364 pF with the tracks
+# under it kept free, and one clkbuf_16 (the timer gives a pair's loads one cell's edge) gave its
+# loads 0.58 to 0.60 ns at ss, over the 0.55 ns clock-path limit. Each half carries about 0.18 pF.
 set offset 14.0
-set junctions [list \
+set halfway_x [lmap x $split_x {expr {($x + $middle_x) / 2.0}}]
+set first_halves [list \
   [tree_stage clk_split_left 2 $trunk [expr {$middle_x - $offset - $cell_width}] $rows_y 1] \
   [tree_stage clk_split_right 2 $trunk [expr {$middle_x + $offset}] $rows_y 0]]
-foreach junction $junctions {
-  dict set laid_levels $junction [dict get $levels first]
+set junctions [list \
+  [tree_stage clk_split_left_1 2 [lindex $first_halves 0] [expr {[lindex $halfway_x 0] - $cell_width / 2.0}] $rows_y 1] \
+  [tree_stage clk_split_right_1 2 [lindex $first_halves 1] [expr {[lindex $halfway_x 1] - $cell_width / 2.0}] $rows_y 0]]
+foreach net [concat $first_halves $junctions] {
+  dict set laid_levels $net [dict get $levels first]
 }
 
 # second split: at each junction one buffer for each arm, and at each tap the riser's foot, whose
@@ -170,14 +171,14 @@ foreach inst $quadrants x $tap_x index {0 1 2 3} {
 # event builder, which spans the middle of the strip, takes a branch of its own from the trunk's
 # end there.
 # Each half of the strip has two branches on its first split, one at the junction for the logic
-# outside it and one halfway to the middle for the logic inside it. With one branch a half, the
-# builder's trees spanned 3.3 mm and their latest flip-flops came 0.44 ns after the partitions'
-# latest registers.
+# outside it and one halfway to the middle for the logic inside it, the second beside the halfway
+# pair on the net that it drives toward the junction. With one branch a half, the builder's trees
+# spanned 3.3 mm and their latest flip-flops came 0.44 ns after the partitions' latest registers.
 set leaf_nets {}
-foreach side {left right} junction $junctions x $split_x mirrored {0 1} {
+foreach side {left right} junction $junctions x $split_x half_x $halfway_x mirrored {0 1} {
   set leaf_x [expr {$mirrored ? $x - 4 * $offset - $cell_width : $x + 4 * $offset}]
   dict set leaf_nets $side [tree_stage clk_leaf_$side 1 $junction $leaf_x $rows_y $mirrored]
-  set inner_x [expr {($x + $middle_x) / 2.0}]
+  set inner_x [expr {$mirrored ? $half_x + 4 * $offset : $half_x - 4 * $offset - $cell_width}]
   dict set leaf_nets ${side}_inner [tree_stage clk_leaf_${side}_inner 1 $junction $inner_x $rows_y $mirrored]
 }
 dict set leaf_nets middle [tree_stage clk_leaf_middle 1 $trunk [expr {$middle_x - 4 * $offset - $cell_width}] $rows_y 0]
@@ -361,6 +362,13 @@ set trunk_names [lmap net $tree_nets {
 repair_sink_edges $clock_slew_limit $trunk_names
 estimate_parasitics -placement
 
+# The sink repair's buffers sit by their clock pins, so the wire runs in front of them: a ring_clk
+# builder net routed that way gave a sink buffer 0.775 ns at ss. Nets whose tree cells see more
+# than the clock-path limit get their repeaters here, before the balancing, which later rounds
+# only resize under.
+repair_clock_slew $clock_slew_limit $trunk_names {estimate_parasitics -placement} 1
+estimate_parasitics -placement
+
 source flow/common/partition_insertion.tcl
 
 # Each leaf tree as a whole first, against the partitions' mean on its side, then each memory clock
@@ -461,6 +469,10 @@ foreach side {left left_inner right right_inner middle} indexes {{0 1} {0 1} {2 
   # Over half the strip the builder leaves some flip-flops up to 0.9 ns early, those near its
   # root. Where the flip-flops of one driver (a clock buffer or gate) are more than 0.1 ns early on
   # average, they get a buffer of their own, since that driver can drive further clock buffers too.
+  # A group is held back until its latest flip-flop reaches the target, as the whole leaf tree is.
+  # Held back until its mean reached the target, a group reached past it by half its spread, and
+  # routed, the event builder's latest flip-flops came 0.2 ns after the partitions' latest
+  # registers, 6.003 ns at ss, with 0.824 ns of main-domain skew.
   set clusters {}
   foreach pin $side_sinks {
     set iterm [sta::sta_to_db_pin $pin]
@@ -478,7 +490,9 @@ foreach side {left left_inner right right_inner middle} indexes {{0 1} {0 1} {2 
     if {[mean_arrival $pins] < $target - 0.1} {
       set part 0
       foreach group [split_sinks $pins] {
-        hold_back_clock clk_match_[string map {. _ \\ {} [ _ ] _} $driver]_[incr part] $group [list mean_arrival $group] $target
+        if {[max_arrival $group] < $target - 0.1} {
+          hold_back_clock clk_match_[string map {. _ \\ {} [ _ ] _} $driver]_[incr part] $group [list max_arrival $group] $target
+        }
       }
     }
   }

@@ -14,11 +14,7 @@ foreach corner $::corners {
 source flow/common/cells.tcl
 source flow/common/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $::corners {
-  lassign $::layer_rc($corner,met5) h_res h_cap
-  lassign $::layer_rc($corner,met4) v_res v_cap
-  set_wire_rc -corner $corner -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
-}
+source flow/hit_buffer/clock_wire_rc.tcl
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
