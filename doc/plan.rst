@@ -735,8 +735,8 @@ Clocking
 
 ``clk`` enters at the lower-left corner. A scripted tree runs up the left edge to the crossbar
 band, along the band to the middle of the strip, and splits twice with equal lengths, first to the
-channels between quadrants 0 and 1 and between 2 and 3, then to one tap at the middle of each
-partition's bottom edge. The trunk and both splits are wires of their own nets, laid by the tree
+channels between quadrants 0 and 1 and between 2 and 3, with a second pair of buffers halfway, then
+to one tap at the middle of each partition's bottom edge. The trunk and both splits are wires of their own nets, laid by the tree
 script on met5 across and on met4 up and down between the supply straps, and both routers keep
 them as they are. The four legs after the middle therefore have equal lengths on equal layers.
 Each bank, its bank register and the top's logic hang off the second split nearest them through a
@@ -778,7 +778,10 @@ built to 2.5 ns and 0.45 ns of spread. The trunk's share is what remains with 0.
 6.0 - 2.5 - 0.2 = 3.3 ns. Six stages counted by the wire that each driver carries (the trunk and first-split nets
 driven by two ``clkbuf_16`` in parallel, each second-split arm by a driver of its own and the riser
 at its measured 0.40 ns) give 3 x 0.41 + 0.45 + 0.45 + 0.40 = 2.5 ns nominal and about 2.65 ns
-late, inside 3.3 ns. The taps match by construction when the four legs after the middle have equal
+late, inside 3.3 ns. Routed, the first split of six stages handed its loads more than the
+clock-path limit, and the seventh stage that mends it brings the taps to about 3.4 ns late
+(section Stage model), 0.1 ns over this share; the partition's tree, at 2.38 ns, leaves that
+margin back. The taps match by construction when the four legs after the middle have equal
 lengths on equal layers, so 50 ps of the 100 ps target is left to extraction and OCV.
 
 The main-domain skew is the spread of the taps plus the partition's own spread, 0.10 + 0.45 =
@@ -865,7 +868,7 @@ the band), 1.67 mm for each first split and 0.84 mm for each second split. The a
      - 0.29
      - 0.50
      - 0.41
-   * - first split (``clk_split_left``, ``clk_split_right``)
+   * - first split, one stage (``clk_split_left``, ``clk_split_right``), until commit c4e6678
      - pair
      - 1.66 mm of met5
      - 0.45
@@ -918,6 +921,66 @@ that way, the first split's wire fell from 0.473 to 0.364 pF and its loads' edge
 0.60 ns, still 0.05 ns over the limit (top routing record, section Tracks kept free under the laid
 runs).
 
+From commit c4e6678 the first split is two stages: the pair at the middle drives the arm halfway
+to its junction, where a second pair drives the rest, and the inner branch buffer hangs on the
+second half beside that pair. Each half carries about 0.2 pF routed. A development build of that
+tree, routed with the tracks kept free and read before repair at ss, late:
+
+.. list-table:: Routed stages to tap 3 at ss with the first split in two, before repair
+   :header-rows: 1
+
+   * - Stage
+     - Drivers, wire
+     - Net capacitance (pF)
+     - Stage delay (ns)
+     - Edge at the next input (ns)
+   * - ``clk_root``
+     - pair, 0.78 mm of met4, 0.59 mm of met5
+     - 0.240
+     - 0.399
+     - 0.406
+   * - ``clk_root_1``
+     - pair, 1.36 mm of met5
+     - 0.269
+     - 0.528
+     - 0.438
+   * - ``clk_root_2``
+     - pair, 1.37 mm of met5
+     - 0.271
+     - 0.557
+     - 0.475
+   * - ``clk_split_right``
+     - pair, 0.80 mm of met5
+     - 0.174
+     - 0.503
+     - 0.302
+   * - ``clk_split_right_1``
+     - pair, 0.84 mm of met5, 0.09 mm of met4
+     - 0.203
+     - 0.454
+     - 0.365
+   * - ``clk_tap_3``
+     - one, 0.80 mm of met5
+     - 0.178
+     - 0.568
+     - 0.296
+   * - ``clk_tap_3_riser``
+     - one, riser to the partition's pin
+     -
+     - 0.338
+     - 0.065 at the pin
+
+The taps came at 3.38 to 3.42 ns, 44 ps apart, and no tree pin of the trunk or the splits sees
+more than 0.48 ns. The seventh stage costs about 0.2 ns against six, the taps' share of 3.3 ns is
+missed by 0.1 ns, and the insertion rests on the partition's tree coming in under its 2.5 ns.
+
+Before routing, clock wires are estimated with met3's capacitance across and met5's resistance.
+The leaf trees route on met3 and met4, where the met5 estimate had left their wires 0.4 times too
+light (three clock pins over 150 ps at tt on the integration build's route), and the laid met5 runs
+with free tracks under them carry 0.19 to 0.22 fF per um routed, near met3's value. On the
+integration build this estimate read tap 3 at 3.306 ns against 3.197 ns routed, the met5 one at
+2.99 ns. The tree stage, its repair and the tap report share it.
+
 The SDC holds every pin of the clock tree to a clock-path transition of 0.55 ns, and the tree is
 built to meet it at ss. Sign-off reads its 150 ps edge at tt only at the clock pins of registers,
 memories and partitions, about 0.22 ns at ss. Those pins get it from the buffer beside them: the
@@ -944,7 +1007,8 @@ levels lie 8 um apart in the gap between the met5 strap pairs under the partitio
      - ``clk_root_net``, ``clk_root_1_net``, ``clk_root_2_net``
    * - first split
      - partition bottom less 44, 796.48
-     - ``clk_split_left_net``, ``clk_split_right_net``
+     - ``clk_split_left_net``, ``clk_split_right_net``, ``clk_split_left_1_net``,
+       ``clk_split_right_1_net``
    * - second split
      - partition bottom less 36, 804.48
      - ``clk_tap_0_net`` to ``clk_tap_3_net``
@@ -963,7 +1027,7 @@ it. A routed wire of wire type FIXED is no such guard: the global router takes t
 its own, and on a trial the detailed router moved such a net to met2 and met3 to mend a
 minimum-area fault of its laid wire.
 After detailed routing each laid net becomes a routed net with the same wire, so that extraction,
-antenna checks and sign-off read it as any other net. Five nets have two drivers, and sign-off's
+antenna checks and sign-off read it as any other net. Seven nets have two drivers, and sign-off's
 structure check accepts them only where they are listed as allowed parallel drivers.
 
 Partition tree
@@ -992,7 +1056,9 @@ register arrival, the taps plus the mean insertion of the partition's own tree, 
 the partitions' register window, from the earliest tap plus the least of that insertion to the
 latest tap plus the most, at every corner. Each leaf tree is held back behind its branch buffer
 until its latest pin reaches that mean, then each memory clock pin and each early group of
-flip-flops on its own. The port registers of a partition are clocked within 0.25 ns (2% of the
+flip-flops on its own, each again until its latest pin reaches the mean. Groups held back until
+their mean reached it came up to 0.2 ns past the partitions' latest registers routed, so from
+commit c4e6678 no group is held past the mean by its latest pin. The port registers of a partition are clocked within 0.25 ns (2% of the
 period) of its mean clock arrival, since every port budget counts from that mean.
 
 Hold
