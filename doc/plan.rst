@@ -1058,7 +1058,15 @@ latest tap plus the most, at every corner. Each leaf tree is held back behind it
 until its latest pin reaches that mean, then each memory clock pin and each early group of
 flip-flops on its own, each again until its latest pin reaches the mean. Groups held back until
 their mean reached it came up to 0.2 ns past the partitions' latest registers routed, so from
-commit c4e6678 no group is held past the mean by its latest pin. The port registers of a partition are clocked within 0.25 ns (2% of the
+commit c4e6678 no group is held past the mean by its latest pin. Routed, the held groups still came
+outside the partitions' register window at both ends, since the tree stage holds them back on
+placement estimates: the event builder's groups up to 0.2 ns after its end and two groups of the
+left leaf tree 0.04 ns before its start, which gave 0.869 ns of main-domain skew at ss. The route
+repair therefore trims every hold-back chain on the extracted route into the window less 0.03 ns
+(``flow/hit_buffer/clock_trim.tcl``): it swaps a cell of the chain for another of the hold-back
+lists, takes out a stage of a late chain where no swap is enough and adds one in front of an early
+chain, keeping the pins within the clock slew limit and the chain within the clock-path limit. The
+repairs after it go by the slack after the trim. The port registers of a partition are clocked within 0.25 ns (2% of the
 period) of its mean clock arrival, since every port budget counts from that mean.
 
 Hold

@@ -35,7 +35,7 @@ $(TOP)/6_route_slow.spef $(TOP)/6_route_fast.spef &: $(TOP)/6_extract.key
 	done
 
 $(TOP)/6_repair.key: $(TOP)/6_route.odb $(TOP)/6_route_slow.spef $(TOP)/6_route_fast.spef FORCE
-	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $(TOP)/6_route.odb $(TOP)/6_route_slow.spef $(TOP)/6_route_fast.spef flow/hit_buffer/route_repair.tcl flow/hit_buffer/trunk_wires.tcl flow/hit_buffer/clock_slew.tcl flow/hit_buffer/clock_repair.tcl \
+	@$(TOP_STAGE_KEY) $@ -s "$(THREADS)" $(TOP)/6_route.odb $(TOP)/6_route_slow.spef $(TOP)/6_route_fast.spef flow/hit_buffer/route_repair.tcl flow/hit_buffer/clock_trim.tcl flow/common/partition_insertion.tcl flow/hit_buffer/trunk_wires.tcl flow/hit_buffer/clock_slew.tcl flow/hit_buffer/clock_repair.tcl \
 		flow/common/constraints.tcl flow/common/stage_checks.tcl flow/common/cells.tcl flow/common/parasitics.tcl \
 		$(TOP_COMMON_TCL) $(TOP_VIEWS) $(TOP_SDC) $(TOP_SDC_SOURCED)
 

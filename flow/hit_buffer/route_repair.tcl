@@ -3,6 +3,7 @@ source flow/common/libraries.tcl
 source flow/common/constraints.tcl
 source flow/common/stage_checks.tcl
 source flow/hit_buffer/clock_slew.tcl
+source flow/hit_buffer/clock_trim.tcl
 source flow/hit_buffer/trunk_wires.tcl
 
 set build $::env(BUILD_DIR)
@@ -70,7 +71,10 @@ set arrivals [tap_arrivals]
 set tap_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "route repair: taps at %s ns, spread %.3f ns" [join [lmap value $arrivals {format %.3f $value}] {, }] $tap_spread]
 
-set needs_repair [expr {[llength $far_clock] || $setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05}]
+set trim_margin 0.03
+set trim_outside [hold_back_outside $trim_margin]
+puts "route repair: $trim_outside groups of the top's flip-flops outside the partitions' register window less $trim_margin ns"
+set needs_repair [expr {[llength $far_clock] || $setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05 || $trim_outside}]
 puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, %d clock nets over %.2f ns, repair %s" $setup_slack $hold_slack \
   [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [llength $clock_over] $clock_slew_limit [expr {$needs_repair ? "run" : "skipped"}]]
 
@@ -121,6 +125,18 @@ if {$needs_repair} {
     trunk_make_special $net
   }
   global_route -start_incremental
+
+  # Hold-back chains into the partitions' register window, ahead of hold repair. The trim joins
+  # and adds nets, so it runs inside the incremental route, which then routes them.
+  if {$trim_outside} {
+    trim_hold_back $trim_margin
+    # the repairs below go by the slack after the trim
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set setup_slack [worst_slack -max]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set hold_slack [worst_slack -min]
+    puts [format "route repair: after the trim, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+  }
 
   # each load of those nets more than 800 um from the driver gets a clkbuf_16 halfway along its path
   set far_loads 0
