@@ -163,3 +163,38 @@ then exited with status 2, because two of the project's own checks fail at the r
 This run closes the clean-run step of release 1.0: the release commit rebuilds its signed-off
 layout from an empty folder, and the clock targets stay missed as listed in the pending list.
 
+
+Release 1.1, first run at commit c4e6678
+----------------------------------------
+
+The release build of release 1.1 was started in an empty build folder on this machine. The quadrant
+(``make quadrant-final quadrant-views``, 87 minutes at six threads) and the top through placement
+(``make top-place``) ran at commit b3102f4, whose inputs to those stages are the same as at
+c4e6678, so their stage keys match. ``make signoff RECORD=1`` then ran in that folder at c4e6678 and
+built the top from its tree stage on (2 hours 15 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - quadrant sign-off
+     - SIGNOFF PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW
+   * - quadrant with the release bars (``signoff run --release``, own out folder)
+     - SIGNOFF PASS (29 passed)
+   * - top sign-off
+     - SIGNOFF PASS (30 passed), setup +0.744 ns, hold +0.046 ns, 187.82 mW
+   * - scan flush, four-state check, views, clock-path transition, targets
+     - pass; clock-path transition worst 0.490 ns at ss (``clk_split_right/A``), none over 0.55 ns
+   * - flat timing
+     - pass: func setup +0.089 ns at ss, hold +0.047 ns at ff
+   * - tap report on the extracted top
+     - fails at ss: insertion 5.987 ns (pass), taps 45 ps apart (pass), main-domain skew 0.869 ns
+       against 0.7 ns; tt (3.252 ns, 25 ps, 0.439 ns, edges 0.138 ns) and ff (2.129 ns, 17 ps,
+       0.288 ns) pass
+
+The make exited with status 2 on the tap report alone. The skew came from the top's held-back
+groups of flip-flops, which routing left outside the partitions' register window at both ends:
+the event builder's at up to 5.988 ns against the partitions' latest register at 5.787 ns, and two
+groups of the left leaf tree at 5.12 ns against 5.16 ns. Commit bc2b90a trims those chains in the
+route repair.
