@@ -215,7 +215,10 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        5.297 ns (routing record, section Top tree stage with the rebuilt partition). Routed on the
        release 1.0 partition: taps at 3.41 to 3.47 ns, still over 3.3 ns, since met5 over the routed
        band carries 0.26 fF per um (routing record, section Tenth attempt). Routed with the rebuilt
-       partition: insertion 5.820 ns, taps 80 ps apart, skew 0.660 ns at ss, not yet signed off.
+       partition: insertion 5.820 ns, taps 80 ps apart, skew 0.660 ns at ss, not signed off. With
+       the first split in two pair stages, a seventh stage, the release 1.1 build (bc2b90a) has its
+       taps at 3.358 to 3.401 ns and insertion 5.806 ns at ss, skew 0.646 ns, and the tap report
+       passes at ss, tt and ff in ``make signoff`` (README, section Release 1.1).
    * - DR-25
      - One ``clkbuf_16`` on a first-split arm handed on 0.597 ns at its output and 0.635 ns at the
        next input in release 1.0, about 1.4 times the Liberty table's edge. Moving that wire to
@@ -226,7 +229,10 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
      - clock-path transition check at every tree pin (``make clock-transition``), each mode at ss,
        tt and ff, on the final layout. Routed with the laid trunk: 22 pins over at ss, the
        second-split inputs at 0.71 to 0.74 ns (routing record, section Tenth attempt), and 19 pins
-       over on the routed integration build, so open.
+       over on the routed integration build. With the first split in two stages (commit c4e6678)
+       the release 1.1 build has no pin over the limit in either mode at any corner, worst
+       0.486 ns at ss at the first split's input (``make clock-transition`` in ``make signoff`` at
+       bc2b90a).
    * - DR-26
      - A met4 spine inside the quadrant cannot run along it, because the partition's vertical met4
        supply straps (a pair every 27.14 um over the full height) block it and the partition has no

@@ -1399,9 +1399,13 @@ set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,7
 Release 1.0 (README, section Release 1.0) gives SIGNOFF PASS at both levels: the top of one
 ``make signoff`` from an empty build folder at commit 790eb78, with the route repair of commit
 2d64220 run on it. Its clock misses the insertion, skew, tap spread and clock-path transition
-figures of section Clocking at ss, which sign-off does not judge and the pending list holds, so
-the design is not signed off. The laid trunk and the rebuilt partition tree of section Clocking
-are in the flow but have not yet been run together from an empty build folder.
+figures of section Clocking at ss, which sign-off does not judge and the pending list held, so
+that release was not signed off as a design. Release 1.1 (README, section Release 1.1), with the
+laid trunk, the first split in two stages, the rebuilt partition tree and the trim of the top's
+hold-back chains, gives SIGNOFF PASS at both levels, also with the release bars, and meets every
+clock figure at ss, tt and ff (insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss). Its
+build was made in one folder from empty over three commits with matching stage keys, and one
+``make signoff`` from an empty folder at its commit bc2b90a has not yet been run.
 
 .. list-table:: Figures from runs
    :header-rows: 1
@@ -1423,8 +1427,8 @@ are in the flow but have not yet been run together from an empty build folder.
      - none (top routing record, fourth attempt)
    * - clock insertion, tap spread, main-domain skew at ss
      - 6.0 ns, 0.10 ns, 0.70 ns (the requirements, Targets)
-     - 6.76 ns, 0.18 ns, 0.95 ns extracted, taps at 3.70 to 3.89 ns behind six stages (release
-       build; the eighth attempt gave 7.04, 0.04 and 1.14 ns)
+     - 5.806 ns, 0.044 ns, 0.646 ns extracted, taps at 3.36 to 3.40 ns behind seven stages
+       (release 1.1 build, bc2b90a); release 1.0 gave 6.76, 0.18 and 0.95 ns
    * - static IR drop, quadrant
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)

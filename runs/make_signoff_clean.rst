@@ -198,3 +198,41 @@ groups of flip-flops, which routing left outside the partitions' register window
 the event builder's at up to 5.988 ns against the partitions' latest register at 5.787 ns, and two
 groups of the left leaf tree at 5.12 ns against 5.16 ns. Commit bc2b90a trims those chains in the
 route repair.
+
+Release 1.1 build at commit bc2b90a
+-----------------------------------
+
+The folder of the first run was copied, and ``make signoff RECORD=1`` ran in the copy at commit
+bc2b90a, which changes only the route repair (the trim of the top's hold-back chains), its make
+rule and documents. Every stage up to detailed routing and extraction kept its key; the route
+repair, fill, GDS, SPEF, both sign-offs and every own check ran again (2,386 s). The make ended
+with "signoff: every level and check passed" and status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - quadrant sign-off
+     - SIGNOFF PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW
+   * - top sign-off
+     - SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW; DRC 3 of 3
+       (1,545 s), LVS 11 of 11 (927 s)
+   * - top with the release bars (``signoff run --release``, own out folder)
+     - SIGNOFF PASS (31 passed)
+   * - tap report on the extracted top
+     - pass at ss (insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns), tt (3.161 ns, 24 ps,
+       0.346 ns, worst clock-pin edge 0.138 ns) and ff (2.064 ns, 17 ps, 0.224 ns)
+   * - clock-path transition
+     - pass in both modes at ss, tt and ff, worst 0.486 ns at ss (``clk_split_left/A``)
+   * - flat timing
+     - pass: func setup +0.089 ns at ss, hold +0.052 ns at ff; least hold of a group +0.125 ns
+       (control block into quadrant 0)
+   * - scan flush, four-state check, views
+     - pass
+   * - targets
+     - pass: IR drop VDD 1.869%, VSS 1.459%; hold buffers 0.54% of the assembled block; quadrant
+       utilization 46.97%; channels 39.56 um
+
+The quadrant with the release bars passed on the same quadrant in the first run (29 passed). This
+build is not one ``make signoff`` from an empty folder at bc2b90a; such a run remains to be made.

@@ -284,3 +284,19 @@ Runs
      - 0
      - 0 routing
      - not recorded
+   * - top, release 1.1 build, first sign-off at c4e6678: first split in two pair stages, groups held back to their latest flip-flop (make_signoff_clean, section Release 1.1, first run)
+     - signed off (SIGNOFF PASS, 30 passed); insertion 5.987 ns, taps 45 ps apart, skew 0.869 ns at ss
+     - +0.744 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 208,474 (cells)
+   * - top, hold-back trim on a copy of that route, outside make (hit_buffer_routing, section Hold-back chains trimmed at the route repair)
+     - extracted; insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss; not signed off
+     - +0.697 (flow)
+     - not recorded
+     - +0.047 (flow)
+     - 0
+     - 0 routing
+     - not recorded

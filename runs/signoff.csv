@@ -1,31 +1,31 @@
 name,figure,value
 hit_buffer,bench_cycles,31905
 hit_buffer,bench_lost_hits,0
-hit_buffer,cell_area_um2,204819
+hit_buffer,cell_area_um2,208780
 hit_buffer,core_area_um2,9.10675e+06
 hit_buffer,die_area_um2,9.27939e+06
 hit_buffer,excepted_endpoints,256
 hit_buffer,exceptions,8
-hit_buffer,hold_slack_ns,0.050608
+hit_buffer,hold_slack_ns,0.050771
 hit_buffer,max_delays_ns,12.5
 hit_buffer,period_ns,12.5
-hit_buffer,power_mw,172.075
-hit_buffer,setup_slack_ns,0.267922
+hit_buffer,power_mw,187.898
+hit_buffer,setup_slack_ns,0.736459
 hit_buffer,synth_cells,7690
 hit_buffer,timed_endpoints,10482
-hit_buffer,wire_length_um,3.69583e+06
+hit_buffer,wire_length_um,3.70325e+06
 quadrant,bench_cycles,31905
 quadrant,bench_lost_hits,0
-quadrant,cell_area_um2,360700
+quadrant,cell_area_um2,361564
 quadrant,core_area_um2,798153
 quadrant,die_area_um2,843697
 quadrant,excepted_endpoints,252
 quadrant,exceptions,6
-quadrant,hold_slack_ns,0.04057
+quadrant,hold_slack_ns,0.052582
 quadrant,max_delays_ns,12.5
 quadrant,period_ns,12.5
-quadrant,power_mw,19.9205
-quadrant,setup_slack_ns,0.106125
+quadrant,power_mw,23.3179
+quadrant,setup_slack_ns,0.080609
 quadrant,synth_cells,26632
-quadrant,timed_endpoints,30138
-quadrant,wire_length_um,1.70246e+06
+quadrant,timed_endpoints,30902
+quadrant,wire_length_um,1.69608e+06

@@ -11,101 +11,82 @@ through all five blocks.
 
 ![routed top](runs/hit_buffer_routed.png)
 
-The routed top of release 1.0: quadrants 0 to 3 along the top edge, the crossbar band under them,
-banks 0 to 5 in a row, the control block at the left end and the six-stage clock trunk in red
-(6,728.9 x 1,379.0 um).
+The routed top of release 1.1: quadrants 0 to 3 along the top edge, the crossbar band under them,
+banks 0 to 5 in a row, the control block at the left end, and the clock trunk, splits and taps in
+red, laid on met4 and met5 (6,728.9 x 1,379.0 um).
 
 ## Status
 
-The design is not signed off, because the project's clock targets fail at ss and their scripts
-fail in `make signoff`. The misses, with their figures on the release 1.0 build, are:
-
-| Miss | Figure at ss | Target | Cause |
-|---|---|---|---|
-| Insertion, corner pin to any clock pin | 6.762 ns | 6.0 ns | the trunk takes 3.70 to 3.89 ns to a tap, the partition's own tree 2.11 to 2.72 ns, and the top's event builder flip-flops come latest |
-| Arrivals at the four partition taps | 0.184 ns (0.111 ns at tt) | 0.100 ns | the router put the two first splits on met3 by different paths |
-| Main-domain skew | 0.947 ns | 0.7 ns | the partition's own spread of 0.61 ns on top of the tap spread |
-| Clock-path transition at every tree pin | 32 pins, worst 0.635 ns at `clk_tap_3/A` | 0.55 ns | one `clkbuf_16` drives each first-split arm of 1,648 um on met3 |
-| Trunk layers | met3 and met4 | met4 and met5 | the global router's clock-first pass, held to met4 and met5, overflowed |
-
-They stand in `signoff/pending`. Sign-off itself gives SIGNOFF PASS at both levels on this build.
-The quadrant passes on its own at the core sized for 48% utilization. The top passes every
-sign-off check (setup +0.268 ns, hold +0.051 ns, DRC and LVS clean, 172.1 mW), and one
-`make signoff` from an empty build folder at the release commit a4154cf (4 h 9 min) repeated these
-figures and failed only the tap report and the clock-path transition check
-(runs/make_signoff_clean.rst, section Release commit a4154cf). Flat timing across both levels
-passes in both modes. The RTL is frozen at commit 6e21625 (doc/plan.rst, section Status). The
-table below gives the figures of release 1.0.
-
-The flow on main has moved on toward release 1.1 and has not yet been run from an empty build
-folder (section Toward release 1.1).
+Release 1.1 meets every target of the specification on its build. Sign-off gives SIGNOFF PASS at
+both levels, also with the release bars, and in `make signoff` every own script passes, the tap
+report and the clock-path transition check among them, at ss, tt and ff. One step is open: the
+build was not made by one `make signoff` from an empty build folder at the release commit. Its
+quadrant and its top up to detailed routing were built from empty in one folder at commits b3102f4
+and c4e6678, whose inputs to those stages are those of the release commit (the stage keys match),
+and `make signoff RECORD=1` at the release commit bc2b90a ran in a copy of that folder from the
+route repair on (section Release 1.1). A clean run at bc2b90a takes about 3 h 45 min on this
+machine and has not been started.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 2d64220, release build, top sign-off (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | bc2b90a, release 1.1 build, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
-| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS, setup +0.106 ns, hold +0.041 ns; PASS with the release bars | 790eb78, `make signoff` from empty; release bars on the same build | met |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (29 passed), setup +0.268 ns, hold +0.051 ns, 172.1 mW | 2d64220, release build with the route repair of far clock loads (runs/hit_buffer_routing.rst, section Release build) | met |
-| Top sign-off of a clean run | SIGNOFF PASS | SIGNOFF PASS (31 passed), setup +0.268 ns, hold +0.051 ns, 172.08 mW; the same run fails the tap report and the clock-path transition check | a4154cf, `make signoff` from empty, 4 h 9 min (runs/make_signoff_clean.rst) | met |
-| Flat timing, both levels, extracted, both modes and corners | no negative slack | no negative slack: setup +0.134 ns at ss, hold +0.016 ns at ff (func); shift met | 2d64220, release build, `make flat-timing` | met |
-| Partition utilization | 48% | 46.86% routed with taps (45.19% without) | eccf6a1, quadrant sign-off; the same quadrant in the release build | met |
+| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW; PASS with the release bars (29 passed) | bc2b90a, release 1.1 build (`make signoff RECORD=1`); release bars on the same quadrant at c4e6678 | met |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW | bc2b90a, release 1.1 build (`make signoff RECORD=1`) | met |
+| Top sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS (31 passed) | bc2b90a, release 1.1 build, `signoff run --release` | met |
+| Flat timing, both levels, extracted, both modes and corners | no negative slack | no negative slack: setup +0.089 ns at ss, hold +0.052 ns at ff (func); least hold of a neighbouring pair or quadrant-bank leg +0.125 ns (control block into quadrant 0); shift met | bc2b90a, release 1.1 build, `make flat-timing` | met |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.806 ns at ss, 3.161 ns at tt, 2.064 ns at ff, extracted; taps at 3.358 to 3.401 ns at ss | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
+| Arrivals at the four partition taps | within 100 ps | 44 ps at ss, 24 ps at tt, 17 ps at ff | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
+| Main-domain skew | at most 0.7 ns | 0.646 ns at ss, 0.346 ns at tt, 0.224 ns at ff | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
+| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read | bc2b90a, release 1.1 build, `make clock-transition` | met |
+| Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 138 ps, none over | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
+| Trunk and splits on met4 and met5 | met4 and met5 | each laid net on met5 (0.59 to 1.37 mm) and met4 (19 to 777 um), with 2 to 16 um of met3 in the jogs to its cells' pins, as laid | bc2b90a, release 1.1 build, detailed route (runs/hit_buffer_routing.rst, section Release 1.1 build) | met |
+| Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.390 ns on the quadrant's own tree record, not measured again on this build | bc2b90a, release 1.1 build, quadrant views; 2f07d9f, runs/quadrant_clock_tree.rst | met |
+| Partition utilization | 48% | 46.97% routed with taps (45.30% without) | bc2b90a, release 1.1 build, `make targets` | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
-| Channels between partitions | at most 40 um | 39.56 um each | release build, `make targets` | met |
+| Channels between partitions | at most 40 um | 39.56 um each | bc2b90a, release 1.1 build, `make targets` | met |
 | Quadrant size | about 26,600 cells planned (plan, Cell counts; first estimate 15,000) | 26,632 cells synthesized, 7,370 of them flip-flops (ceiling 30,000) | c3efbbb, quadrant synthesis | met |
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant sign-off | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
 | Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 6.762 ns at ss, 3.811 ns at tt, 2.500 ns at ff, extracted; taps at 3.70 to 3.89 ns at ss | 2d64220, release build, `make top-tap-report-final` | missed at ss |
-| Arrivals at the four partition taps | within 100 ps | 184 ps at ss, 111 ps at tt, 65 ps at ff (extracted) | 2d64220, release build, `make top-tap-report-final` | missed at ss and tt |
-| Main-domain skew | at most 0.7 ns | 0.947 ns at ss, 0.534 ns at tt, 0.344 ns at ff (extracted) | 2d64220, release build, `make top-tap-report-final` | missed at ss |
-| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | 32 pins over at ss, worst 0.635 ns behind the first split on met3; none at tt and ff | 2d64220, release build, `make clock-transition` | missed at ss |
-| Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 140 ps on the tree stage (placement parasitics); 142 ps routed, none over | 790eb78 tree stage; 2d64220 release build, `make top-tap-report-final` | met |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.619% (partition 0.008%, top 1.612%), VSS 1.268% | 2d64220, release build, `make targets` | met |
-| Hold buffers | under 8% of cell area | 0.62% of the assembled block (quadrant 0.65%, top 0.37%) | 2d64220, release build, `make targets` | met |
-| DRC, LVS | none | quadrant and top clean (top DRC 1,725 s in sign-off, LVS 11 of 11) | quadrant: release run; top: 2d64220 release build, sign-off | met |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.869% (partition 0.015%, top 1.853%), VSS 1.459% | bc2b90a, release 1.1 build, `make targets` | met |
+| Hold buffers | under 8% of cell area | 0.54% of the assembled block (quadrant 0.56%, top 0.42%) | bc2b90a, release 1.1 build, `make targets` | met |
+| DRC, LVS | none | quadrant and top clean (top DRC 3 of 3 in 1,545 s, LVS 11 of 11) | bc2b90a, release 1.1 build, sign-off | met |
+| Clean run from an empty build folder at the release commit | one `make signoff`, every check passing | not run for release 1.1; release 1.0's at a4154cf took 4 h 9 min | | open |
 
-Clock figures are read by the project's tap report with late (5% derated) arrivals at ss. The
-partitions' registers are taken 2.11 to 2.72 ns behind their pins, as measured in the quadrant's
-own database.
+Clock figures are read by the project's tap report with late (5% derated) arrivals. The
+partitions' registers are taken 1.803 to 2.382 ns behind their pins at ss, as measured in the
+quadrant's own database.
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
 
-## Toward release 1.1
+## Release 1.1
 
-The clock targets are taken up with the trunk laid on met5 and met4 and the partition's tree
+Release 1.1 closes the clock targets with the trunk laid on met5 and met4 and the partition's tree
 rebuilt (doc/plan.rst, section Clocking). The trunk and both splits are wires of their own nets,
 laid by the tree script and kept as special nets through both routers, with pairs of `clkbuf_16`
-on the trunk and the first split. The partition's `clk` tree runs from a riser on met4 to two met3
-spines, and each clock gate is copied for each cluster of its flip-flops. Each part was built and
-measured on its own, and both together in one development build routed to its extracted
-parasitics:
+on the trunk and the first split, which has a second pair halfway. The partition's `clk` tree runs
+from a riser on met4 to two met3 spines, and each clock gate is copied for each cluster of its
+flip-flops. The route repair trims the top's hold-back chains into the partitions' register
+window on the extracted route.
 
-| Figure at ss (tt where stated) | Target | Release 1.0, routed | Laid trunk on the release 1.0 partition, routed | Rebuilt partition, routed | Both, top tree stage | Both, routed |
-|---|---|---|---|---|---|---|
-| Insertion, corner pin to any clock pin | 6.0 ns | 6.762 ns | 6.322 ns | | 5.297 ns | 5.820 ns (tt 3.167, ff 2.072) |
-| Arrivals at the four partition taps | within 100 ps | 184 ps | 62 ps | | 1 ps | 80 ps (tt 50, ff 29) |
-| Main-domain skew | 0.7 ns | 0.947 ns | 0.803 ns | | 0.592 ns | 0.660 ns (tt 0.368, ff 0.252) |
-| Taps, late | 3.3 ns (plan) | 3.70 to 3.89 ns | 3.41 to 3.47 ns | | 2.91 ns | 3.36 to 3.44 ns |
-| Partition registers behind the `clk` pin | at most 2.5 ns, 0.45 ns apart | 2.11 to 2.72 ns | as release 1.0 | 2.03 to 2.42 ns | 1.80 to 2.31 ns (its tree stage) | 1.80 to 2.38 ns (routed views) |
-| Tree pins over the clock-path limit of 0.55 ns | none | 32 | 22 | spine drivers 0.52 ns | not run | 19, worst 0.775 ns |
-| Worst clock-pin edge at tt | 150 ps | 142 ps | 149 ps | 113 ps | 146 ps | 191 ps, 3 pins over |
-| Sign-off | SIGNOFF PASS | PASS, both levels | not run | every check but the record (28 passed) | not run | not run |
-| Commit, run | | 2d64220, release build | 2bf617d, top routed with the laid trunk (runs/hit_buffer_routing.rst, section Tenth attempt) | 2f07d9f, quadrant signed off on its own build (runs/quadrant_clock_tree.rst) | 6df2956, integration build (runs/hit_buffer_routing.rst, section Top tree stage with the rebuilt partition) | 6df2956, integration build routed, with the routed quadrant's views (same section) |
+Its build, in one folder on this machine:
 
-Together and routed, insertion, tap spread and skew are within the targets at ss, tt and ff, but
-that top was balanced to the partition's tree-stage views, routed with a met5 keep-out that the
-flow has since dropped, and not signed off. Routed, the laid met5 runs carry about 0.26 fF per um
-against 0.17 on their own, so the taps come 0.5 ns later than on the tree stage and the first
-split's loads see 0.71 to 0.76 ns of edge. Three of the top's clock pins are over 150 ps at tt. With
-met3 and met4 kept free under the laid runs, the first split's loads came to 0.58 to 0.60 ns and
-tap 3 0.24 ns earlier on the same build's route (runs/hit_buffer_routing.rst, section Tracks kept
-free under the laid runs), and the flow keeps those tracks free from commit b90c2d9. The stage
-lengths are still to be derived again from the routed band's capacitance. The top's leaf trees are estimated on met5 and met4 at the tree stage
-but routed on met3 and met4, so the banks' clock pins came up to 0.67 ns later routed. The
-quadrant's sign-off record was not written, because its database was mended by hand after a
-detailed route that preceded the fix of its riser's met3 shape, so its stage keys from detailed
-routing on do not match the scripts. None of these figures is a release figure: release 1.1 is one
-`make signoff` from an empty build folder at its commit, with every own script passing.
+| Stages | Made by | Commit |
+|---|---|---|
+| quadrant, synthesis to GDS and views (87 min) | `make quadrant-final quadrant-views`, from an empty folder | b3102f4 (same quadrant inputs as bc2b90a) |
+| top, synthesis to placement | `make top-place` | b3102f4 (same inputs as bc2b90a) |
+| top, tree stage to detailed route and extraction, and a first sign-off | `make signoff RECORD=1` (2 h 15 min) | c4e6678 (same inputs to those stages as bc2b90a) |
+| top, route repair to GDS and SPEF, sign-off of both levels and every own check | `make signoff RECORD=1` on a copy of that folder (40 min) | bc2b90a |
+
+The first sign-off at c4e6678 passed at both levels and failed only the tap report, on 0.869 ns of
+main-domain skew at ss; commit bc2b90a added the trim that closes it (runs/make_signoff_clean.rst,
+sections Release 1.1). `signoff run --release` on the build:
+
+| Level | Verdict with the release bars | Out folder |
+|---|---|---|
+| quadrant | SIGNOFF PASS (29 passed), on the quadrant of this build at c4e6678 | `build/signoff/quadrant_release` |
+| top | SIGNOFF PASS (31 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/hit_buffer_release` |
 
 ## Release 1.0
 
@@ -123,8 +104,9 @@ folder at the release commit a4154cf (4 h 9 min) rebuilt it with the same figure
 | top | SIGNOFF PASS (30 passed, the record of the sign-off run among them; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/hit_buffer_release` |
 
 Sign-off passes at both levels with the release bars, but release 1.0 is not signed off as a
-design, because the clock targets listed in Status (insertion, tap spread, main-domain skew, the
-clock-path transition limit and the trunk's layers) are missed at ss and their scripts fail.
+design, because its clock targets are missed at ss and their scripts fail: insertion 6.762 ns,
+tap spread 0.184 ns (0.111 ns at tt), main-domain skew 0.947 ns, 32 tree pins over the 0.55 ns
+clock-path limit (worst 0.635 ns), and the trunk routed on met3 and met4 (commit 2d64220).
 
 ## Hand-off views
 
