@@ -88,6 +88,21 @@ sections Release 1.1). `signoff run --release` on the build:
 | quadrant | SIGNOFF PASS (29 passed), on the quadrant of this build at c4e6678 | `build/signoff/quadrant_release` |
 | top | SIGNOFF PASS (31 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/hit_buffer_release` |
 
+Open or seen on this build and left as it is:
+
+- One `make signoff` from an empty build folder at bc2b90a has not been run (about 3 h 45 min).
+- The delay cells at the receiving port registers were not resized from flat timing. Flat timing
+  gives the least hold of any neighbouring pair or quadrant-bank leg as +0.125 ns at ff (control
+  block into quadrant 0), and hold buffers take 0.54% of the assembled block's cell area.
+- The trim left 10 of the top's groups of flip-flops up to 0.05 ns inside the window's 0.03 ns
+  margin, none outside the window; the skew of 0.646 ns has 54 ps to the target.
+- The taps' share of the plan's budget (3.3 ns) is missed by 0.1 ns (3.358 to 3.401 ns at ss), and
+  the insertion target is met because the partition's tree takes 2.382 ns against its 2.5 ns.
+- Inside the quadrant, the spine drivers hand on about 0.52 ns at ss, under the 0.55 ns limit that
+  the top's clock-path check applies, which does not read inside the partitions.
+- OpenSTA gives the loads of a paired driver the waveform of one cell, so the figures above take
+  no credit for the second cell of a pair.
+
 ## Release 1.0
 
 Release 1.0 is the flow of commit 2d64220. Later commits change only documents, records and the
