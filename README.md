@@ -96,7 +96,7 @@ Open or seen on this build and left as it is:
   block into quadrant 0), and hold buffers take 0.54% of the assembled block's cell area.
 - The trim left 10 of the top's groups of flip-flops up to 0.05 ns past the window less its
   0.03 ns margin. Extracted, the latest of them (5.806 ns at ss) comes 23 ps after the partitions'
-  latest register (5.783 ns), so they set the insertion; at tt the margin is 7 ps (3.161 against
+  latest register (5.783 ns), so they set the insertion; at tt they come 7 ps after it (3.161 against
   3.154 ns) and at ff they lie inside. The skew of 0.646 ns has 54 ps to the target.
 - The taps' share of the plan's budget (3.3 ns) is missed by 0.1 ns (3.358 to 3.401 ns at ss), and
   the insertion target is met because the partition's tree takes 2.382 ns against its 2.5 ns.
