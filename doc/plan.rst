@@ -1404,8 +1404,8 @@ that release was not signed off as a design. Release 1.1 (README, section Releas
 laid trunk, the first split in two stages, the rebuilt partition tree and the trim of the top's
 hold-back chains, gives SIGNOFF PASS at both levels, also with the release bars, and meets every
 clock figure at ss, tt and ff (insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss). Its
-build was made in one folder from empty over three commits with matching stage keys, and one
-``make signoff`` from an empty folder at its commit bc2b90a has not yet been run.
+build is one ``make signoff`` from an empty folder at the release commit 8af52c6, which gave the
+same databases as the earlier build over three commits.
 
 .. list-table:: Figures from runs
    :header-rows: 1

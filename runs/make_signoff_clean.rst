@@ -235,4 +235,68 @@ with "signoff: every level and check passed" and status 0.
        utilization 46.97%; channels 39.56 um
 
 The quadrant with the release bars passed on the same quadrant in the first run (29 passed). This
-build is not one ``make signoff`` from an empty folder at bc2b90a; such a run remains to be made.
+build is not one ``make signoff`` from an empty folder. The clean run of the next section rebuilt
+it at the release commit.
+
+Release 1.1, clean run at commit 8af52c6
+----------------------------------------
+
+``make signoff RECORD=1`` ran as one command in a fresh worktree of commit 8af52c6, the release
+commit, whose build folder started empty, at the README's thread counts on this machine (15 cores).
+That commit's flow, constraints and scripts are those of bc2b90a. The run took 3 h 44 min (13,454 s)
+and ended with "signoff: every level and check passed" and status 0. Its stages, from the command's
+own log and the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Threads
+     - From, to
+     - Result
+   * - quadrant, synthesis to GDS and views
+     - 6
+     - 16:24, 17:45
+     - built
+   * - quadrant sign-off, scan flush, four-state check
+     - 6, beside the top's build
+     - 17:45, 17:59
+     - SIGNOFF PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW; pass; pass
+   * - top, synthesis to placement
+     - 4
+     - 17:45, 17:49
+     - built
+   * - top tree stage
+     - 4
+     - 17:49, 18:32
+     - built
+   * - top global route, route with antenna rounds, route repair with the trim, fill, GDS, SPEF
+     - 4
+     - 18:32, 19:37
+     - built
+   * - tap reports on the tree stage and the extracted top
+     - 4
+     - 19:36, 19:38
+     - pass
+   * - top sign-off
+     - 4, beside the top's checks
+     - 19:37, 20:08
+     - SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW; DRC 3 of 3, LVS 11 of 11
+   * - views, flat timing, scan flush, clock-path transition, targets
+     - 4
+     - 19:38, 20:08
+     - pass
+
+The quadrant's final database and GDS, and the top's tree-stage, routed and final databases and GDS,
+are the same files, byte for byte, as those of the release 1.1 build above, and every figure
+repeats: insertion 5.806 ns, taps 44 ps apart and main-domain skew 0.646 ns at ss, 3.161 ns, 24 ps
+and 0.346 ns at tt, 2.064 ns, 17 ps and 0.224 ns at ff, worst clock-pin edge 0.138 ns at tt, worst
+clock-path transition 0.486 ns at ss, flat timing +0.089 ns setup at ss and +0.052 ns hold at ff, IR
+drop 1.869% on VDD and 1.459% on VSS, hold buffers 0.54% of the assembled block.
+
+``signoff run --release`` then ran at both levels on this build, each in its own out folder: the
+quadrant gave SIGNOFF PASS (29 passed) and the top SIGNOFF PASS (31 passed). The lock check passed
+at both levels in the worktree. The worktree's ``runs/signoff.csv`` was left unchanged by the
+recorded runs, since every figure equalled the one already recorded.
+
+This run closes the clean-run step of release 1.1.

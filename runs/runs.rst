@@ -300,3 +300,19 @@ Runs
      - 0
      - 0 routing
      - not recorded
+   * - top, release 1.1 build, the trim on a copy of the first run's folder at bc2b90a (make_signoff_clean, section Release 1.1 build)
+     - signed off (SIGNOFF PASS, 30 passed, both levels); insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss
+     - +0.736 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 208,780 (cells)
+   * - both levels, one ``make signoff`` from an empty build folder at the release commit 8af52c6, 3 h 44 min (make_signoff_clean, section Release 1.1, clean run)
+     - signed off (SIGNOFF PASS at both levels, also with the release bars); every own check passes; same databases as the release 1.1 build
+     - quadrant +0.081, top +0.736 (sign-off)
+     - 0
+     - quadrant +0.053, top +0.051
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 208,780 (cells)

@@ -17,42 +17,39 @@ red, laid on met4 and met5 (6,728.9 x 1,379.0 um).
 
 ## Status
 
-Release 1.1 meets every target of the specification on its build. Sign-off gives SIGNOFF PASS at
-both levels, also with the release bars, and in `make signoff` every own script passes, the tap
-report and the clock-path transition check among them, at ss, tt and ff. One step is open: the
-build was not made by one `make signoff` from an empty build folder at the release commit. Its
-quadrant and its top up to detailed routing were built from empty in one folder at commits b3102f4
-and c4e6678, whose inputs to those stages are those of the release commit (the stage keys match),
-and `make signoff RECORD=1` at the release commit bc2b90a ran in a copy of that folder from the
-route repair on (section Release 1.1). A clean run at bc2b90a takes about 3 h 45 min on this
-machine and has not been started.
+Release 1.1 is signed off. One `make signoff RECORD=1` from a clean checkout of the release commit
+8af52c6 with an empty build folder took 3 h 44 min on this machine and gave SIGNOFF PASS at both
+levels, and every own script passed, the tap report and the clock-path transition check among them,
+at ss, tt and ff. `signoff run --release` on that build passes at both levels. The run rebuilt the
+earlier release 1.1 build exactly, with the same databases and GDS at both levels, byte for byte
+(section Release 1.1).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | bc2b90a, release 1.1 build, top sign-off (bench `+test=workload +seed=1`) | met |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 8af52c6, release 1.1 clean run, top sign-off (bench `+test=workload +seed=1`) | met |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL | met by design |
-| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW; PASS with the release bars (29 passed) | bc2b90a, release 1.1 build (`make signoff RECORD=1`); release bars on the same quadrant at c4e6678 | met |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW | bc2b90a, release 1.1 build (`make signoff RECORD=1`) | met |
-| Top sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS (31 passed) | bc2b90a, release 1.1 build, `signoff run --release` | met |
-| Flat timing, both levels, extracted, both modes and corners | no negative slack | no negative slack: setup +0.089 ns at ss, hold +0.052 ns at ff (func); least hold of a neighbouring pair or quadrant-bank leg +0.125 ns (control block into quadrant 0); shift met | bc2b90a, release 1.1 build, `make flat-timing` | met |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.806 ns at ss, 3.161 ns at tt, 2.064 ns at ff, extracted; taps at 3.358 to 3.401 ns at ss | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
-| Arrivals at the four partition taps | within 100 ps | 44 ps at ss, 24 ps at tt, 17 ps at ff | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
-| Main-domain skew | at most 0.7 ns | 0.646 ns at ss, 0.346 ns at tt, 0.224 ns at ff | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
-| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read | bc2b90a, release 1.1 build, `make clock-transition` | met |
-| Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 138 ps, none over | bc2b90a, release 1.1 build, `make top-tap-report-final` | met |
-| Trunk and splits on met4 and met5 | met4 and met5 | each laid net on met5 (0.59 to 1.37 mm) and met4 (19 to 777 um), with 2 to 16 um of met3 in the jogs to its cells' pins, as laid | bc2b90a, release 1.1 build, detailed route (runs/hit_buffer_routing.rst, section Release 1.1 build) | met |
-| Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.390 ns on the quadrant's own tree record, not measured again on this build | bc2b90a, release 1.1 build, quadrant views; 2f07d9f, runs/quadrant_clock_tree.rst | met |
-| Partition utilization | 48% | 46.97% routed with taps (45.30% without) | bc2b90a, release 1.1 build, `make targets` | met |
+| Quadrant sign-off, both modes, ss/tt/ff, extracted | SIGNOFF PASS | PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW; PASS with the release bars (29 passed) | 8af52c6, release 1.1 clean run (`make signoff RECORD=1`, then `signoff run --release`) | met |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW | 8af52c6, release 1.1 clean run (`make signoff RECORD=1`) | met |
+| Top sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS (31 passed) | 8af52c6, release 1.1 clean run, `signoff run --release` | met |
+| Flat timing, both levels, extracted, both modes and corners | no negative slack | no negative slack: setup +0.089 ns at ss, hold +0.052 ns at ff (func); least hold of a neighbouring pair or quadrant-bank leg +0.125 ns (control block into quadrant 0); shift met | 8af52c6, release 1.1 clean run, `make flat-timing` | met |
+| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.806 ns at ss, 3.161 ns at tt, 2.064 ns at ff, extracted; taps at 3.358 to 3.401 ns at ss | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
+| Arrivals at the four partition taps | within 100 ps | 44 ps at ss, 24 ps at tt, 17 ps at ff | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
+| Main-domain skew | at most 0.7 ns | 0.646 ns at ss, 0.346 ns at tt, 0.224 ns at ff | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
+| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read | 8af52c6, release 1.1 clean run, `make clock-transition` | met |
+| Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 138 ps, none over | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
+| Trunk and splits on met4 and met5 | met4 and met5 | each laid net on met5 (0.59 to 1.37 mm) and met4 (19 to 777 um), with 2 to 16 um of met3 in the jogs to its cells' pins, as laid | 8af52c6, release 1.1 clean run, detailed route (runs/hit_buffer_routing.rst, section Release 1.1 build) | met |
+| Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.390 ns on the quadrant's own tree record, not measured again on this build | 8af52c6, release 1.1 clean run, quadrant views; 2f07d9f, runs/quadrant_clock_tree.rst | met |
+| Partition utilization | 48% | 46.97% routed with taps (45.30% without) | 8af52c6, release 1.1 clean run, `make targets` | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
-| Channels between partitions | at most 40 um | 39.56 um each | bc2b90a, release 1.1 build, `make targets` | met |
+| Channels between partitions | at most 40 um | 39.56 um each | 8af52c6, release 1.1 clean run, `make targets` | met |
 | Quadrant size | about 26,600 cells planned (plan, Cell counts; first estimate 15,000) | 26,632 cells synthesized, 7,370 of them flip-flops (ceiling 30,000) | c3efbbb, quadrant synthesis | met |
 | Mutants caught, quadrant | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | eccf6a1, quadrant sign-off | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 1efae9a, function group | met |
 | Coverage, quadrant and top | 90% of lines and branches | 99.4% and 98.7%; 99.6% and 99.1% | eccf6a1; 6e21625, function group | met |
-| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.869% (partition 0.015%, top 1.853%), VSS 1.459% | bc2b90a, release 1.1 build, `make targets` | met |
-| Hold buffers | under 8% of cell area | 0.54% of the assembled block (quadrant 0.56%, top 0.42%) | bc2b90a, release 1.1 build, `make targets` | met |
-| DRC, LVS | none | quadrant and top clean (top DRC 3 of 3 in 1,545 s, LVS 11 of 11) | bc2b90a, release 1.1 build, sign-off | met |
-| Clean run from an empty build folder at the release commit | one `make signoff`, every check passing | not run for release 1.1; release 1.0's at a4154cf took 4 h 9 min | | open |
+| Static IR drop | 1% partition, 2% top, 3% per rail together | VDD 1.869% (partition 0.015%, top 1.853%), VSS 1.459% | 8af52c6, release 1.1 clean run, `make targets` | met |
+| Hold buffers | under 8% of cell area | 0.54% of the assembled block (quadrant 0.56%, top 0.42%) | 8af52c6, release 1.1 clean run, `make targets` | met |
+| DRC, LVS | none | quadrant and top clean (top DRC 3 of 3, LVS 11 of 11) | 8af52c6, release 1.1 clean run, sign-off | met |
+| Clean run from an empty build folder at the release commit | one `make signoff`, every check passing | every level and check passed, status 0, 3 h 44 min | 8af52c6, `make signoff RECORD=1` from a clean checkout and an empty build folder | met |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals. The
 partitions' registers are taken 1.803 to 2.382 ns behind their pins at ss, as measured in the
@@ -70,30 +67,30 @@ from a riser on met4 to two met3 spines, and each clock gate is copied for each 
 flip-flops. The route repair trims the top's hold-back chains into the partitions' register
 window on the extracted route.
 
-Its build, in one folder on this machine:
-
-| Stages | Made by | Commit |
-|---|---|---|
-| quadrant, synthesis to GDS and views (87 min) | `make quadrant-final quadrant-views`, from an empty folder | b3102f4 (same quadrant inputs as bc2b90a) |
-| top, synthesis to placement | `make top-place` | b3102f4 (same inputs as bc2b90a) |
-| top, tree stage to detailed route and extraction, and a first sign-off | `make signoff RECORD=1` (2 h 15 min) | c4e6678 (same inputs to those stages as bc2b90a) |
-| top, route repair to GDS and SPEF, sign-off of both levels and every own check | `make signoff RECORD=1` on a copy of that folder (40 min) | bc2b90a |
-
-The first sign-off at c4e6678 passed at both levels and failed only the tap report, on 0.869 ns of
-main-domain skew at ss; commit bc2b90a added the trim that closes it (runs/make_signoff_clean.rst,
-sections Release 1.1). `signoff run --release` on the build:
+Its build is one `make signoff RECORD=1` from a clean checkout of commit 8af52c6 with an empty
+build folder, at the thread counts of section Building and testing (3 h 44 min,
+runs/make_signoff_clean.rst, section Release 1.1, clean run). Its flow, constraints and scripts are
+those of commit bc2b90a, and the commits between them emptied the pending list and changed
+documents and records. `signoff run --release` on that build:
 
 | Level | Verdict with the release bars | Out folder |
 |---|---|---|
-| quadrant | SIGNOFF PASS (29 passed), on the quadrant of this build at c4e6678 | `build/signoff/quadrant_release` |
-| top | SIGNOFF PASS (31 passed; lock not applicable outside the project's own checkout, where `signoff run --only lock` passes) | `build/signoff/hit_buffer_release` |
+| quadrant | SIGNOFF PASS (29 passed) | `build/signoff/quadrant_release` |
+| top | SIGNOFF PASS (31 passed) | `build/signoff/hit_buffer_release` |
+
+The same build had been made before in one folder over three commits with matching stage keys: the
+quadrant and the top through placement at b3102f4, the top from its tree stage to detailed routing
+at c4e6678, whose sign-off failed only the tap report on 0.869 ns of main-domain skew at ss, and the
+route repair on at bc2b90a, which added the trim that closes it (runs/make_signoff_clean.rst,
+sections Release 1.1). The clean run gave the same databases and GDS, byte for byte.
 
 Open or seen on this build and left as it is:
 
-- One `make signoff` from an empty build folder at bc2b90a has not been run (about 3 h 45 min).
 - The delay cells at the receiving port registers were not resized from flat timing. Flat timing
   gives the least hold of any neighbouring pair or quadrant-bank leg as +0.125 ns at ff (control
-  block into quadrant 0), and hold buffers take 0.54% of the assembled block's cell area.
+  block into quadrant 0). The banks' return legs into the quadrants keep 0.767 to 1.670 ns of hold
+  at ff and the quadrants' legs into the banks 0.320 to 1.329 ns, so a resize would only take delay
+  out. Hold buffers take 0.54% of the assembled block's cell area.
 - The trim left 10 of the top's groups of flip-flops up to 0.05 ns past the window less its
   0.03 ns margin. Extracted, the latest of them (5.806 ns at ss) comes 23 ps after the partitions'
   latest register (5.783 ns), so they set the insertion; at tt they come 7 ps after it (3.161 against
