@@ -53,7 +53,7 @@ signoff:
 		else echo "signoff: $$target failed $$(date +%T), log $(SIGNOFF_LOGS)/$$target.log"; touch $(SIGNOFF_LOGS)/failed; fi; \
 	done; }; \
 	rm -f $(SIGNOFF_LOGS)/failed; \
-	run quadrant-signoff scan-flush-quadrant xcheck & quadrant=$$!; \
+	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant & quadrant=$$!; \
 	run top-final top-spef top-tap-report; \
 	run top-signoff & top=$$!; \
 	run top-tap-report-final views flat-timing scan-flush-top clock-transition; \

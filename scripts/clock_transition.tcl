@@ -5,9 +5,15 @@ set report_file $::env(REPORT)
 set sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
 set partition_cell quadrant
 
-foreach variable {TOP_DATABASE TOP_SPEF CLOCK_SDC SRAM_LIB QUADRANT_LIB} {
+# The quadrant is read alone without the memory's and its own views.
+set views {}
+foreach variable {DATABASE SPEF CLOCK_SDC SRAM_LIB QUADRANT_LIB} {
+  if {$variable in {SRAM_LIB QUADRANT_LIB} && ![info exists ::env($variable)]} continue
   if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
     error "clock_transition: $variable names no file ([expr {[info exists ::env($variable)] ? $::env($variable) : "unset"}])"
+  }
+  if {$variable in {SRAM_LIB QUADRANT_LIB}} {
+    lappend views $::env($variable)
   }
 }
 
@@ -47,19 +53,27 @@ proc finish {verdict_text} {
 # cells of this corner alone, then the memory's typical view and the quadrant's view of the corner
 set ::corners [list $corner]
 source flow/common/libraries.tcl
-read_db $::env(TOP_DATABASE)
-read_liberty -corner $corner $::env(SRAM_LIB)
-read_liberty -corner $corner $::env(QUADRANT_LIB)
-read_spef $::env(TOP_SPEF)
+read_db $::env(DATABASE)
+foreach view $views {
+  read_liberty -corner $corner $view
+}
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 note "Clock transition, mode $mode, corner $::corner_name($corner)"
-note "  layout       $::env(TOP_DATABASE)"
-note "  parasitics   $::env(TOP_SPEF)"
+note "  layout       $::env(DATABASE)"
+note "  parasitics   $::env(SPEF)"
 note "  constraints  $::env(CLOCK_SDC)"
-note "  Liberty      [file tail $::corner_lib($corner)], [file tail $::env(SRAM_LIB)] (typical view at every corner), [file tail $::env(QUADRANT_LIB)]"
+set liberty [list [file tail $::corner_lib($corner)]]
+if {[info exists ::env(SRAM_LIB)]} {
+  lappend liberty "[file tail $::env(SRAM_LIB)] (typical view at every corner)"
+}
+if {[info exists ::env(QUADRANT_LIB)]} {
+  lappend liberty [file tail $::env(QUADRANT_LIB)]
+}
+note "  Liberty      [join $liberty {, }]"
 
 # The limit is read back from the constraints as loaded, since the SDC sources other files.
 set written_sdc [file rootname $report_file].sdc
@@ -369,7 +383,8 @@ dict for {kind label} $kind_names {
     }
   }
   incr over_total $over
-  if {$kind ni {port other} && !$count} {
+  set present [expr {$kind ni {macro partition} || [llength [dict get $expected $kind]]}]
+  if {$kind ni {port other} && $present && !$count} {
     fault "kind: no [dict get $kind_labels $kind] read"
   }
   if {$worst eq ""} {
@@ -406,7 +421,9 @@ dict for {name entry} $pins {
 note
 note "Tree cells: [dict size $tree_cells], of them [join [lmap {function count} $functions {string cat "$count $function"}] {, }]"
 note "Other loads: [expr {[dict size $other_cells] ? [join [lmap {cell_name count} $other_cells {string cat "$count $cell_name"}] {, }] : "none"}]"
-note "Not read: pins inside the quadrants, whose views end at their clk and ring_clk pins"
+if {[llength [dict get $expected partition]]} {
+  note "Not read: pins inside the quadrants, whose views end at their clk and ring_clk pins"
+}
 
 # worst pins and what drives them
 note
