@@ -243,4 +243,6 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        strap pairs, with its met3 tracks kept free in the partition's routing.
      - the quadrant's tree stage figures (latest register and spread at ss) and its global route
        with no overflow: 2.346 ns and 0.328 ns on the tree stage, 2.415 ns and 0.390 ns routed,
-       no overflow (quadrant clock tree record).
+       no overflow (quadrant clock tree record). Clock-path transition inside the partition
+       (``make clock-transition-quadrant``) at ss, tt and ff in both modes: none over 0.55 ns,
+       worst 0.517 ns at ss at the spine's taps.

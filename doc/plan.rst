@@ -982,7 +982,9 @@ integration build this estimate read tap 3 at 3.306 ns against 3.197 ns routed, 
 2.99 ns. The tree stage, its repair and the tap report share it.
 
 The SDC holds every pin of the clock tree to a clock-path transition of 0.55 ns, and the tree is
-built to meet it at ss. Sign-off reads its 150 ps edge at tt only at the clock pins of registers,
+built to meet it at ss. The partition's flow constraints leave the limit out, and the project's
+check applies it to the partition's own tree on its routed database, with its clock port driven as
+those constraints state. Sign-off reads its 150 ps edge at tt only at the clock pins of registers,
 memories and partitions, about 0.22 ns at ss. Those pins get it from the buffer beside them: the
 riser's foot buffer for a partition, and for the banks and the top's logic the leaf trees below
 the branch buffers, built with every clock pin held to 0.22 ns at ss.

@@ -300,3 +300,11 @@ at both levels in the worktree. The worktree's ``runs/signoff.csv`` was left unc
 recorded runs, since every figure equalled the one already recorded.
 
 This run closes the clean-run step of release 1.1.
+
+After the run, ``make signoff`` gained one check, the clock-path transition limit inside the
+partition (``make clock-transition-quadrant``, commit 5963a1e), and the top's clock-path check
+now shares its script. Both ran on this build at that commit and pass: the partition with none of
+11,213 pins over 0.55 ns (worst 0.517 ns at ss), the top with the figures above. Their checks on a
+limit of 0.10 ns fail as they must (quadrant clock tree record, section Clock-path transition
+inside the partition). No flow stage changed, so the build is the one that ``make signoff`` makes
+at that commit, but that commit has not been run as one ``make signoff`` from an empty folder.

@@ -218,9 +218,32 @@ Not done
 - The spread at ss is 0.39 ns routed, inside 0.45 ns, but wider than release 1.0's 0.26 ns at the
   tree stage. The earliest early arrival is 0.59 ns before the latest register (release 1.0: 0.61).
 - The spine drivers hand their taps an edge of about 0.52 ns at ss. The partition's constraints
-  set no clock-path limit, and the top's limit of 0.55 ns is not applied to the partition's own
-  tree by any check.
+  set no clock-path limit, and the top's limit of 0.55 ns was not applied to the partition's own
+  tree by any check until the check of section Clock-path transition inside the partition.
 - The top, its tap report, flat timing and the top's views were not rebuilt with this quadrant.
   The quadrant's views (LEF, Liberty and SPEF at ss, tt and ff) were written from the finished
   database with ``flow/quadrant/abstract.tcl`` by hand, outside ``make``, for the same reason as
   the stage keys.
+
+Clock-path transition inside the partition
+------------------------------------------
+
+The top's clock-path check reads the partition's views, which end at their ``clk`` and
+``ring_clk`` pins, so the edges that the spine drivers hand on were not checked anywhere.
+``make clock-transition-quadrant`` applies the top's limit of 0.55 ns to every pin of the
+partition's clock network (buffers, clock gates, delay cells and register clock pins) on the routed
+database with the SPEF of each corner, each mode alone. The clock port is driven as the
+partition's constraints state. It ran on the release 1.1 clean run's build:
+
+.. code-block:: text
+
+   PASS func ss_100C_1v60: 11213 pins read, 0 over the 0.550 ns limit, worst 0.517 ns at clk_spine_tap_0_15_registers/A, 0 faults
+   PASS func tt_025C_1v80: 11213 pins read, 0 over the 0.550 ns limit, worst 0.337 ns at clk_spine_tap_1_0_gates_0/A, 0 faults
+   PASS func ff_n40C_1v95: 11213 pins read, 0 over the 0.550 ns limit, worst 0.248 ns at clk_spine_tap_1_0_gates_0/A, 0 faults
+   PASS shift ss_100C_1v60: 11213 pins read, 0 over the 0.550 ns limit, worst 0.517 ns at clk_spine_tap_0_15_registers/A, 0 faults
+
+The worst pins are the taps' inputs on the spine, driven by ``clk_spine_right_0`` and
+``clk_spine_left_1`` (``clkbuf_16``), at 0.517 ns rising and 0.34 ns falling. Register clock
+pins read at most 0.181 ns at ss. ``make clock-transition-quadrant-bad`` runs the same check at
+tt with the limit cut to 0.10 ns and fails as it must (1,880 of 11,213 pins over, worst 0.337 ns).
+

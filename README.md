@@ -22,7 +22,8 @@ Release 1.1 is signed off. One `make signoff RECORD=1` from a clean checkout of 
 levels, and every own script passed, the tap report and the clock-path transition check among them,
 at ss, tt and ff. `signoff run --release` on that build passes at both levels. The run rebuilt the
 earlier release 1.1 build exactly, with the same databases and GDS at both levels, byte for byte
-(section Release 1.1).
+(section Release 1.1). After it, `make signoff` gained the clock-path check of the partition's own
+tree (`make clock-transition-quadrant`), which was run on the same build and passes.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -35,7 +36,7 @@ earlier release 1.1 build exactly, with the same databases and GDS at both level
 | Insertion, corner pin to any clock pin | at most 6.0 ns | 5.806 ns at ss, 3.161 ns at tt, 2.064 ns at ff, extracted; taps at 3.358 to 3.401 ns at ss | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
 | Arrivals at the four partition taps | within 100 ps | 44 ps at ss, 24 ps at tt, 17 ps at ff | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
 | Main-domain skew | at most 0.7 ns | 0.646 ns at ss, 0.346 ns at tt, 0.224 ns at ff | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
-| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read | 8af52c6, release 1.1 clean run, `make clock-transition` | met |
+| Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; top: worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read; inside the partition: worst 0.517 ns at ss (the spine's taps), 11,213 pins read | 8af52c6, release 1.1 clean run, `make clock-transition`; the partition's by `make clock-transition-quadrant` at 5963a1e on the same build | met |
 | Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 138 ps, none over | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
 | Trunk and splits on met4 and met5 | met4 and met5 | each laid net on met5 (0.59 to 1.37 mm) and met4 (19 to 777 um), with 2 to 16 um of met3 in the jogs to its cells' pins, as laid | 8af52c6, release 1.1 clean run, detailed route (runs/hit_buffer_routing.rst, section Release 1.1 build) | met |
 | Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.390 ns on the quadrant's own tree record, not measured again on this build | 8af52c6, release 1.1 clean run, quadrant views; 2f07d9f, runs/quadrant_clock_tree.rst | met |
@@ -97,8 +98,9 @@ Open or seen on this build and left as it is:
   3.154 ns) and at ff they lie inside. The skew of 0.646 ns has 54 ps to the target.
 - The taps' share of the plan's budget (3.3 ns) is missed by 0.1 ns (3.358 to 3.401 ns at ss), and
   the insertion target is met because the partition's tree takes 2.382 ns against its 2.5 ns.
-- Inside the quadrant, the spine drivers hand on about 0.52 ns at ss, under the 0.55 ns limit that
-  the top's clock-path check applies, which does not read inside the partitions.
+- Inside the quadrant, the spine drivers hand their taps 0.517 ns at ss, 33 ps under the 0.55 ns
+  limit. The partition is checked alone with its clock port driven as its constraints state, not
+  by the top's tap.
 - OpenSTA gives the loads of a paired driver the waveform of one cell, so the figures above take
   no credit for the second cell of a pair.
 
@@ -172,6 +174,7 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make quadrant-abstract QUADRANT_ABSTRACT_SOURCE=5_cts` | the quadrant's views from its tree stage, so that a top can be built and judged before the quadrant is routed |
 | `make xcheck`, `make scan-flush-quadrant`, `make scan-flush-top` | the project's own checks |
 | `make clock-transition`, `make clock-transition-bad` | the clock-path transition limit at every pin of the top's clock tree, each mode at ss, tt and ff on the routed top, and the same check seen to fail on a limit that the tree cannot meet |
+| `make clock-transition-quadrant`, `make clock-transition-quadrant-bad` | the same limit at every pin of the partition's own clock tree, on its routed database, and the same check seen to fail |
 
 Flow runs use `THREADS=4` unless told otherwise (the quadrant six), so that they repeat exactly. Sign-off targets write their figures to `runs/signoff.csv` only with `RECORD=1`. Build results go to
 `build/`, which can be a link to a cache folder.
