@@ -87,6 +87,9 @@ sections Release 1.1). The clean run gave the same databases and GDS, byte for b
 
 Open or seen on this build and left as it is:
 
+- Commit 5963a1e added the partition's clock-path check to `make signoff` and changed no flow
+  stage. The check ran on the clean run's build at that commit, but that commit has not been run
+  as one `make signoff` from an empty folder.
 - The delay cells at the receiving port registers were not resized from flat timing. Flat timing
   gives the least hold of any neighbouring pair or quadrant-bank leg as +0.125 ns at ff (control
   block into quadrant 0). The banks' return legs into the quadrants keep 0.767 to 1.670 ns of hold
