@@ -212,7 +212,7 @@ the name was accepted.
      - Fields
    * - header
      - ``10``
-     - [29:9] zero, [8:0] crossing named
+     - [29:21] zero, [20:9] event number, [8:0] crossing named
    * - hit
      - ``00``
      - [29:25] zero, [24:23] quadrant, [22:20] group within the quadrant, [19:0] column data
@@ -220,6 +220,14 @@ the name was accepted.
      - ``11``
      - [29:26] late, [25:22] truncated, [21:18] overflow, one bit per quadrant (bit 0 for
        quadrant 0), [17:11] zero, [10:0] number of hit words in the event
+
+The event number is the number of headers transferred on ``out_*`` since the last main reset,
+modulo 4096, so the first header after a main reset carries 0. A ring reset and
+``trig_bcid_reset`` leave it counting. It counts sent events only: a refused name takes no number
+and leaves no gap in the numbers, and it is counted in ``names_refused``. The number therefore
+shows an event lost or repeated after this block's output, not a refusal. Events of several hit
+buffers are merged by their crossing, never by their number. Release 1.1 writes zero in bits
+[20:9] of every header; the number comes with release 1.2.
 
 The group within the quadrant is the column group modulo 8, and the quadrant is the column group
 divided by 8.
