@@ -136,6 +136,8 @@ reason = "held steady while the request or acknowledge that enables their captur
 [frozen]
 start = "build/hit_buffer/6_repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["clk_match_eco_number_0", "clk_match_eco_number_1", "u_event_builder.number[*]$_SDFFE_PN0P_"]
+reason = "the event number's twelve flip-flops are new clock sinks, and their own driver and delay stage are a new hold-back chain on the input of the chain that clocks out_data[20:15], so that no start clock net but that input gains a load"
 
 [[goal]]
 figure = "cells_added"

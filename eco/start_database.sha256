@@ -1,0 +1,1 @@
+30f2bf0556a92af606e05098faa8270f7ff57f07f41126284414e8b98c63f1a9
