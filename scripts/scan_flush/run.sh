@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# usage, from the project's root: scripts/scan_flush/run.sh quadrant|hit_buffer [--netlist FILE]
+# usage, from the project's root: scripts/scan_flush/run.sh quadrant|hit_buffer [--netlist FILE] [--out DIR]
 set -uo pipefail
 
 level=${1:-}
 shift || true
 netlist=""
+dir=""
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --out) dir=$2; shift 2 ;;
     *) echo "scan_flush: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -16,7 +18,7 @@ quadrant_db=${SCAN_QUADRANT_DB:-build/quadrant/4_place.odb}
 top_db=${SCAN_TOP_DB:-build/hit_buffer/3_place.odb}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 timeout_s=${SCAN_FLUSH_TIMEOUT:-1800}
-dir=build/checks/scan_flush/$level
+dir=${dir:-build/checks/scan_flush/$level}
 
 case $level in
   quadrant) chains=5 ;;

@@ -1,18 +1,28 @@
 #!/usr/bin/env bash
-# usage, from the project's root: scripts/xcheck/run.sh [--level hit_buffer|quadrant] [--replace rtl/FILE.sv=COPY]...
+# usage, from the project's root: scripts/xcheck/run.sh [--level hit_buffer|quadrant] [--design FILE.json]
+#   [--out DIR] [--replace rtl/FILE.sv=COPY]...
 set -uo pipefail
 
 levels="hit_buffer quadrant"
+design=""
+out=build/checks/xcheck
 declare -A replace=()
 while [ $# -gt 0 ]; do
   case $1 in
     --level) levels=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
     --replace) replace[${2%%=*}]=${2#*=}; shift 2 ;;
     *) echo "xcheck: unknown argument $1" >&2; exit 2 ;;
   esac
 done
 
-out=build/checks/xcheck
+# another design description, such as the ECO's, stands for one level only
+if [ -n "$design" ] && [ "$(wc -w <<< "$levels")" -ne 1 ]; then
+  echo "xcheck: FAIL, --design needs one --level"
+  exit 2
+fi
+
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 timeout_s=${XCHECK_TIMEOUT:-600}
 
@@ -35,8 +45,10 @@ for level in $levels; do
   rm -f "$dir"/*.log "$dir"/sim.vvp
 
   # the design's own file list, with any replaced file swapped in
-  files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/$level.json) \
-    || { echo "xcheck $level: FAIL, cannot read designs/$level.json"; failed=1; continue; }
+  description=${design:-designs/$level.json}
+  [ -z "$design" ] || echo "xcheck $level: sources from $description"
+  files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$description") \
+    || { echo "xcheck $level: FAIL, cannot read $description"; failed=1; continue; }
   sources=()
   missing=0
   for file in $files; do
