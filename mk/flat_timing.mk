@@ -1,13 +1,15 @@
 .PHONY: flat-timing flat-timing-bad
 
-# Both levels flat, from the hand-off views: the netlist in which the quadrant module serves all four
+# Both levels flat, from the views: the netlist in which the quadrant module serves all four
 # instances, the top's SPEF, and the quadrant's SPEF at each instance. The views are read as they
-# stand, so this target starts neither the flow nor make views.
-FLAT_NETLIST ?= build/views/hit_buffer.v
-FLAT_TOP_SPEF_SLOW ?= build/views/hit_buffer_slow.spef
-FLAT_TOP_SPEF_FAST ?= build/views/hit_buffer_fast.spef
-FLAT_QUADRANT_SPEF_SLOW ?= build/views/quadrant_slow.spef
-FLAT_QUADRANT_SPEF_FAST ?= build/views/quadrant_fast.spef
+# stand, so this target starts neither the flow nor make views. Release 1.1's are those of make
+# views-release-1-1, and FLAT_VIEWS=build/views times the hand-off views of the ECO.
+FLAT_VIEWS ?= build/checks/release_1_1/views
+FLAT_NETLIST ?= $(FLAT_VIEWS)/hit_buffer.v
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_VIEWS)/hit_buffer_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_VIEWS)/hit_buffer_fast.spef
+FLAT_QUADRANT_SPEF_SLOW ?= $(FLAT_VIEWS)/quadrant_slow.spef
+FLAT_QUADRANT_SPEF_FAST ?= $(FLAT_VIEWS)/quadrant_fast.spef
 FLAT_SRAM_LIB ?= build/hit_buffer/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 FLAT_MODES ?= func shift
 FLAT_TIMING_OUT ?= build/checks/flat_timing
@@ -23,7 +25,7 @@ missing=0; \
 for file in $(1); do \
 	if [ ! -f $$file ]; then echo "$@: missing input $$file"; missing=1; fi; \
 done; \
-if [ $$missing -ne 0 ]; then echo "$@: make views writes the netlist and SPEF from the routed databases"; exit 1; fi
+if [ $$missing -ne 0 ]; then echo "$@: make views writes the ECO's netlist and SPEF, and make views-release-1-1 release 1.1's"; exit 1; fi
 endef
 
 # One session of mode $$mode at corner $$corner with the SDC $(1), summary, group rows and log in $(2).

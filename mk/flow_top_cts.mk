@@ -39,22 +39,24 @@ $(TOP)/tap_report.txt: $(TOP)/tap_report.key
 	mv $@.tmp $@
 
 # The same report on the finished top with its extracted parasitics. The inputs are read as
-# they stand, so this target never starts the flow.
-TAP_FINAL_OUT := build/checks/tap_report
+# they stand, so this target never starts the flow. TAP_FINAL_TOP names the folder of another
+# finished top, such as the ECO's.
+TAP_FINAL_TOP ?= $(TOP)
+TAP_FINAL_OUT ?= build/checks/tap_report
 
 top-tap-report-final:
 	@rm -rf $(TAP_FINAL_OUT) && mkdir -p $(TAP_FINAL_OUT)
 	@status=0; \
 	for corner in slow typical fast; do \
 		log=$(TAP_FINAL_OUT)/$$corner.log; \
-		if [ ! -f $(TOP)/final.odb ] || [ ! -f $(TOP)/final_$$corner.spef ]; then \
-			echo "top-tap-report-final: missing $(TOP)/final.odb or $(TOP)/final_$$corner.spef"; status=1; continue; \
+		if [ ! -f $(TAP_FINAL_TOP)/final.odb ] || [ ! -f $(TAP_FINAL_TOP)/final_$$corner.spef ]; then \
+			echo "$@: missing $(TAP_FINAL_TOP)/final.odb or $(TAP_FINAL_TOP)/final_$$corner.spef"; status=1; continue; \
 		fi; \
-		CORNER=$$corner TAP_DATABASE=$(TOP)/final.odb TAP_SPEF=$(TOP)/final_$$corner.spef \
+		CORNER=$$corner TAP_DATABASE=$(TAP_FINAL_TOP)/final.odb TAP_SPEF=$(TAP_FINAL_TOP)/final_$$corner.spef \
 			$(TOP_OPENROAD) -log $$log scripts/tap_report.tcl > /dev/null || status=1; \
 		if grep -q '^clock tap report' $$log; then sed -n '/^clock tap report/,$$p' $$log >> $(TAP_FINAL_OUT)/summary.txt; \
-		else echo "top-tap-report-final: no report at $$corner, see $$log"; status=1; fi; \
+		else echo "$@: no report at $$corner, see $$log"; status=1; fi; \
 	done; \
 	cat $(TAP_FINAL_OUT)/summary.txt 2>/dev/null; \
-	if [ $$status -ne 0 ]; then echo "top-tap-report-final: a target is missed or the report did not run"; fi; \
+	if [ $$status -ne 0 ]; then echo "$@: a target is missed or the report did not run"; fi; \
 	exit $$status

@@ -3,7 +3,7 @@ TARGETS_QUADRANT_ODB ?= build/quadrant/final.odb
 TARGETS_TOP_ODB ?= build/hit_buffer/final.odb
 TARGETS_QUADRANT_REPORT ?= build/signoff/quadrant_full/report.json
 TARGETS_TOP_REPORT ?= build/signoff/hit_buffer_full/report.json
-TARGETS_OUT := build/checks/targets
+TARGETS_OUT ?= build/checks/targets
 TARGETS_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 TARGETS_TOP_LEFS := $(TOP_SRAM_LEF) $(QUADRANT_LEF)
 
