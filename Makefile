@@ -36,11 +36,14 @@ test: check-function quadrant-place check-early check-floorplan xcheck
 top-signoff:
 	$(SIGNOFF) run signoff/hit_buffer.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/hit_buffer_full
 
-# Every level to GDS, then sign-off of both levels and the project's own checks. The quadrant is
-# finished in a make of its own, so that the top's views are written from its routed database. The
-# quadrant's sign-off and checks then run beside the top's build, and the top's sign-off beside its
-# own checks, each with a log in build/signoff/logs. The targets read both sign-off reports, so
-# they run last. Every check runs before the target fails.
+# Every level to GDS, then sign-off of both levels and the project's own checks, then the ECO of
+# release 1.2 on the routed top with its own sign-off and checks. The quadrant is finished in a make
+# of its own, so that the top's views are written from its routed database. The quadrant's sign-off
+# and checks then run beside the top's build, and the top's sign-off beside its own checks, each
+# with a log in build/signoff/logs. The ECO is built beside the top's sign-off. Its sign-off waits
+# for both sign-off runs of release 1.1, since its levels check reads the quadrant's, and runs
+# beside the ECO's checks. The targets read the sign-off reports, so they run last. Every check runs
+# before the target fails.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff:
@@ -56,8 +59,12 @@ signoff:
 	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant & quadrant=$$!; \
 	run top-final top-spef top-tap-report; \
 	run top-signoff & top=$$!; \
-	run top-tap-report-final views flat-timing scan-flush-top clock-transition; \
+	run top-tap-report-final views-release-1-1 flat-timing scan-flush-top clock-transition; \
+	run eco-final eco-spef; \
 	wait $$quadrant $$top; \
-	run targets; \
+	run eco-signoff & eco=$$!; \
+	run eco-tap-report-final views eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck; \
+	wait $$eco; \
+	run targets eco-targets; \
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "signoff: a level or check failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
