@@ -171,7 +171,7 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels and every own check, then the release 1.2 ECO on the routed top with its sign-off and the same own checks, and last the targets of both tops; fails after all have run if any failed |
 | `make views` | the hand-off views into `build/views` from the ECO's top (`build/hit_buffer_eco`), each checked (section Hand-off views) |
 | `make views-release-1-1` | the same views from release 1.1's top into `build/checks/release_1_1/views`, which `make flat-timing` reads |
-| `make eco-tap-report-final`, `make eco-clock-transition`, `make eco-flat-timing`, `make eco-scan-flush`, `make eco-xcheck`, `make eco-targets` | release 1.1's own checks on the ECO: its finished top, the hand-off views and the patched RTL, outputs in `build/checks/eco`; `make eco-clock-transition-bad` and `make eco-flat-timing-bad` are their bad-input runs |
+| `make eco-tap-report-final`, `make eco-clock-transition`, `make eco-flat-timing`, `make eco-scan-flush`, `make eco-xcheck`, `make eco-targets` | release 1.1's own checks on the ECO's finished top, its hand-off views and its patched RTL, with outputs in `build/checks/eco`, and `make eco-clock-transition-bad`, `make eco-flat-timing-bad` for the same checks seen to fail |
 | `make pin-table` | the pin table of the integration notes, generated from the routed top |
 | `make floorplan-table` | the floorplan tables of the plan, generated from the routed top |
 | `make leg-lengths` | the route, routed length and repeaters of every bit on the longest legs between partitions and banks, read from the routed top for the plan's leg arithmetic |
