@@ -1,0 +1,280 @@
+--- a/tb/hit_buffer_tb.sv
++++ b/tb/hit_buffer_tb.sv
+@@ -20,6 +20,7 @@
+   localparam int WORKLOAD_NAMES = 250;
+   localparam int SWEEP_STEP = 4;
+   localparam int RECOVERY_CROSSINGS = 400;
++  localparam int WRAP_EVENTS = EVENT_NUMBERS + 8;
+ 
+   // design ports
+   logic                             clk;
+@@ -106,6 +107,7 @@
+   int name_period;
+   int name_jitter;
+   int name_per_100k;
++  int name_age;
+   bit pending_late_name;
+   longint sweep_first;
+   int sweep_named;
+@@ -166,6 +168,7 @@
+     name_period = 4;
+     name_jitter = 0;
+     name_per_100k = 0;
++    name_age = 0;
+     pending_late_name = 0;
+     ready_mode = 0;
+     ready_per_mille = 1000;
+@@ -423,6 +426,15 @@
+         return 1;
+       end
+ 
++      // every crossing at one age in phase 1, skipped where the queue would refuse the name
++      5: begin
++        if (model.phase_of(k) != 1 || name_age > newest_age_limit(k)) begin
++          return 0;
++        end
++        bcid = bcid_of_age(k, name_age);
++        return model.predict_name(bcid, trailer_next) == 1;
++      end
++
+       default: begin
+         return 0;
+       end
+@@ -907,6 +919,7 @@
+     if (test == "workload") begin
+       $display("FIGURE lost_hits %0d", lost);
+     end
++    $display("event numbers: %0d headers checked, %0d wraps past %0d", model.headers_checked, model.number_wraps, EVENT_NUMBERS - 1);
+     $display("FIGURE cycles %0d", model.current_edge);
+     if (model.errors > 0) begin
+       $display("%0d errors", model.errors);
+@@ -1953,6 +1966,210 @@
+     end_run();
+   endtask
+ 
++  // event number in the header
++
++  task automatic wait_headers(int count);
++    longint target = model.headers_checked + count;
++    while (model.headers_checked < target) begin
++      step_clk();
++    end
++  endtask
++
++  // kind 2 header, 0 hit, 3 trailer
++  task automatic wait_word_on_pins(logic [1:0] kind);
++    while (!(out_valid && out_data[31:30] == kind)) begin
++      step_clk();
++    end
++  endtask
++
++  task automatic expect_first_number(string when);
++    longint seen = model.headers_checked;
++    while (model.headers_checked == seen) begin
++      step_clk();
++    end
++    if (model.last_number != 0) begin
++      model.error($sformatf("%s: the first header carries event number %0d, expected 0", when, model.last_number));
++    end
++  endtask
++
++  task automatic test_number_wrap();
++    int latency = 16;
++    start_up();
++    set_latency(latency);
++    model.timing_check = 1;
++
++    // names at successive crossings with no hits, past event number 4095
++    name_age = 2;
++    name_mode = 5;
++    while (model.headers_checked < EVENT_NUMBERS - 24) begin
++      cycles(32);
++    end
++
++    // the wrap under back-pressure
++    ready_mode = 2;
++    ready_per_mille = 500;
++    while (model.headers_checked < EVENT_NUMBERS + 2) begin
++      step_clk();
++    end
++    ready_mode = 0;
++    while (model.headers_checked < WRAP_EVENTS) begin
++      step_clk();
++    end
++    name_mode = 0;
++    drain(2000);
++    if (model.number_wraps != 1 || model.event_number != model.headers_checked % EVENT_NUMBERS || model.names_refused_total != 0) begin
++      model.error($sformatf("bench: %0d headers with %0d wraps, next number %0d, %0d names refused",
++                            model.headers_checked, model.number_wraps, model.event_number, model.names_refused_total));
++    end
++    expect_counter(REG_EVENTS_SENT, "events_sent after the wrap");
++    expect_counter(REG_NAMES_REFUSED, "names_refused after the wrap");
++    end_run();
++  endtask
++
++  // a main reset with a header, a hit and a trailer on the pins, and the first header after each
++  task automatic test_number_main_reset();
++    start_up();
++    access_after_main_reset();
++    traffic_with_names();
++    expect_first_number("after power-up");
++    for (int round = 0; round < 3; round++) begin
++      wait_headers(24 + random.below(16));
++      case (round)
++        0: begin
++          wait_word_on_pins(2'b10);
++          ready_mode = 1;
++          cycles(random.range(1, 4));
++        end
++        1: begin
++          while (!(model.in_event && out_valid && out_data[31:30] == 2'b00)) begin
++            step_clk();
++          end
++        end
++        default: begin
++          wait_word_on_pins(2'b11);
++        end
++      endcase
++      if (model.event_number < 24) begin
++        model.error($sformatf("bench: event number %0d before the main reset", model.event_number));
++      end
++      main_reset(4, random.range(0, int'(clk_period * 1000.0) - 1) / 1000.0);
++      if (model.event_number != 0) begin
++        model.error($sformatf("reference keeps event number %0d after a main reset", model.event_number));
++      end
++      access_after_main_reset();
++      traffic_with_names();
++      expect_first_number($sformatf("main reset %0d", round + 1));
++    end
++    wait_headers(8);
++    expect_counter(REG_EVENTS_SENT, "events_sent after the main resets");
++    end_run();
++  endtask
++
++  // ring resets and trig_bcid_reset pulses in traffic leave the number counting
++  task automatic test_number_other_resets();
++    int latency = 30;
++    int ignored = 0;
++    longint pulse;
++    start_up();
++    set_latency(latency);
++
++    // a pulse acted on while idle, before the first name
++    pulse = model.current_edge + 2;
++    bcid_reset_at_edge[pulse] = 1;
++    while (model.current_edge < pulse + 2) begin
++      step_clk();
++    end
++    traffic_with_names();
++    expect_first_number("after a trig_bcid_reset while idle");
++
++    // ring resets, the first while a header waits for out_ready
++    for (int round = 0; round < 3; round++) begin
++      wait_headers(16 + random.below(16));
++      if (round == 0) begin
++        wait_word_on_pins(2'b10);
++        ready_mode = 1;
++      end
++      ring_reset(4, random.range(0, 99000) / 1000.0);
++      ready_mode = 3;
++    end
++    expect_counter(REG_EVENTS_SENT, "events_sent after ring resets");
++
++    // pulses of one to four cycles, each with a different word on the pins
++    for (int round = 0; round < 4; round++) begin
++      wait_headers(16 + random.below(16));
++      wait_word_on_pins(round % 2 == 0 ? 2'b10 : 2'b11);
++      for (int i = 0; i <= round; i++) begin
++        bcid_reset_at_edge[model.current_edge + 1 + i] = 1;
++      end
++      ignored += round + 1;
++    end
++
++    // both at once
++    wait_headers(16);
++    bcid_reset_at_edge[model.current_edge + 2] = 1;
++    ignored++;
++    ring_reset(4, random.range(0, 99000) / 1000.0);
++    wait_headers(16);
++    if (model.bcid_resets_ignored != ignored) begin
++      model.error($sformatf("reference counts %0d ignored pulses, expected %0d", model.bcid_resets_ignored, ignored));
++    end
++    expect_counter(REG_RESETS_IGNORED, "bcid_resets_ignored in traffic");
++    expect_counter(REG_EVENTS_SENT, "events_sent after both");
++    end_run();
++  endtask
++
++  // names refused while out_ready is held low take no number
++  task automatic test_number_refused();
++    int latency = 40;
++    int named;
++    int refused;
++    start_up();
++    set_latency(latency);
++    traffic_on = 1;
++    rate = '{1, 0, 0, 1};
++    model.allow_truncation = 1;
++    crossings(latency + 8);
++    name_mode = 2;
++    name_period = 1;
++    name_jitter = 0;
++    for (int round = 0; round < 3; round++) begin
++      wait_headers(8 + random.below(8));
++
++      // out_ready low until the queue is full and more names are refused
++      ready_mode = 1;
++      while (model.outstanding.size() < TRIGGER_DEPTH) begin
++        step_clk();
++      end
++      refused = model.names_refused_total;
++      while (model.names_refused_total < refused + 4 + 4 * round) begin
++        step_clk();
++      end
++      cycles(int'((TRANSFER_TIME_NS + 100.0) / clk_period));
++      expect_counter(REG_NAMES_REFUSED, "names_refused with the queue full");
++      ready_mode = round == 1 ? 3 : 0;
++      wait_headers(TRIGGER_DEPTH + 4);
++      ready_mode = 0;
++
++      // repeated, older and too old names between accepted ones
++      name_mode = 0;
++      named = int'((model.last_named - model.slot_base) % BANK_WORDS);
++      name_now(0, named, -1);
++      name_now(0, (named + 512 - 3) % 512, -1);
++      name_now(1, latency + 1, 1);
++      name_now(1, 2, -1);
++      name_now(0, (named + 512 - 1) % 512, -1);
++      name_mode = 2;
++    end
++    name_mode = 0;
++    drain(4000);
++    expect_counter(REG_NAMES_REFUSED, "names_refused at the end");
++    expect_counter(REG_EVENTS_SENT, "events_sent at the end");
++    if (model.names_refused_total < 30) begin
++      model.error($sformatf("bench: only %0d names refused", model.names_refused_total));
++    end
++    end_run();
++  endtask
++
+   // random mixes
+ 
+   task automatic test_random();
+@@ -2017,6 +2234,7 @@
+     case (test)
+       "workload": watchdog_us = 900.0;
+       "reset_sweep": watchdog_us = 1200.0;
++      "number_wrap": watchdog_us = 900.0;
+       default: watchdog_us = 600.0;
+     endcase
+     $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
+@@ -2039,6 +2257,10 @@
+       "bcid": test_bcid();
+       "random": test_random();
+       "flags": test_flags();
++      "number_wrap": test_number_wrap();
++      "number_main_reset": test_number_main_reset();
++      "number_other_resets": test_number_other_resets();
++      "number_refused": test_number_refused();
+       default: begin
+         model.error($sformatf("unknown test %s", test));
+         finish_run();
