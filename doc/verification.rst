@@ -166,3 +166,113 @@ bit but does not predict drops, so each flag check rests on stimulus that really
 flags run checks that its own sweep does. The event builder's rate (about one cycle a word and a
 marker) is not stated in the interface specification, and the sweeps that overflow a quadrant keep
 their names far enough apart for it.
+
+Release 1.2
+-----------
+
+Release 1.2 puts an event number in bits [20:9] of every header (interface specification, section
+Events). Release 1.1's bench and reference model stay as they are in ``tb/``. Their release 1.2
+versions are the patches ``eco/hb_reference.patch`` and ``eco/hit_buffer_tb.patch``, which
+``make eco-source`` applies with the event builder's patch to a copy under ``build/eco/src``.
+
+The patched model holds the number that the next header must carry. It counts the headers
+transferred on ``out_*`` modulo 4096 and returns to 0 where a main reset clears the model's
+events, so a header that is still transferred at the first edge after ``rst_n`` falls carries
+its number from before the reset. Refused names, ring resets and ``trig_bcid_reset`` pulses leave
+the count alone. Every header of every run is compared with it, and bits [29:21] must be zero, so
+the twelve runs of release 1.1 check the number as well.
+
+Event number runs
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=number_wrap +seed=13``
+     - names at successive crossings with no hits at latency 16, skipped only while the name
+       queue is full; 4,134 events, the wrap from 4095 to 0 under ``out_ready`` high in half the
+       cycles; no name refused; ``events_sent`` read over the ring
+   * - ``+test=number_main_reset +seed=14``
+     - three main resets in traffic, with a header held on the pins by ``out_ready`` low, with a
+       hit word and with a trailer on the pins; crossing 0 named at E1+3, and the first header
+       after power-up and after each reset must carry 0
+   * - ``+test=number_other_resets +seed=15``
+     - a ``trig_bcid_reset`` acted on while idle, three ring resets in traffic (the first while a
+       header waits for ``out_ready``), ignored pulses of one to four cycles with a header or a
+       trailer on the pins, and a ring reset and a pulse together; ``bcid_resets_ignored`` and
+       ``events_sent`` read over the ring
+   * - ``+test=number_refused +seed=16``
+     - three rounds with ``out_ready`` held low until 32 names are outstanding and 4, 8 and 12
+       more are refused, then repeated, older and too old names between accepted ones;
+       ``names_refused`` read over the ring, and the numbers after each round show no gap
+
+Sign-off allows a design twelve bench runs, and release 1.1's twelve fill the bench of
+``designs/hit_buffer_eco.json``. With the four runs added there, the design check fails
+(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The four runs are therefore an extra
+bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. Coverage and mutants count
+an extra bench, and the mutants check runs it with no mutant, where it must pass. The bench check
+does not run it, and at a release neither coverage nor mutants counts it. ``make eco-sim`` builds
+the patched bench with Verilator and runs the extra bench's runs, judged as ``make sim`` judges a
+run, and ``make check-eco-function`` runs it after sign-off's lock, design and bench checks.
+
+Function group of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants``
+(``build/signoff/eco_function``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 runs pass, ``lost_hits`` 0, 13.5 s of simulation
+   * - extra bench
+     - 4 runs pass in the mutants check and in ``make eco-sim`` (1.0, 0.3, 0.3 and 0.2 s)
+   * - mutants, all
+     - 28 of 30
+   * - mutants, control
+     - 17 of 20, and one set aside by sign-off's rule without proof (bit 4 of a
+       ``region_fifo`` count in quadrant 3)
+   * - coverage
+     - 99.6% of lines, 99.1% of branches
+
+The design's bench alone gives the same mutant and coverage figures. No mutant of this draw falls
+in the event number counter. The survivors lie in ``ring_writer`` (the run-head replace, the
+ring-full drop and ``run_open``), in entry 31 of quadrant 3's ``trigger_fifo`` and in the capture
+of a ``ring_node``, the places already listed under Surviving mutants.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each of these wrong counters was written into a scratch copy of ``build/eco/src`` and run with
+``signoff run --only bench`` on the four event number runs and five runs of release 1.1. None is
+part of ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong counter
+     - Runs that fail
+     - Run folder
+   * - also counts refused names
+     - every run except ``number_wrap``
+     - ``build/signoff/eco_bad_refused``
+   * - cleared by the ring reset
+     - ``number_main_reset``, ``number_other_resets``, ``ring``, ``resets``, ``random``
+     - ``build/signoff/eco_bad_ring_reset``
+   * - cleared by ``trig_bcid_reset``
+     - ``number_other_resets``, ``bcid``
+     - ``build/signoff/eco_bad_bcid_reset``
+   * - 11 bits, wraps at 2048
+     - ``number_wrap`` alone
+     - ``build/signoff/eco_bad_narrow``
+   * - not cleared by a main reset
+     - ``number_main_reset``, ``resets``, ``bcid``, ``random``
+     - ``build/signoff/eco_bad_no_main_reset``
+
+``make eco-sim`` on the 11-bit copy fails on ``number_wrap`` (header of crossing 202 carries
+event number 0, expected 2048).
