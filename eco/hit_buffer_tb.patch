@@ -48,7 +48,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1966,210 @@
+@@ -1953,6 +1966,308 @@
      end_run();
    endtask
  
@@ -256,10 +256,108 @@
 +    end_run();
 +  endtask
 +
++  // a refused quadrant fills its home bank and drops hits at the ring
++
++  function automatic int overflow_events_since(int first_index, longint first, longint last);
++    int count = 0;
++    for (int i = first_index; i < model.overflow_events.size(); i++) begin
++      if (model.overflow_events[i] >= first && model.overflow_events[i] < last) begin
++        count++;
++      end
++    end
++    return count;
++  endfunction
++
++  // The two borrowers take both spare banks, as in the overflow run for quadrant 1, and the
++  // crossings at the start of the full window are named while the borrowers are quiet.
++  task automatic ring_full_window(int quadrant, int borrow_rate[NUM_QUADRANTS]);
++    longint zero = model.slot_of(model.first_edge);
++    longint full = zero + BANK_WORDS + 176;
++    int first_index = model.overflow_events.size();
++    longint missing_before = model.missing_overflow[quadrant];
++    int dropped;
++    traffic_on = 1;
++    rate = borrow_rate;
++    until_slot(full - BANK_WORDS / 2);
++    model.allow_overflow[quadrant] = 1;
++    rate[quadrant] = 2;
++    until_slot(full - 10);
++    rate = '{0, 0, 0, 0};
++    rate[quadrant] = 1;
++    until_slot(full + 40);
++    expect_register(quadrant + 1, REG_BANKS_HELD, int'(home_banks(quadrant)), "a refused quadrant on its home bank");
++    rate = borrow_rate;
++    rate[quadrant] = 1;
++    until_slot(full + LATENCY_DEFAULT - 2);
++    for (int i = 0; i < TRIGGER_DEPTH; i++) begin
++      name_requests.push_back('{by_age: 0, value: int'((full + i) % BANK_WORDS), phase: -1});
++    end
++    until_slot(full + LATENCY_DEFAULT + 40);
++    rate[quadrant] = 0;
++    drain(4000);
++    model.allow_overflow[quadrant] = 0;
++    read_dropped(quadrant, dropped);
++    if (dropped == 0 || dropped < model.missing_overflow[quadrant] - missing_before) begin
++      model.error($sformatf("quadrant %0d hits_dropped %0d with a full ring, %0d hits missing under overflow flags",
++                            quadrant, dropped, model.missing_overflow[quadrant] - missing_before));
++    end
++    if (overflow_events_since(first_index, full, full + TRIGGER_DEPTH) < TRIGGER_DEPTH / 2) begin
++      model.error($sformatf("quadrant %0d: %0d of the crossings named after its ring filled showed a drop under an overflow flag",
++                            quadrant, overflow_events_since(first_index, full, full + TRIGGER_DEPTH)));
++    end
++  endtask
++
++  task automatic test_ring_full();
++    start_up();
++    ring_full_window(0, '{0, 2, 0, 2});
++    stop_stimulus();
++    main_reset(4, 0.0);
++    ring_full_window(2, '{2, 0, 0, 2});
++    stop_stimulus();
++    main_reset(4, 0.0);
++    ring_full_window(3, '{2, 0, 2, 0});
++    end_run();
++  endtask
++
++  // 32 names inside every quadrant's trigger_fifo at once with the output free
++  task automatic test_trigger_depth();
++    int latency = 140;
++    int refused;
++    start_up();
++    set_latency(latency);
++    traffic_on = 1;
++    rate = '{1, 1, 1, 1};
++    model.timing_check = 1;
++    crossings(latency + 8);
++
++    // One name every fourth crossing, so that the last is in before the first is decided. The
++    // event builder takes about ten cycles for each of these events, so closer names would
++    // fill the match queues and truncate events with the output free.
++    for (int round = 0; round < 2; round++) begin
++      refused = model.names_refused_total;
++      for (int i = 0; i < TRIGGER_DEPTH; i++) begin
++        name_now(1, 1, 1);
++        crossings(3);
++      end
++      if (model.outstanding.size() != TRIGGER_DEPTH || model.names_refused_total != refused) begin
++        model.error($sformatf("bench: %0d names outstanding and %0d refused, expected %0d and none",
++                              model.outstanding.size(), model.names_refused_total - refused, TRIGGER_DEPTH));
++      end
++      name_now(1, 1, 1);
++      if (model.names_refused_total != refused + 1) begin
++        model.error("bench: the name after 32 outstanding ones was not refused");
++      end
++      drain(4000);
++      crossings(latency / 2);
++    end
++    expect_counter(REG_NAMES_REFUSED, "names_refused after full trigger queues");
++    end_run();
++  endtask
++
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2234,7 @@
+@@ -2017,6 +2332,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -267,7 +365,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2257,10 @@
+@@ -2039,6 +2355,12 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
@@ -275,6 +373,8 @@
 +      "number_main_reset": test_number_main_reset();
 +      "number_other_resets": test_number_other_resets();
 +      "number_refused": test_number_refused();
++      "ring_full": test_ring_full();
++      "trigger_depth": test_trigger_depth();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();

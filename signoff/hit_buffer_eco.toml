@@ -145,8 +145,9 @@ max = 150
 figure = "cells_moved"
 max = 0
 
-# event number runs: the design's bench already holds the twelve runs that sign-off allows
+# the runs added for release 1.2, since the design's bench already holds the twelve runs that sign-off allows
 [[extra_bench]]
 top = "hit_buffer_tb"
 files = ["build/eco/src/tb/hb_reference.sv", "build/eco/src/tb/hit_buffer_tb.sv"]
-plusargs = ["+test=number_wrap +seed=13", "+test=number_main_reset +seed=14", "+test=number_other_resets +seed=15", "+test=number_refused +seed=16"]
+plusargs = ["+test=number_wrap +seed=13", "+test=number_main_reset +seed=14", "+test=number_other_resets +seed=15", "+test=number_refused +seed=16",
+            "+test=ring_full +seed=17", "+test=trigger_depth +seed=18"]
