@@ -182,8 +182,8 @@ its number from before the reset. Refused names, ring resets and ``trig_bcid_res
 the count alone. Every header of every run is compared with it, and bits [29:21] must be zero, so
 the twelve runs of release 1.1 check the number as well.
 
-Event number runs
-~~~~~~~~~~~~~~~~~
+Runs added for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +207,25 @@ Event number runs
      - three rounds with ``out_ready`` held low until 32 names are outstanding and 4, 8 and 12
        more are refused, then repeated, older and too old names between accepted ones;
        ``names_refused`` read over the ring, and the numbers after each round show no gap
+   * - ``+test=ring_full +seed=17``
+     - the full-ring window of the overflow run, there for quadrant 1, for quadrants 0, 2 and 3
+       after a main reset each: a refused quadrant on its home bank drops hits at the ring, the
+       crossings at the start of the window are named, and ``hits_dropped`` must cover every hit
+       missing under an overflow flag
+   * - ``+test=trigger_depth +seed=18``
+     - twice 32 names, one every fourth crossing at latency 140, so that every quadrant's
+       ``trigger_fifo`` holds 32 names at once with the output free, then a 33rd name refused
+
+The last two answer survivors of the ECO's draw in release 1.1's logic: the ring-full drop of
+quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``), which ``ring_full`` catches, and entry
+31 of quadrant 3's ``trigger_fifo``, which ``trigger_depth`` catches. The names run held 32 names
+in quadrant 3 only with the output blocked, where the truncated flag covered the missing hits.
+Names closer than one every fourth crossing truncate events with the output free, because the
+event builder takes about ten cycles for such an event (see Known limits of the verification).
 
 Sign-off allows a design twelve bench runs, and release 1.1's twelve fill the bench of
-``designs/hit_buffer_eco.json``. With the four runs added there, the design check fails
-(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The four runs are therefore an extra
+``designs/hit_buffer_eco.json``. With four runs added there, the design check fails
+(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The six runs are therefore an extra
 bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. Coverage and mutants count
 an extra bench, and the mutants check runs it with no mutant, where it must pass. The bench check
 does not run it, and at a release neither coverage nor mutants counts it. ``make eco-sim`` builds
@@ -227,23 +242,34 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
    :header-rows: 1
 
    * - Check
-     - Result
+     - With the extra bench
+     - Design's bench alone, as at a release
    * - bench
-     - 12 runs pass, ``lost_hits`` 0, 13.5 s of simulation
+     - 12 runs pass, ``lost_hits`` 0, 12.7 s of simulation
+     -
    * - extra bench
-     - 4 runs pass in the mutants check and in ``make eco-sim`` (1.0, 0.3, 0.3 and 0.2 s)
+     - 6 runs pass in the mutants check and in ``make eco-sim`` (2.3 s together)
+     -
    * - mutants, all
+     - 29 of 30
      - 28 of 30
    * - mutants, control
-     - 17 of 20, and one set aside by sign-off's rule without proof (bit 4 of a
-       ``region_fifo`` count in quadrant 3)
+     - 18 of 20
+     - 17 of 20
    * - coverage
      - 99.6% of lines, 99.1% of branches
+     - the same
 
-The design's bench alone gives the same mutant and coverage figures. No mutant of this draw falls
-in the event number counter. The survivors lie in ``ring_writer`` (the run-head replace, the
-ring-full drop and ``run_open``), in entry 31 of quadrant 3's ``trigger_fifo`` and in the capture
-of a ``ring_node``, the places already listed under Surviving mutants.
+One control mutant was set aside by sign-off's rule without proof (bit 4 of a ``region_fifo``
+count in quadrant 3). No mutant of this draw falls in the event number counter. A second draw
+(``--seed 2``, ``build/signoff/eco_mutants_seed2``, with the first four extra runs only) caught
+27 of 30 and 18 of 20, among them bit 6 of the counter stuck at 0 after its reset. Its five
+survivors lie in release 1.1's logic and are not yet answered by a test: ``close`` and
+``clear_now`` of a ``matcher`` stuck at 1, a read address bit of ``bank_crossbar``, a count bit
+of a ``match_queue``, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker,
+which shows only when quadrants 2 and 3 differ in their late flags. The survivors
+of the ECO's draw are the run-head replace and ``run_open`` in ``ring_writer`` and the capture of
+a ``ring_node``, listed under Surviving mutants.
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -4,9 +4,9 @@ ECO_CONFIG := signoff/hit_buffer_eco.toml
 ECO_SIM_DIR := build/eco/sim
 ECO_SIM_PROGRAM := $(ECO_SIM_DIR)/obj/hit_buffer_tb
 
-# Sign-off allows a design twelve bench runs, and release 1.1's twelve fill them, so the event
-# number runs are an [[extra_bench]] of the ECO's configuration. Coverage and mutants count
-# them, but the bench check does not run them, so eco-sim runs them from the same list.
+# Sign-off allows a design twelve bench runs, and release 1.1's twelve fill them, so the runs
+# added for release 1.2 are an [[extra_bench]] of the ECO's configuration. Coverage and mutants
+# count them, but the bench check does not run them, so eco-sim runs them from the same list.
 ECO_SIM_RUNS = $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(ECO_CONFIG)", "rb")); \
   print(" ".join(run.lstrip("+").replace(" +", ",") for bench in config.get("extra_bench", []) for run in bench["plusargs"]))')
 

@@ -165,7 +165,7 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make sim` | every bench run on the RTL, outside sign-off |
 | `make model` | the two protocol models (rumur, about five minutes, outside CI) |
 | `make eco-source` | the release 1.2 sources: rtl/, tb/ and model/ copied to `build/eco/src` with the patches of eco/ applied |
-| `make check-eco-function`, `make eco-function` | the ECO's lock, design and bench checks with the event number runs of `make eco-sim` (about two minutes), and its whole function group with coverage and mutants |
+| `make check-eco-function`, `make eco-function` | the ECO's lock, design and bench checks with the release 1.2 runs of `make eco-sim` (about two minutes), and its whole function group with coverage and mutants |
 | `make quadrant-place`, `make top-place` | each level through placement |
 | `make quadrant-final`, `make quadrant-views`, `make quadrant-signoff` | the quadrant to GDS, its LEF, Liberty and SPEF, and its full sign-off |
 | `make top-cts`, `make top-tap-report`, `make top-tap-report-final` | the top's H-tree and its tap report, on placement estimates and on the extracted top |
