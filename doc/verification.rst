@@ -271,6 +271,15 @@ which shows only when quadrants 2 and 3 differ in their late flags. The survivor
 of the ECO's draw are the run-head replace and ``run_open`` in ``ring_writer`` and the capture of
 a ``ring_node``, listed under Surviving mutants.
 
+The run-head replace is the one line and branch that coverage misses in ``ring_writer``, and by
+the following argument no input reaches it. A replace needs a single run whose words have all been
+fetched and a write into the other bank. The matcher holds at most six fetched words that are not
+yet freed, plus one being freed, so a run's unfetched count is at least its bank's used words
+less seven. The writer turns to the other bank only when its own bank is full (512 used words) or
+on a grant, which answers a request made at 509 words within four cycles. Either way the single
+run still holds about 500 unfetched words, so the replace is never taken. This is an argument and
+not a proof.
+
 Seen to fail
 ~~~~~~~~~~~~
 
