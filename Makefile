@@ -28,9 +28,9 @@ top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
 
 check-early: top-early
 
-# CI: function, the quadrant through placement with its own stage checks, early sign-off of
+# CI: function of both releases, the quadrant through placement with its own stage checks, early sign-off of
 # both levels, both placed levels held to their floorplan and scan targets, the four-state check
-test: check-function quadrant-place check-early check-floorplan xcheck
+test: check-function check-eco-function quadrant-place check-early check-floorplan xcheck
 
 # whole sign-off of the finished top, with the routed quadrant's views
 top-signoff:
@@ -63,7 +63,7 @@ signoff:
 	run eco-final eco-spef; \
 	wait $$quadrant $$top; \
 	run eco-signoff & eco=$$!; \
-	run eco-tap-report-final views eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck; \
+	run eco-tap-report-final views eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck eco-sim eco-report; \
 	wait $$eco; \
 	run targets eco-targets; \
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "signoff: a level or check failed"; exit 1; fi; \

@@ -34,6 +34,8 @@ set master(mux) sky130_fd_sc_hd__mux2_1
 set master(and) sky130_fd_sc_hd__and2_1
 set master(xor) sky130_fd_sc_hd__xor2_1
 set master(inv) sky130_fd_sc_hd__inv_1
+set master(feed) sky130_fd_sc_hd__buf_8
+set master(feed_and) sky130_fd_sc_hd__and2_4
 set master(clock) sky130_fd_sc_hd__clkbuf_8
 set master(clock_delay) sky130_fd_sc_hd__clkdlybuf4s50_2
 
@@ -91,13 +93,21 @@ proc nearest_copy {net x y} {
 }
 
 # The start database is release 1.1's routed top, and the patch is written for its netlist. The
-# header is loaded into out_data when its name is popped, and the pop is the output of one nor2 of
-# the event builder, between the output handshake and the name queue's compare. Equivalence
-# against the patched RTL's synthesis proves the choice.
-set pop_source [$block findNet _02369_]
-if {$pop_source eq "NULL" || ![string match *__nor2_* [[[[net_driver $pop_source] getInst] getMaster] getName]]} {
-  error "eco: the name queue's pop net _02369_ is not the start database's"
+# counter counts the name queue's pops, the output of one nor2 between the output handshake and
+# the queue's compare. A header bit takes the number where out_data loads a word in the header
+# stage, from the load enable (one inverter) and the stage register's header bit. Built from the
+# pop alone, the gate agreed with the patched RTL's synthesis in every reachable state but not
+# where the one-hot stage register holds two states, which equivalence also compares.
+proc start_net {name kind} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [net_driver $net] eq "" || ![string match *__${kind}_* [[[[net_driver $net] getInst] getMaster] getName]]} {
+    error "eco: net $name, driven by a $kind, is not in the start database"
+  }
+  return $net
 }
+set pop_source [start_net _02369_ nor2]
+set load_source [start_net _02814_ inv]
+set header_source [[[find_inst "u_event_builder.stage\\\[0\\\]\$_DFF_P_"] findITerm Q] getNet]
 set reset_source [[[find_inst top_rst_n\$_DFF_P_] findITerm Q] getNet]
 
 # before: every cell with its master, place and status
@@ -119,12 +129,28 @@ for {set k 0} {$k < $bits} {incr k} {
 }
 set mid_x [expr {([lindex $anchor 0 0] + [lindex $anchor end 0]) / 2}]
 set mid_y [expr {([lindex $anchor 0 1] + [lindex $anchor end 1]) / 2}]
-set pop [nearest_copy $pop_source $mid_x $mid_y]
-set reset [nearest_copy $reset_source $mid_x $mid_y]
-puts "eco: header pop from [$pop getName], reset from [$reset getName]"
+# A feed cell sits beside the copy that it reads where that copy's driver is far from the counter
+# (the pop and the stage register lie about 680 um up, in the event builder's control logic), so
+# that the start net gains a stub, and the feed cell's own net carries the long wire.
+proc driver_xy {net} {
+  return [iterm_xy [net_driver $net]]
+}
+proc feed_site {net} {
+  lassign [driver_xy $net] x y
+  if {abs($x - $::mid_x) + abs($y - $::mid_y) > 150.0} {
+    return [list $x $y]
+  }
+  return [list $::mid_x $::mid_y]
+}
+set pop_copy [nearest_copy $pop_source $mid_x $mid_y]
+set reset_copy [nearest_copy $reset_source $mid_x $mid_y]
+set header_copy [nearest_copy $header_source $mid_x $mid_y]
+set header_site [feed_site $header_copy]
+set load_copy [nearest_copy $load_source {*}$header_site]
+puts "eco: pop from [$pop_copy getName], reset from [$reset_copy getName], header stage from [$header_copy getName], load from [$load_copy getName]"
 
 set added {}
-set touched [list $pop $reset]
+set touched [list $pop_copy $load_copy $header_copy $reset_copy]
 proc add_cell {kind name x y} {
   set lib_master [[ord::get_db] findMaster $::master($kind)]
   set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
@@ -144,6 +170,22 @@ proc join_pin {inst pin net} {
   }
   $iterm connect $net
 }
+
+# Each start net gains one load: the pop and the reset reach the counter through buffers of
+# their own, and the header load is one gate.
+set pop [add_net eco_number_pop_net]
+set gate [add_cell feed eco_number_pop {*}[feed_site $pop_copy]]
+join_pin $gate A $pop_copy
+join_pin $gate X $pop
+set reset [add_net eco_number_reset_net]
+set gate [add_cell feed eco_number_reset {*}[feed_site $reset_copy]]
+join_pin $gate A $reset_copy
+join_pin $gate X $reset
+set header_load [add_net eco_header_load_net]
+set gate [add_cell feed_and eco_header_load {*}$header_site]
+join_pin $gate A $load_copy
+join_pin $gate B $header_copy
+join_pin $gate X $header_load
 
 # counter flip-flops, with names as synthesis gives them
 set number {}
@@ -193,7 +235,7 @@ for {set k 0} {$k < $bits} {incr k} {
   join_pin $mux X $next
 
   set data [add_net eco_number_data_${k}_net]
-  set gate [add_cell and eco_number_reset_$k $x $y]
+  set gate [add_cell and eco_number_clear_$k $x $y]
   join_pin $gate A $next
   join_pin $gate B $reset
   join_pin $gate X $data
@@ -205,7 +247,7 @@ for {set k 0} {$k < $bits} {incr k} {
   set header [add_net eco_header_number_${k}_net]
   set gate [add_cell gate eco_header_number_$k $x $y]
   join_pin $gate A1 [lindex $number $k]
-  join_pin $gate A2 $pop
+  join_pin $gate A2 $header_load
   join_pin $gate A3 $reset
   join_pin $gate B1 $old
   join_pin $gate X $header
