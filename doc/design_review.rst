@@ -5,9 +5,10 @@ The plan was reviewed against the requirements by working concrete cases through
 is a fault shown by its failing case, with the fix now in the plan or the interface specification,
 and the test or run that covers it. Rows DR-1 to DR-17 come from the review of the first plan,
 rows DR-18 to DR-22 from a second review of the plan, DR-23 from the review of the change of
-band heights after the first top placement, and DR-24 to DR-26 from the review of the clock
+band heights after the first top placement, DR-24 to DR-26 from the review of the clock
 revision after release 1.0, read against the requirements with the measured figures of that
-release. The bench runs named here are listed in the
+release, and ECO-1 to ECO-4 from the review of the release 1.2 ECO, read against the released RTL,
+flow and sign-off. The bench runs named here are listed in the
 verification notes: the workload run covers DR-1, DR-4 and DR-17; the lending run DR-2, DR-3 and
 DR-18; the names run DR-5, DR-7 and DR-21; the matcher run DR-6, DR-19 and DR-22; the bcid run
 DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of every crossing number.
@@ -246,3 +247,52 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        no overflow (quadrant clock tree record). Clock-path transition inside the partition
        (``make clock-transition-quadrant``) at ss, tt and ff in both modes: none over 0.55 ns,
        worst 0.517 ns at ss at the spine's taps.
+   * - ECO-1
+     - Copying the fan-in cones of ``out_data[20:9]`` from the new netlist duplicates the slot and
+       quadrant muxes (about 13 cells a bit, still needed by the trailer's count), about 156 cells
+       before the counter, over the 150-cell goal, loads 384 slot nets a second time across the
+       memory row, and sweeps start cells that the frozen placement reports.
+     - serious
+     - The ECO adds the counter and one gate before each ``out_data[20:9]`` data input, and removes
+       no start cell. The gate is the old next value OR the number bit where out_data loads a word
+       in the header stage out of reset. Equivalence against the patched RTL's synthesis proves it.
+     - ECO sign-off (``signoff/hit_buffer_eco.toml``): equiv (1,929 registers), frozen (placement
+       kept, 76 cells added, 0 moved), goals at most 150 added and 0 moved (runs/hit_buffer_eco.rst).
+       A first patch built the gate from the name queue's pop and failed equiv on 12 registers in
+       states of the one-hot stage register that hold two states.
+   * - ECO-2
+     - Stitching the counter just ahead of the chain's scan output makes two links of about 2.7 mm
+       (about 0.55 pF) from the ``out_data`` rows to the scan pins under the control block. A
+       ``sdfxtp_1`` output edge then reaches several nanoseconds at ss, and the ECO has no repair
+       step.
+     - serious
+     - The counter is stitched between ``out_data[15]`` and ``out_data[16]``, a ``repair_design``
+       round runs on the changed nets alone (one ``buf_6`` added), and shift hold is read on the
+       new links.
+     - ECO sign-off electrical and slack in shift mode. Least hold of the counter's and the
+       out_data ends in shift at ff on the extracted ECO (``make eco-report``). Scan flush of the
+       ECO's routed top with the longer chain (``make eco-scan-flush``).
+   * - ECO-3
+     - Twelve more clock pins on the ``out_data`` group's driver (about 55 fF plus 33 fF) take its
+       tt edge from about 0.108 to 0.161 ns, over 150 ps, and its ss arrival 63 ps later. If that
+       group holds the latest pin, skew is 0.709 ns against 0.7 ns.
+     - medium
+     - The counter's flip-flops get a hold-back chain of their own (a ``clkdlybuf4s50_2`` and a
+       ``clkbuf_8``) on the input of the chain that clocks ``out_data[20:15]``, trimmed by the route
+       repair's trim procedure into that group's arrival. Both cells are listed under the clock
+       tree's exceptions of the frozen check.
+     - Tap report on the ECO's extracted top (``make eco-tap-report-final``): insertion 5.806 ns,
+       taps 44 ps apart, skew 0.646 ns at ss, worst clock-pin edge 0.138 ns at tt, as in release
+       1.1. Clock-path transition on the ECO's top (``make eco-clock-transition``).
+   * - ECO-4
+     - With ``out_ready`` held low until 32 names are outstanding, the next name is refused and
+       gets no header, so numbers run on without a gap. A merge by number across hit buffers would
+       pair different crossings.
+     - medium
+     - The specification states that the number counts sent events only, that a refused name
+       leaves no gap and is counted in ``names_refused``, and that events are merged by crossing.
+       The number detects loss after the output. Numbering refused names would need 12 bits in
+       every name-queue entry, a redesign.
+     - bench run ``+test=number_refused`` of the ECO's extra bench: ``out_ready`` low until names
+       are refused, then no gap in the numbers (``make eco-sim``, ECO sign-off's mutants and
+       coverage).

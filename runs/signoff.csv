@@ -14,6 +14,21 @@ hit_buffer,setup_slack_ns,0.736459
 hit_buffer,synth_cells,7690
 hit_buffer,timed_endpoints,10482
 hit_buffer,wire_length_um,3.70325e+06
+hit_buffer_eco,bench_cycles,31905
+hit_buffer_eco,bench_lost_hits,0
+hit_buffer_eco,cell_area_um2,209649
+hit_buffer_eco,core_area_um2,9.10675e+06
+hit_buffer_eco,die_area_um2,9.27939e+06
+hit_buffer_eco,excepted_endpoints,256
+hit_buffer_eco,exceptions,8
+hit_buffer_eco,hold_slack_ns,0.050788
+hit_buffer_eco,max_delays_ns,12.5
+hit_buffer_eco,period_ns,12.5
+hit_buffer_eco,power_mw,187.98
+hit_buffer_eco,setup_slack_ns,0.572292
+hit_buffer_eco,synth_cells,7756
+hit_buffer_eco,timed_endpoints,10530
+hit_buffer_eco,wire_length_um,3.70737e+06
 quadrant,bench_cycles,31905
 quadrant,bench_lost_hits,0
 quadrant,cell_area_um2,361564
