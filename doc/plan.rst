@@ -1409,6 +1409,13 @@ clock figure at ss, tt and ff (insertion 5.806 ns, taps 44 ps apart, skew 0.646 
 build is one ``make signoff`` from an empty folder at the release commit 8af52c6, which gave the
 same databases as the earlier build over three commits.
 
+Release 1.2 (README, section Release 1.2) changes only the event builder, by a functional ECO on
+release 1.1's routed top: a 12-bit count of the headers sent, in header bits [20:9]. The patch adds
+76 cells and moves none (at most 150 and none, its own goals), keeps every port, pin, the outline
+and the clock tree but for the counter's sinks and their own chain, and gives SIGNOFF PASS with
+release 1.1's limits on a build from a copy of the release 1.1 build (commit 224756d). The clock
+figures above stand unchanged on the ECO's extracted top.
+
 .. list-table:: Figures from runs
    :header-rows: 1
 

@@ -139,4 +139,45 @@ report and flat timing:
      - +0.089, +0.052
    * - cells added, moved, nets rerouted (sign-off's frozen check)
      - none
-     - see section Sign-off
+     - 76, 0, 141
+   * - power at the workload, tt (mW)
+     - 187.9
+     - 188.0
+
+Sign-off
+--------
+
+``make eco-signoff RECORD=1`` on that build gave SIGNOFF PASS (31 passed; rebuilt, faults and
+record not applicable, the record written as the first rows of ``hit_buffer_eco`` in
+``runs/signoff.csv``). Lines from its log:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 46 s
+            note: compared only with scan_en = 0, test_mode = 0
+    PASS  frozen       7 of 7 items passed, 140 s
+            note: clock_tree: frozen.except allows 14 changes
+    PASS  electrical   19 of 19 items passed, 480 s
+    PASS  slack        42 of 42 items passed, 482 s
+    PASS  mutants      2 of 2 items passed, 1412 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 1554 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=187.98 period_ns=12.5 setup_slack_ns=0.57229 hold_slack_ns=0.050788 ...
+    SIGNOFF PASS hit_buffer_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen check counted 76 cells added and none removed, resized or moved, and 141 nets
+rerouted, against the stage's 95 nets whose wires it destroyed, since the router also moves
+neighbouring wires. Equivalence proved all 1,929 registers of the patched synthesis, the
+counter's among them. The mutants' survivors lie in release 1.1's logic (doc/verification.rst,
+section Release 1.2).
+
+The project's own checks passed on the ECO's database: tap report at ss, tt and ff, clock-path
+transition in both modes at every corner, flat timing in both modes at both corners with every
+group, scan flush of the routed top with chain 0 at 906 flip-flops, the four-state check of the
+patched RTL, the extra bench runs (``make eco-sim``), the targets (hold buffers 0.54%, IR drop
+VDD 1.869% and VSS 1.459%) and the hand-off views with their checks.
+
+Not done on this build: one ``make signoff`` from an empty folder at the release commit, and
+``signoff run --release`` at the quadrant and the top.

@@ -316,3 +316,11 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 208,780 (cells)
+   * - top, release 1.2 ECO on the route repair output of the release 1.1 clean run, at 224756d (hit_buffer_eco)
+     - signed off (SIGNOFF PASS, 31 passed); 76 cells added, 0 moved; insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss
+     - +0.572 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 209,649 (cells)

@@ -25,6 +25,13 @@ earlier release 1.1 build exactly, with the same databases and GDS at both level
 (section Release 1.1). After it, `make signoff` gained the clock-path check of the partition's own
 tree (`make clock-transition-quadrant`), which was run on the same build and passes.
 
+Release 1.2 adds the event number to the header as a functional ECO on release 1.1's routed top
+(section Release 1.2). Its sign-off configuration gives SIGNOFF PASS (31 passed) with every own
+script passing on the ECO's database, on a build made from a copy of the release 1.1 clean run's
+build folder at commit 224756d. It has not yet been run as one `make signoff` from an empty build
+folder at its release commit, and `signoff run --release` has been run on the ECO of that build
+only, so release 1.2 is not yet signed off as a release.
+
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 8af52c6, release 1.1 clean run, top sign-off (bench `+test=workload +seed=1`) | met |
@@ -39,7 +46,7 @@ tree (`make clock-transition-quadrant`), which was run on the same build and pas
 | Clock-path transition at every tree pin | at most 0.55 ns (SDC, derived in the plan) | none over at ss, tt and ff in both modes; top: worst 0.486 ns at ss (`clk_split_left/A`, the first split's input), 4,430 pins read; inside the partition: worst 0.517 ns at ss (the spine's taps), 11,213 pins read | 8af52c6, release 1.1 clean run, `make clock-transition`; the partition's by `make clock-transition-quadrant` at 5963a1e on the same build | met |
 | Clock edge at every register, memory and partition clock pin | at most 150 ps at tt | 138 ps, none over | 8af52c6, release 1.1 clean run, `make top-tap-report-final` | met |
 | Trunk and splits on met4 and met5 | met4 and met5 | each laid net on met5 (0.59 to 1.37 mm) and met4 (19 to 777 um), with 2 to 16 um of met3 in the jogs to its cells' pins, as laid | 8af52c6, release 1.1 clean run, detailed route (runs/hit_buffer_routing.rst, section Release 1.1 build) | met |
-| Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.390 ns on the quadrant's own tree record, not measured again on this build | 8af52c6, release 1.1 clean run, quadrant views; 2f07d9f, runs/quadrant_clock_tree.rst | met |
+| Partition clock tree | at most 2.5 ns late, 0.45 ns of spread (plan's budget) | latest register 2.382 ns behind the pin at ss (late), earliest 1.803 ns (early); late spread 0.389 ns (latest 2.414 ns, earliest 2.025 ns) measured on the release build's routed quadrant | 8af52c6, release 1.1 clean run, quadrant views; `make quadrant-tree-report TREE_STAGE=final` on that build | met |
 | Partition utilization | 48% | 46.97% routed with taps (45.30% without) | 8af52c6, release 1.1 clean run, `make targets` | met |
 | Strip outline | about 5 to 1 | 6,728.88 x 1,379.04 um, 4.88 to 1 | 2710eff, `make top-check-floorplan` | met |
 | Channels between partitions | at most 40 um | 39.56 um each | 8af52c6, release 1.1 clean run, `make targets` | met |
@@ -51,12 +58,57 @@ tree (`make clock-transition-quadrant`), which was run on the same build and pas
 | Hold buffers | under 8% of cell area | 0.54% of the assembled block (quadrant 0.56%, top 0.42%) | 8af52c6, release 1.1 clean run, `make targets` | met |
 | DRC, LVS | none | quadrant and top clean (top DRC 3 of 3, LVS 11 of 11) | 8af52c6, release 1.1 clean run, sign-off | met |
 | Clean run from an empty build folder at the release commit | one `make signoff`, every check passing | every level and check passed, status 0, 3 h 44 min | 8af52c6, `make signoff RECORD=1` from a clean checkout and an empty build folder | met |
+| Release 1.2 ECO sign-off | SIGNOFF PASS with equiv and frozen | SIGNOFF PASS (31 passed), setup +0.572 ns, hold +0.051 ns, 188.0 mW; equiv 1,929 registers, frozen 7 of 7 | 224756d, ECO build on a copy of the release 1.1 clean build, `make eco-signoff RECORD=1` | met on that build |
+| ECO size and placement | at most 150 cells added, 0 moved | 76 added, 0 moved, 0 removed, 0 resized, 141 nets rerouted | 224756d, ECO sign-off (frozen) | met |
+| ECO clock: insertion, taps, skew, edges | as release 1.1's targets | 5.806 ns, 44 ps, 0.646 ns at ss, worst edge 0.138 ns at tt over 1,949 pins; counter at 5.652 to 5.655 ns at ss | 224756d, `make eco-tap-report-final` | met |
+| ECO flat timing, clock-path transition, scan flush, four-state check, targets | pass | flat setup +0.089 ns at ss, hold +0.052 ns at ff; no tree pin over 0.55 ns; chain 0 906 flip-flops, flush passes; IR VDD 1.869%, VSS 1.459%, hold buffers 0.54% | 224756d, `make eco-flat-timing eco-clock-transition eco-scan-flush eco-xcheck eco-targets` | met |
+| ECO function group | the top's mutant and coverage bars | mutants 29 of 30, 18 of 20; coverage 99.6% and 99.1%; six extra runs pass | 224756d, ECO sign-off; `make eco-sim` | met |
+| Release 1.2 clean run from an empty build folder | one `make signoff`, every check passing | not run | | open |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals. The
 partitions' registers are taken 1.803 to 2.382 ns behind their pins at ss, as measured in the
 quadrant's own database.
 
 The figures of every run are in `runs/`, with a record of each run that decided something.
+
+## Release 1.2
+
+Release 1.2 puts an event number in bits [20:9] of each header: the number of headers transferred
+on `out_*` since the last main reset, modulo 4096 (doc/interface.rst, section Events). It is made
+as a functional ECO. Release 1.1's RTL, bench, model, constraints and flow are unchanged, so
+`make` still rebuilds release 1.1. The change is three patches in `eco/` (the event builder, the
+reference model and the bench), which `make eco-source` applies to a copy under `build/eco/src`,
+and the ECO stage `flow/eco/eco.tcl`, which edits release 1.1's routed top after its route repair
+(runs/hit_buffer_eco.rst). The quadrant is release 1.1's database, views and sign-off.
+
+| Part | What it is |
+|---|---|
+| RTL patch | a 12-bit counter of the name queue's pops, reset by the main reset only, in the header word |
+| Netlist patch | 12 counter scan flip-flops with incrementer, enable mux and reset, one `a31o` before each `out_data[20:9]` data input, two feed buffers and the header-load gate; no start cell removed and no cone copied |
+| Scan | the counter on chain 0 between `out_data[15]` and `out_data[16]` (906 flip-flops) |
+| Clock | a `clkdlybuf4s50_2` and a `clkbuf_8` of its own on the input of the hold-back chain of `out_data[20:15]`, trimmed into that group's arrival |
+| Physical | detailed placement with every start cell locked, incremental global route on the 95 nets whose pins changed, one `repair_design` round on them, detailed route, fill, GDS and SPEF at three corners |
+| Sign-off | `signoff/hit_buffer_eco.toml`: the top's locked limits, the patched sources, a `[frozen]` table against `build/hit_buffer/6_repair.odb` (ports, pins, pin order, outline, placement and clock tree kept, the counter's sinks and chain excepted), at most 150 cells added and none moved; the six new bench runs are an extra bench, since the design's twelve runs are the most that sign-off takes |
+
+`make signoff` builds release 1.1's levels and checks as before, then the ECO (`make eco-final
+eco-spef`), its sign-off and every own script on its database, and last the targets of both tops.
+The hand-off views of release 1.2 are written from the ECO's database (`make views` names the
+database that it read), and release 1.1's into `build/checks/release_1_1/views`.
+
+On the build of commit 224756d, made from a copy of the release 1.1 clean run's build folder, whose
+route repair output is the clean run's file: SIGNOFF PASS (31 passed), and every own script passes
+on the ECO's database (tap report at ss, tt and ff, clock-path transition, flat timing in both
+modes with every group, scan flush with the longer chain, four-state check, targets, views).
+
+Open:
+
+- Release 1.2 has not been built by one `make signoff` from an empty build folder at its release
+  commit, and `signoff run --release` has not been run at the three configurations on such a build.
+- The header load adds a gate input and a stub to the load enable of `out_data`, which costs 0.16 ns
+  on the paths from `out_ready` into `out_data` at ss (top with the quadrant's views, +0.742 to
+  +0.582 ns). Flat timing's worst setup (+0.089 ns) is elsewhere and unchanged.
+- The release 1.1 delay cells, the trim's late groups and the pair modelling listed under
+  Release 1.1 stand for release 1.2 too.
 
 ## Release 1.1
 
@@ -130,12 +182,14 @@ clock-path limit (worst 0.635 ns), and the trunk routed on met3 and met4 (commit
 ## Hand-off views
 
 `make views` writes the views for chip integration into `build/views`, from the routed databases of
-the quadrant and the top as they stand. It never starts the flow, and it stops with the name of any
+the quadrant and of release 1.2's top (`build/hit_buffer_eco`) as they stand, and names the top's
+database that it read. `make views-release-1-1` writes the same views of release 1.1's top into
+`build/checks/release_1_1/views`. It never starts the flow, and it stops with the name of any
 input that is missing. The run takes about four minutes and ends with `make views-check`, which
 judges every view and writes its verdicts to `build/views/checks.txt`. It can also be run alone on a
-copied folder (`make views-check VIEWS=folder`). `make flat-timing` times the flat netlist with the
-SPEF of both levels from this folder, and `make signoff` writes the views after its checks of the
-routed top.
+copied folder (`make views-check VIEWS=folder`). `make eco-flat-timing` times the flat netlist with the
+SPEF of both levels from this folder, `make flat-timing` the same from release 1.1's folder, and
+`make signoff` writes both sets of views.
 
 | View | Files | Written by | Checked by |
 |---|---|---|---|
@@ -143,7 +197,7 @@ routed top.
 | LEF | `quadrant.lef`, `hit_buffer.lef` | `write_abstract_lef -bloat_occupied_layers` on each routed database (the quadrant's in its abstract stage) | loads in OpenROAD with the routed outline, obstructions, VDD, VSS and a pin with shapes for every port bit in its direction |
 | Liberty | `quadrant_CORNER.lib`, `hit_buffer_CORNER.lib` (slow, typical, fast) | `write_timing_model` in `func`, one corner a session with the extracted SPEF read back; the top's uses the quadrant's view of the same corner | loads in OpenSTA with one cell, every port bit in its direction, VDD and VSS, and the corner's temperature and voltage; clock insertion and clock-to-output fall from ss to tt to ff |
 | Flat netlist | `hit_buffer.v`, and `hit_buffer_pg.v` with supply pins | `write_verilog` on each routed database without fill and tap cells, the quadrant module first | links in OpenSTA without a black box, with four quadrant instances of equal size; the supply netlist holds the same instances, with every cell on VDD and VSS |
-| SPEF | `quadrant_CORNER.spef`, `hit_buffer_CORNER.spef` | OpenRCX with the kit's max, nominal and min rules (the quadrant's in its abstract stage, the top's by the rule for `build/hit_buffer/final_CORNER.spef`) | names its design and gives wires to every loaded net of the routed database |
+| SPEF | `quadrant_CORNER.spef`, `hit_buffer_CORNER.spef` | OpenRCX with the kit's max, nominal and min rules (the quadrant's in its abstract stage, the top's by the rule for `final_CORNER.spef` of its folder) | names its design and gives wires to every loaded net of the routed database |
 | SDC | `quadrant_MODE.sdc`, `hit_buffer_MODE.sdc` (func, shift) | `write_sdc` after the project's constraints were read on the routed database with the SPEF of all three corners | read back without a warning and written again unchanged; every port except the clocks has a least and a greatest delay |
 | Port budgets | `quadrant_budgets_MODE.sdc` | `scripts/views/port_budgets.py` from the quadrant's SDC of the mode, with the ports grouped by budget | read back on the quadrant, it gives the same clocks, delays, drivers, loads and constants as the full SDC |
 
