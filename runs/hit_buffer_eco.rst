@@ -179,5 +179,9 @@ group, scan flush of the routed top with chain 0 at 906 flip-flops, the four-sta
 patched RTL, the extra bench runs (``make eco-sim``), the targets (hold buffers 0.54%, IR drop
 VDD 1.869% and VSS 1.459%) and the hand-off views with their checks.
 
+The stage was run a second time at the same commit in another folder (a copy of the same release
+1.1 build, with no ECO folder). The ECO's database, fill, final database, DEF, netlist, GDS, its
+three SPEF and the patched synthesis came out the same, byte for byte.
+
 Not done on this build: one ``make signoff`` from an empty folder at the release commit, and
 ``signoff run --release`` at the quadrant and the top.
