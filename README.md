@@ -30,7 +30,7 @@ Release 1.2 adds the event number to the header as a functional ECO on release 1
 script passing on the ECO's database, on a build made from a copy of the release 1.1 clean run's
 build folder at commit 224756d. It has not yet been run as one `make signoff` from an empty build
 folder at its release commit, and `signoff run --release` has been run on the ECO of that build
-only, so release 1.2 is not yet signed off as a release.
+only (SIGNOFF PASS, 32 passed), so release 1.2 is not yet signed off as a release.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -99,6 +99,9 @@ On the build of commit 224756d, made from a copy of the release 1.1 clean run's 
 route repair output is the clean run's file: SIGNOFF PASS (31 passed), and every own script passes
 on the ECO's database (tap report at ss, tt and ff, clock-path transition, flat timing in both
 modes with every group, scan flush with the longer chain, four-state check, targets, views).
+`signoff run --release` on the ECO of that build gives SIGNOFF PASS (32 passed, the record among
+them, `build/signoff/hit_buffer_eco_release`). A second run of the ECO stage in another folder
+gave the same files, byte for byte.
 
 Open:
 
