@@ -48,7 +48,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1966,308 @@
+@@ -1953,6 +1966,359 @@
      end_run();
    endtask
  
@@ -354,10 +354,61 @@
 +    end_run();
 +  endtask
 +
++  // A quadrant on its home bank takes exactly ASK_THRESHOLD hits at one a cycle and goes quiet,
++  // so the home bank drains and goes back before the next hit. That hit replaces the head of
++  // the run list, which holds the home bank's fully fetched run.
++  task automatic home_return_round(int quadrant);
++    int lent = preferred_bank(quadrant, 8'h14);
++    longint first = (model.current_edge > model.first_edge ? model.current_edge : model.first_edge) + 16;
++    longint last;
++    longint hit_edge;
++    longint checked = model.hits_checked;
++
++    // fill to the threshold, nothing freed before the ask
++    for (int i = 0; i < ASK_THRESHOLD; i++) begin
++      hit_requests[first + i].push_back('{group: NUM_GROUPS * quadrant + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++    end
++    last = first + ASK_THRESHOLD - 1;
++    until_slot(model.slot_of(last) + 4);
++    name_now(0, model.crossing_of(first), -1);
++    name_now(0, model.crossing_of(last), -1);
++    expect_register(quadrant + 1, REG_BANKS_HELD, int'(home_banks(quadrant) | (8'h01 << lent)),
++                    $sformatf("quadrant %0d at %0d words", quadrant, ASK_THRESHOLD));
++
++    // home bank empty and returned
++    until_slot(model.slot_of(last) + model.latency + 8);
++    wait_banks_held(quadrant, 1, 200, "the home bank drains");
++    expect_register(quadrant + 1, REG_BANKS_HELD, int'(8'h01 << lent), $sformatf("quadrant %0d returns its home bank", quadrant));
++    expect_banks_consistent("after the home bank is returned");
++
++    // one hit into the bank lent, named
++    hit_edge = model.current_edge + 4;
++    hit_requests[hit_edge].push_back('{group: NUM_GROUPS * quadrant + random.below(NUM_GROUPS), data: DATA_BITS'(random.next())});
++    cycles(6);
++    name_now(0, model.crossing_of(hit_edge), -1);
++    drain(2 * model.latency + 400);
++    if (model.hits_checked < checked + 3) begin
++      model.error($sformatf("bench: %0d hit words checked in the round of quadrant %0d", model.hits_checked - checked, quadrant));
++    end
++    expect_occupancy(quadrant, 0, 0);
++  endtask
++
++  task automatic test_home_return();
++    start_up();
++    for (int quadrant = 0; quadrant < NUM_QUADRANTS; quadrant++) begin
++      if (quadrant > 0) begin
++        stop_stimulus();
++        main_reset(4, 0.0);
++      end
++      home_return_round(quadrant);
++    end
++    end_run();
++  endtask
++
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2332,7 @@
+@@ -2017,6 +2383,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -365,7 +416,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2355,12 @@
+@@ -2039,6 +2406,13 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
@@ -375,6 +426,7 @@
 +      "number_refused": test_number_refused();
 +      "ring_full": test_ring_full();
 +      "trigger_depth": test_trigger_depth();
++      "home_return": test_home_return();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();
