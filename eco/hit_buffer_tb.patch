@@ -1,14 +1,15 @@
 --- a/tb/hit_buffer_tb.sv
 +++ b/tb/hit_buffer_tb.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,8 @@
    localparam int WORKLOAD_NAMES = 250;
    localparam int SWEEP_STEP = 4;
    localparam int RECOVERY_CROSSINGS = 400;
 +  localparam int WRAP_EVENTS = EVENT_NUMBERS + 8;
++  localparam int REPLACE_LATENCY = 300;
  
    // design ports
    logic                             clk;
-@@ -106,6 +107,7 @@
+@@ -106,6 +108,7 @@
    int name_period;
    int name_jitter;
    int name_per_100k;
@@ -16,7 +17,7 @@
    bit pending_late_name;
    longint sweep_first;
    int sweep_named;
-@@ -166,6 +168,7 @@
+@@ -166,6 +169,7 @@
      name_period = 4;
      name_jitter = 0;
      name_per_100k = 0;
@@ -24,7 +25,7 @@
      pending_late_name = 0;
      ready_mode = 0;
      ready_per_mille = 1000;
-@@ -423,6 +426,15 @@
+@@ -423,6 +427,15 @@
          return 1;
        end
  
@@ -40,7 +41,7 @@
        default: begin
          return 0;
        end
-@@ -907,6 +919,7 @@
+@@ -907,6 +920,7 @@
      if (test == "workload") begin
        $display("FIGURE lost_hits %0d", lost);
      end
@@ -48,7 +49,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1966,359 @@
+@@ -1953,6 +1967,377 @@
      end_run();
    endtask
  
@@ -354,53 +355,71 @@
 +    end_run();
 +  endtask
 +
-+  // A quadrant on its home bank takes exactly ASK_THRESHOLD hits at one a cycle and goes quiet,
-+  // so the home bank drains and goes back before the next hit. That hit replaces the head of
-+  // the run list, which holds the home bank's fully fetched run.
-+  task automatic home_return_round(int quadrant);
-+    int lent = preferred_bank(quadrant, 8'h14);
-+    longint first = (model.current_edge > model.first_edge ? model.current_edge : model.first_edge) + 16;
-+    longint last;
-+    longint hit_edge;
-+    longint checked = model.hits_checked;
++  // The head of the run list is replaced when a quadrant on one bank is lent a second one and
++  // writes nothing until its only run has been fetched. Quadrants q and q + 2 go through this in
++  // step, once with the head at each of the four entries. Between the rounds a bank lent with
++  // hits behind it moves the head on by one.
 +
-+    // fill to the threshold, nothing freed before the ask
-+    for (int i = 0; i < ASK_THRESHOLD; i++) begin
-+      hit_requests[first + i].push_back('{group: NUM_GROUPS * quadrant + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++  task automatic pair_hits(int low, int count, output longint last);
++    longint first = model.current_edge + 8;
++    for (int i = 0; i < count; i++) begin
++      for (int q = low; q < NUM_QUADRANTS; q += 2) begin
++        hit_requests[first + i].push_back('{group: NUM_GROUPS * q + (i + q) % NUM_GROUPS, data: DATA_BITS'(random.next())});
++      end
 +    end
-+    last = first + ASK_THRESHOLD - 1;
++    last = first + count - 1;
 +    until_slot(model.slot_of(last) + 4);
-+    name_now(0, model.crossing_of(first), -1);
-+    name_now(0, model.crossing_of(last), -1);
-+    expect_register(quadrant + 1, REG_BANKS_HELD, int'(home_banks(quadrant) | (8'h01 << lent)),
-+                    $sformatf("quadrant %0d at %0d words", quadrant, ASK_THRESHOLD));
-+
-+    // home bank empty and returned
-+    until_slot(model.slot_of(last) + model.latency + 8);
-+    wait_banks_held(quadrant, 1, 200, "the home bank drains");
-+    expect_register(quadrant + 1, REG_BANKS_HELD, int'(8'h01 << lent), $sformatf("quadrant %0d returns its home bank", quadrant));
-+    expect_banks_consistent("after the home bank is returned");
-+
-+    // one hit into the bank lent, named
-+    hit_edge = model.current_edge + 4;
-+    hit_requests[hit_edge].push_back('{group: NUM_GROUPS * quadrant + random.below(NUM_GROUPS), data: DATA_BITS'(random.next())});
-+    cycles(6);
-+    name_now(0, model.crossing_of(hit_edge), -1);
-+    drain(2 * model.latency + 400);
-+    if (model.hits_checked < checked + 3) begin
-+      model.error($sformatf("bench: %0d hit words checked in the round of quadrant %0d", model.hits_checked - checked, quadrant));
-+    end
-+    expect_occupancy(quadrant, 0, 0);
 +  endtask
 +
-+  task automatic test_home_return();
++  task automatic pair_banks(int low, int count, string what);
++    for (int q = low; q < NUM_QUADRANTS; q += 2) begin
++      wait_banks_held(q, count, 200, what);
++    end
++  endtask
++
++  task automatic replace_rounds(int low);
++    longint last;
++    longint checked = model.hits_checked;
++    for (int head = 0; head < 4; head++) begin
++
++      // exactly ASK_THRESHOLD words into an empty ring, so the ask comes with the last write
++      pair_hits(low, ASK_THRESHOLD, last);
++      name_now(0, model.crossing_of(last), -1);
++      pair_banks(low, 2, "at the ask threshold");
++
++      // quiet until the old bank has drained and gone back, then one hit
++      until_slot(model.slot_of(last) + model.latency + 8);
++      pair_banks(low, 1, "the old bank drains");
++      pair_hits(low, 1, last);
++      name_now(0, model.crossing_of(last), -1);
++
++      // head moved on
++      if (head < 3) begin
++        pair_hits(low, ASK_THRESHOLD + 16, last);
++        name_now(0, model.crossing_of(last), -1);
++        until_slot(model.slot_of(last) + model.latency + 8);
++        pair_banks(low, 1, "after a bank lent with hits behind it");
++      end else begin
++        drain(2 * model.latency + 400);
++      end
++      for (int q = low; q < NUM_QUADRANTS; q += 2) begin
++        expect_occupancy(q, 0, 0);
++      end
++    end
++    if (model.hits_checked < checked + 22) begin
++      model.error($sformatf("bench: %0d hit words checked for quadrants %0d and %0d", model.hits_checked - checked, low, low + 2));
++    end
++  endtask
++
++  task automatic test_run_replace();
 +    start_up();
-+    for (int quadrant = 0; quadrant < NUM_QUADRANTS; quadrant++) begin
-+      if (quadrant > 0) begin
++    for (int low = 0; low < 2; low++) begin
++      if (low > 0) begin
 +        stop_stimulus();
 +        main_reset(4, 0.0);
 +      end
-+      home_return_round(quadrant);
++      set_latency(REPLACE_LATENCY);
++      replace_rounds(low);
 +    end
 +    end_run();
 +  endtask
@@ -408,7 +427,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2383,7 @@
+@@ -2017,6 +2402,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -416,7 +435,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2406,13 @@
+@@ -2039,6 +2425,13 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
@@ -426,7 +445,7 @@
 +      "number_refused": test_number_refused();
 +      "ring_full": test_ring_full();
 +      "trigger_depth": test_trigger_depth();
-+      "home_return": test_home_return();
++      "run_replace": test_run_replace();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();
