@@ -101,11 +101,16 @@ These mutants survive the bench. Each is listed with what is known about it.
      - equivalent, since the run list never holds four runs (see below)
    * - ``ring_writer``, run-head replace and ring-full drop in one quadrant
      - drops not counted, or a run count not replaced
+     - answered by the release 1.2 runs ``ring_full`` and ``run_replace``
+   * - ``trigger_fifo``, entry 31 of quadrant 3
+     - one entry never loaded
+     - answered by the release 1.2 run ``trigger_depth``
+   * - ``region_fifo``, count bit 4
+     - a count bit stuck
      - not yet answered by a test
-   * - ``trigger_fifo``, entry 31 of quadrant 3; ``region_fifo`` count bit 4;
-       ``ring_node`` capture
-     - one entry never loaded; a count bit stuck; a capture condition stuck
-     - not yet answered by a test
+   * - ``ring_node``, capture
+     - the copy is loaded without a request
+     - equivalent at the ports (see Release 1.2)
 
 The ``nothing_left`` mutant lets the matcher close the crossing under decision in the one cycle
 in which its prefetch buffer is empty, no read is in flight and the word written at the edge
@@ -115,12 +120,25 @@ oldest crossing that the arbiter publishes, so it belongs to a later crossing. T
 therefore closes with the same hits, marker and flags, at most four cycles early, and the
 specification fixes no cycle for a marker or an event.
 
-The run list needs its fourth entry only if the words not yet freed lie in four or more runs,
-alternating between the two banks. The writer moves to the other bank only when its own is full
-or on a grant. A grant comes while one bank is held and gives two runs. A move from two runs on a
-full bank leaves that bank's 512 words as the middle run, and that bank takes a word again only
-after the first run has been freed. Three runs are therefore the most that can exist, the
-run-list term of ``room_other`` is always true, and the mutant changes nothing.
+The run list holds one entry for each run (a stretch of consecutive writes into one of the two
+slots) that still has a word not fetched, so a fourth entry needs runs R1 to R4 alternating between
+the slots with a word of R1 not yet fetched. Words are freed in the order in which they were
+written. The writer moves to the other slot only when its own slot holds 512 words not yet freed,
+or on a grant, which brings an empty bank. For a run R that ended on a full slot, let P(R) mean
+that a word of R's slot older than R is freed between the end of R and the end of the next run.
+
+* Four entries need P(R2). R2 ended on a full slot, since R3 went back to the slot of R1, which
+  still holds words. None of R2 has been freed since, because R1 is not yet fetched, so the room
+  that lets R4 start in R2's slot came from an older word of that slot.
+* P(R) implies P(Q) for the run Q before R. The older word of P(R) is older than Q as well, so
+  all of Q is unfreed when R ends. Q ended on a full slot, because a grant would have given R an
+  empty slot with no older word. The move into Q's slot at the end of R therefore needs a word of
+  that slot older than Q to have been freed since Q ended.
+
+Followed back, this reaches a run that began in an empty slot, after a main reset or a grant,
+where no older word exists. Hence at most three runs exist, the run-list term of ``room_write``
+and ``room_other`` is always true, and the mutant changes nothing. This is an argument, not a
+proof, and it does not depend on how many words the matcher holds.
 
 Own checks
 ----------
@@ -215,17 +233,24 @@ Runs added for release 1.2
    * - ``+test=trigger_depth +seed=18``
      - twice 32 names, one every fourth crossing at latency 140, so that every quadrant's
        ``trigger_fifo`` holds 32 names at once with the output free, then a 33rd name refused
+   * - ``+test=run_replace +seed=19``
+     - quadrants 0 and 2, then 1 and 3 after a main reset, at latency 300: four rounds of exactly
+       509 hits at one a cycle into an empty ring, quiet until the old bank has drained and gone
+       back, then one hit into the bank lent, named, and the occupancy back at 0. Between the
+       rounds a bank lent with 16 hits behind it moves the head of the run list on, so that the
+       four rounds replace its four entries
 
-The last two answer survivors of the ECO's draw in release 1.1's logic: the ring-full drop of
-quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``), which ``ring_full`` catches, and entry
-31 of quadrant 3's ``trigger_fifo``, which ``trigger_depth`` catches. The names run held 32 names
+The last three answer survivors of the ECO's draws in release 1.1's logic: the ring-full drop of
+quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``), which ``ring_full`` catches, entry 31
+of quadrant 3's ``trigger_fifo``, which ``trigger_depth`` catches, and the run count of quadrant
+1's run-head replace, which ``run_replace`` catches. The names run held 32 names
 in quadrant 3 only with the output blocked, where the truncated flag covered the missing hits.
 Names closer than one every fourth crossing truncate events with the output free, because the
 event builder takes about ten cycles for such an event (see Known limits of the verification).
 
 Sign-off allows a design twelve bench runs, and release 1.1's twelve fill the bench of
 ``designs/hit_buffer_eco.json``. With four runs added there, the design check fails
-(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The six runs are therefore an extra
+(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The seven runs are therefore an extra
 bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. Coverage and mutants count
 an extra bench, and the mutants check runs it with no mutant, where it must pass. The bench check
 does not run it, and at a release neither coverage nor mutants counts it. ``make eco-sim`` builds
@@ -236,7 +261,7 @@ Function group of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants``
-(``build/signoff/eco_function``):
+(``build/signoff/eco_function2``, with the seven extra runs):
 
 .. list-table::
    :header-rows: 1
@@ -245,40 +270,84 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
      - With the extra bench
      - Design's bench alone, as at a release
    * - bench
-     - 12 runs pass, ``lost_hits`` 0, 12.7 s of simulation
+     - 12 runs pass, ``lost_hits`` 0, 14.6 s of simulation
      -
    * - extra bench
-     - 6 runs pass in the mutants check and in ``make eco-sim`` (2.3 s together)
+     - 7 runs pass in the mutants check and in ``make eco-sim`` (4.1 s together)
      -
    * - mutants, all
-     - 29 of 30
+     - 30 of 30
      - 28 of 30
    * - mutants, control
      - 18 of 20
      - 17 of 20
    * - coverage
+     - 100% of lines, 99.4% of branches
      - 99.6% of lines, 99.1% of branches
-     - the same
 
 One control mutant was set aside by sign-off's rule without proof (bit 4 of a ``region_fifo``
-count in quadrant 3). No mutant of this draw falls in the event number counter. A second draw
+count in quadrant 3). The two survivors are ``run_open`` of quadrant 3's ``ring_writer`` stuck at
+1 and ``request`` stuck at 1 in the capture of quadrant 2's ``ring_node``, both equivalent by the
+arguments below. No mutant of this draw falls in the event number counter. The first run of this
+draw, with the six extra runs before ``run_replace`` (``build/signoff/eco_function``), caught 29 of
+30 and 18 of 20 and left the run-head replace as a third survivor. A second draw
 (``--seed 2``, ``build/signoff/eco_mutants_seed2``, with the first four extra runs only) caught
 27 of 30 and 18 of 20, among them bit 6 of the counter stuck at 0 after its reset. Its five
 survivors lie in release 1.1's logic and are not yet answered by a test: ``close`` and
 ``clear_now`` of a ``matcher`` stuck at 1, a read address bit of ``bank_crossbar``, a count bit
 of a ``match_queue``, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker,
-which shows only when quadrants 2 and 3 differ in their late flags. The survivors
-of the ECO's draw are the run-head replace and ``run_open`` in ``ring_writer`` and the capture of
-a ``ring_node``, listed under Surviving mutants.
+which shows only when quadrants 2 and 3 differ in their late flags.
 
-The run-head replace is the one line and branch that coverage misses in ``ring_writer``, and by
-the following argument no input reaches it. A replace needs a single run whose words have all been
-fetched and a write into the other bank. The matcher holds at most six fetched words that are not
-yet freed, plus one being freed, so a run's unfetched count is at least its bank's used words
-less seven. The writer turns to the other bank only when its own bank is full (512 used words) or
-on a grant, which answers a request made at 509 words within four cycles. Either way the single
-run still holds about 500 unfetched words, so the replace is never taken. This is an argument and
-not a proof.
+The run-head replace is taken only when a quadrant stops writing just after a grant. The grant
+makes the bank lent the write bank at once, while the run list still holds the home bank's run
+alone. If that run has been fetched to its last word before the next hit arrives, the next hit
+finds a single run with no word left in the other slot and replaces it instead of appending a
+second run. In release 1.1's twelve runs a hit follows every grant within a few cycles, while
+the single run still holds about 500 words, which is why coverage missed this branch.
+``run_replace`` stops at exactly 509 words, so that the ask comes with the last write, and writes
+nothing more until the old bank has drained and gone back. Each entry of the run list has its own
+replace in the RTL as Yosys reads it, and the survivor is that of entry 3 alone, so the run
+replaces the head at each entry in turn. With a replace lost, the next hit is never fetched. Its
+event lacks it with no flag, and the occupancy stays at 1.
+
+Survivors of the ECO's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was written by hand into its own instance in a scratch copy of ``build/eco/src/rtl``,
+which is not part of ``eco/``, and run with the patched bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs on the scratch copy
+     - Result
+   * - quadrant 1 ``ring_writer``, ``replace && run_head == 2'(r)`` stuck at 0 for entry 3
+       (``run_count`` and ``run_slot``)
+     - ``run_replace``
+     - fails: crossing 222 of quadrant 1 misses its one hit with no flag, and the occupancy reads
+       1, expected 0. The same change for entries 0 to 2 of quadrant 1, and in quadrants 0, 2
+       and 3, fails in the round of its entry
+   * - quadrant 3 ``ring_writer``, ``run_open`` stuck at 1
+     - ``run_replace``, ``ring_full``, ``overflow``, ``lending``
+     - all pass, equivalent by the argument under Surviving mutants
+   * - quadrant 2 ``ring_node``, ``request`` stuck at 1 in ``capture``
+     - ``run_replace``, ``ring``, ``reset_sweep``, ``resets``, ``number_other_resets``
+     - all pass, equivalent at the ports by the argument below
+
+The ``ring_node`` mutant loads the ring-side copy whenever ``acknowledge_seen`` is high, so also at
+the one or two ``ring_clk`` edges at the end of a handshake after the request has fallen.
+The ``clk`` side loads ``snapshot`` only when it takes a request, and it takes the next one only
+after ``acknowledge_seen`` has fallen and a new request has risen, so these extra loads write the
+value that the copy already holds. The mutant could also set ``copy_valid`` after it has been
+cleared. A main reset clears ``acknowledge`` at the edge that raises ``main_reset``, so
+``main_reset_seen``, which has priority, rises no later than ``acknowledge_seen`` falls. A ring
+reset drops the request at the node's first reset edge, ``acknowledge`` falls within four ``clk``
+cycles, and ``acknowledge_seen`` two ``ring_clk`` edges later. A ring reset of the minimum length
+(4 cycles of ``ring_clk``) holds the node in reset for six of its edges, so ``acknowledge_seen``
+is low when the reset ends, and ``copy_valid`` is first set by a capture with a request, as in the
+design. The argument uses the minimum reset length of the interface specification. It is an
+argument, not a proof.
 
 Seen to fail
 ~~~~~~~~~~~~
