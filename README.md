@@ -28,7 +28,8 @@ tree (`make clock-transition-quadrant`), which was run on the same build and pas
 Release 1.2 adds the event number to the header as a functional ECO on release 1.1's routed top
 (section Release 1.2). Its sign-off configuration gives SIGNOFF PASS (31 passed) with every own
 script passing on the ECO's database, on a build made from a copy of the release 1.1 clean run's
-build folder at commit 224756d. It has not yet been run as one `make signoff` from an empty build
+build folder at commit 224756d, and again with the bench of commit 541a1a7, whose new run catches a
+mutant that had survived in release 1.1's ring writer. It has not yet been run as one `make signoff` from an empty build
 folder at its release commit, and `signoff run --release` has been run on the ECO of that build
 only (SIGNOFF PASS, 32 passed), so release 1.2 is not yet signed off as a release.
 
@@ -62,7 +63,7 @@ only (SIGNOFF PASS, 32 passed), so release 1.2 is not yet signed off as a releas
 | ECO size and placement | at most 150 cells added, 0 moved | 76 added, 0 moved, 0 removed, 0 resized, 141 nets rerouted | 224756d, ECO sign-off (frozen) | met |
 | ECO clock: insertion, taps, skew, edges | as release 1.1's targets | 5.806 ns, 44 ps, 0.646 ns at ss, worst edge 0.138 ns at tt over 1,949 pins; counter at 5.652 to 5.655 ns at ss | 224756d, `make eco-tap-report-final` | met |
 | ECO flat timing, clock-path transition, scan flush, four-state check, targets | pass | flat setup +0.089 ns at ss, hold +0.052 ns at ff; no tree pin over 0.55 ns; chain 0 906 flip-flops, flush passes; IR VDD 1.869%, VSS 1.459%, hold buffers 0.54% | 224756d, `make eco-flat-timing eco-clock-transition eco-scan-flush eco-xcheck eco-targets` | met |
-| ECO function group | the top's mutant and coverage bars | mutants 29 of 30, 18 of 20; coverage 99.6% and 99.1%; six extra runs pass | 224756d, ECO sign-off; `make eco-sim` | met |
+| ECO function group | the top's mutant and coverage bars | mutants 30 of 30, 18 of 20 (28 and 17 by the design's own twelve runs, which bind at a release); coverage 100% and 99.4%; seven extra runs pass; the two survivors argued equivalent in doc/verification.rst | 541a1a7, ECO sign-off on the same build (`make eco-signoff RECORD=1`); `make eco-sim` | met |
 | Release 1.2 clean run from an empty build folder | one `make signoff`, every check passing | not run | | open |
 
 Clock figures are read by the project's tap report with late (5% derated) arrivals. The
@@ -88,7 +89,7 @@ and the ECO stage `flow/eco/eco.tcl`, which edits release 1.1's routed top after
 | Scan | the counter on chain 0 between `out_data[15]` and `out_data[16]` (906 flip-flops) |
 | Clock | a `clkdlybuf4s50_2` and a `clkbuf_8` of its own on the input of the hold-back chain of `out_data[20:15]`, trimmed into that group's arrival |
 | Physical | detailed placement with every start cell locked, incremental global route on the 95 nets whose pins changed, one `repair_design` round on them, detailed route, fill, GDS and SPEF at three corners |
-| Sign-off | `signoff/hit_buffer_eco.toml`: the top's locked limits, the patched sources, a `[frozen]` table against `build/hit_buffer/6_repair.odb` (ports, pins, pin order, outline, placement and clock tree kept, the counter's sinks and chain excepted), at most 150 cells added and none moved; the six new bench runs are an extra bench, since the design's twelve runs are the most that sign-off takes |
+| Sign-off | `signoff/hit_buffer_eco.toml`: the top's locked limits, the patched sources, a `[frozen]` table against `build/hit_buffer/6_repair.odb` (ports, pins, pin order, outline, placement and clock tree kept, the counter's sinks and chain excepted), at most 150 cells added and none moved; the seven new bench runs are an extra bench, since the design's twelve runs are the most that sign-off takes |
 
 `make signoff` builds release 1.1's levels and checks as before, then the ECO (`make eco-final
 eco-spef`), its sign-off and every own script on its database, and last the targets of both tops.
