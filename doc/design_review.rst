@@ -259,7 +259,8 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
      - ECO sign-off (``signoff/hit_buffer_eco.toml``): equiv (1,929 registers), frozen (placement
        kept, 76 cells added, 0 moved), goals at most 150 added and 0 moved (runs/hit_buffer_eco.rst).
        A first patch built the gate from the name queue's pop and failed equiv on 12 registers in
-       states of the one-hot stage register that hold two states.
+       states of the one-hot stage register that hold two states. Passed again on the release 1.2
+       clean run at c58b133 (runs/make_signoff_clean.rst), also with the release bars.
    * - ECO-2
      - Stitching the counter just ahead of the chain's scan output makes two links of about 2.7 mm
        (about 0.55 pF) from the ``out_data`` rows to the scan pins under the control block. A
@@ -271,7 +272,8 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        new links.
      - ECO sign-off electrical and slack in shift mode. Least hold of the counter's and the
        out_data ends in shift at ff on the extracted ECO (``make eco-report``). Scan flush of the
-       ECO's routed top with the longer chain (``make eco-scan-flush``).
+       ECO's routed top with the longer chain (``make eco-scan-flush``). Each passed on the release
+       1.2 clean run at c58b133 (runs/make_signoff_clean.rst).
    * - ECO-3
      - Twelve more clock pins on the ``out_data`` group's driver (about 55 fF plus 33 fF) take its
        tt edge from about 0.108 to 0.161 ns, over 150 ps, and its ss arrival 63 ps later. If that
@@ -283,7 +285,8 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        tree's exceptions of the frozen check.
      - Tap report on the ECO's extracted top (``make eco-tap-report-final``): insertion 5.806 ns,
        taps 44 ps apart, skew 0.646 ns at ss, worst clock-pin edge 0.138 ns at tt, as in release
-       1.1. Clock-path transition on the ECO's top (``make eco-clock-transition``).
+       1.1. Clock-path transition on the ECO's top (``make eco-clock-transition``). Both passed
+       on the release 1.2 clean run at c58b133 (runs/make_signoff_clean.rst).
    * - ECO-4
      - With ``out_ready`` held low until 32 names are outstanding, the next name is refused and
        gets no header, so numbers run on without a gap. A merge by number across hit buffers would
@@ -295,4 +298,5 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        every name-queue entry, a redesign.
      - bench run ``+test=number_refused`` of the ECO's extra bench: ``out_ready`` low until names
        are refused, then no gap in the numbers (``make eco-sim``, ECO sign-off's mutants and
-       coverage).
+       coverage). Passed in ``make eco-sim`` and the ECO's sign-off on the release 1.2 clean run at
+       c58b133 (runs/make_signoff_clean.rst).

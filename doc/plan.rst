@@ -1413,7 +1413,9 @@ Release 1.2 (README, section Release 1.2) changes only the event builder, by a f
 release 1.1's routed top: a 12-bit count of the headers sent, in header bits [20:9]. The patch adds
 76 cells and moves none (at most 150 and none, its own goals), keeps every port, pin, the outline
 and the clock tree but for the counter's sinks and their own chain, and gives SIGNOFF PASS with
-release 1.1's limits on a build from a copy of the release 1.1 build (commit 224756d). The clock
+release 1.1's limits. Its build is one ``make signoff`` from an empty folder at the release
+commit c58b133, in which the ECO's sign-off was run a second time after the first was killed for
+want of memory, and ``signoff run --release`` passes at the quadrant, the top and the ECO. The clock
 figures above stand unchanged on the ECO's extracted top.
 
 .. list-table:: Figures from runs

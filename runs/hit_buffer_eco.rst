@@ -183,5 +183,7 @@ The stage was run a second time at the same commit in another folder (a copy of 
 1.1 build, with no ECO folder). The ECO's database, fill, final database, DEF, netlist, GDS, its
 three SPEF and the patched synthesis came out the same, byte for byte.
 
-Not done on this build: one ``make signoff`` from an empty folder at the release commit, and
-``signoff run --release`` at the quadrant and the top.
+The build above is not one ``make signoff`` from an empty folder. The release 1.2 clean run at
+c58b133 (make_signoff_clean, section Release 1.2, clean run) rebuilt the ECO from an empty folder
+with the same files, byte for byte, and ``signoff run --release`` passes there at the quadrant, the
+top and the ECO.

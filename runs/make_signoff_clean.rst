@@ -308,3 +308,111 @@ now shares its script. Both ran on this build at that commit and pass: the parti
 limit of 0.10 ns fail as they must (quadrant clock tree record, section Clock-path transition
 inside the partition). No flow stage changed, so the build is the one that ``make signoff`` makes
 at that commit, but that commit has not been run as one ``make signoff`` from an empty folder.
+
+Release 1.2, clean run at commit c58b133
+----------------------------------------
+
+``make signoff RECORD=1`` ran as one command in a fresh worktree of commit c58b133, the release 1.2
+commit, whose build folder started empty, at the README's thread counts on this machine (15 cores).
+The run took 4 h 19 min (15,545 s, 01:37:50 to 05:56:55) and ended with status 2. Every stage was
+built, and every level and own check passed except the ECO's sign-off, which the kernel's
+out-of-memory killer ended at 05:34, and the ECO's targets, which read that sign-off's report and
+failed on its absence (``build/signoff/hit_buffer_eco_full/report.json: No such file or
+directory``). The memory ran out because ``signoff run --release`` of the ECO and of the top had
+been started by hand beside ``make signoff`` once their inputs were built, so that three
+sign-off runs of the top (about 9 to 10 GB each, with a DRC process of about 4 GB each) and the
+ECO's own checks shared the machine's 47 GB. The ECO's sign-off was then run again on the same
+build folder with nothing beside it but the end of the top's release run, and the ECO's targets
+after it. Its stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Threads
+     - From, to
+     - Result
+   * - quadrant, synthesis to GDS and views
+     - 6
+     - 01:37, 03:11
+     - built
+   * - quadrant sign-off, scan flush, four-state check, clock-path transition inside the partition
+     - 6, beside the top's build
+     - 03:11, 03:25
+     - SIGNOFF PASS (28 passed), setup +0.081 ns, hold +0.053 ns, 23.3 mW; pass; pass; none of 11,213 pins over 0.55 ns (worst 0.517 ns at ss)
+   * - top, synthesis to placement, tree stage, global route
+     - 4
+     - 03:11, 04:02
+     - built
+   * - top detailed route with antenna rounds, route repair with the trim, fill, GDS, SPEF, tap reports
+     - 4
+     - 04:02, 04:58
+     - built; pass
+   * - top sign-off
+     - 4, beside the top's checks and the ECO's build
+     - 04:57, 05:24
+     - SIGNOFF PASS (30 passed), setup +0.736 ns, hold +0.051 ns, 187.9 mW
+   * - release 1.1 views, flat timing, scan flush, clock-path transition
+     - 4
+     - 04:58, 05:16
+     - pass
+   * - ECO stage, fill, GDS, SPEF
+     - 4
+     - 05:16, 05:23
+     - built
+   * - ECO sign-off
+     - 4, beside the ECO's checks
+     - 05:24, 05:34
+     - killed by the kernel (out of memory) after its electrical check, with 15 checks passed
+   * - ECO tap report, views, flat timing, scan flush, clock-path transition, four-state check, extra bench runs, stage report
+     - 4
+     - 05:24, 05:56
+     - pass
+   * - targets of release 1.1, then of the ECO
+     - 1
+     - 05:56, 05:57
+     - pass; failed, no ECO sign-off report
+   * - ECO sign-off again on the same build (``make eco-signoff RECORD=1``), then ``make eco-targets``
+     - 4
+     - 05:55, 06:31
+     - SIGNOFF PASS (31 passed), setup +0.572 ns, hold +0.051 ns, 188.0 mW, runs/signoff.csv unchanged; targets pass (IR drop 1.869% on VDD, 1.459% on VSS)
+
+The start database that the ECO stage read, ``build/hit_buffer/6_repair.odb``, has the digest in
+``eco/start_database.sha256``, which make checks. The quadrant's final database and GDS, the top's
+tree-stage, route repair and final databases and GDS, and the ECO's database, fill, final
+database, GDS and three SPEF are the same files, byte for byte, as those of the builds recorded
+above and in the ECO's stage record, so every figure repeats. Release 1.1: insertion 5.806 ns,
+taps 44 ps apart and main-domain skew 0.646 ns at ss, flat timing +0.089 ns setup at ss and
++0.052 ns hold at ff, IR drop 1.869% on VDD and 1.459% on VSS, hold buffers 0.54%. The ECO: the same
+tap figures (2.064 ns, 17 ps and 0.224 ns at ff), the counter's clock pins at 5.652 to 5.655 ns
+at ss, no tree pin over 0.55 ns in either mode (worst 0.486 ns at ss), flat timing with no
+negative slack in either mode at either corner, chain 0 of 906 flip-flops flushed, the four-state
+check and the seven extra bench runs passing, and the views written from ``build/hit_buffer_eco``.
+
+``signoff run --release`` then ran at the three configurations on this build, each in its own out
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Started, ended
+     - Verdict
+   * - ``signoff/quadrant.toml``
+     - 03:32, 03:45
+     - SIGNOFF PASS (29 passed)
+   * - ``signoff/hit_buffer.toml``
+     - 05:24, 05:58
+     - SIGNOFF PASS (31 passed)
+   * - ``signoff/hit_buffer_eco.toml``
+     - 05:23, 05:56
+     - SIGNOFF PASS (32 passed)
+
+The release runs of the top and the ECO ran on their inputs as built by the run above, beside its
+later steps, and their verdicts do not depend on those steps. A first start of the quadrant's
+release run with ``--record`` was refused by the command (``CI and releases compare figures with
+the record; write it in a run of your own``) and it ran without it.
+
+This run builds release 1.2 from an empty folder at its release commit, and the release runs pass
+at all three configurations. It is not one ``make signoff`` that ended with status 0: the ECO's
+sign-off passed on a second run on the same build, after the first was killed for want of memory.

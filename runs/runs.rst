@@ -324,3 +324,11 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 209,649 (cells)
+   * - all three configurations, one ``make signoff`` from an empty build folder at the release 1.2 commit c58b133, 4 h 19 min, with the ECO's sign-off run again on the same build after the kernel killed it for want of memory (make_signoff_clean, section Release 1.2, clean run)
+     - signed off (SIGNOFF PASS at the quadrant, the top and the ECO, each also with the release bars); every own check passes; the same databases as the release 1.1 build and the ECO build
+     - quadrant +0.081, top +0.736, ECO +0.572 (sign-off)
+     - 0
+     - quadrant +0.053, top +0.051, ECO +0.051
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 209,649 (cells)
