@@ -1,15 +1,22 @@
 --- a/tb/hit_buffer_tb.sv
 +++ b/tb/hit_buffer_tb.sv
-@@ -20,6 +20,8 @@
+@@ -20,6 +20,15 @@
    localparam int WORKLOAD_NAMES = 250;
    localparam int SWEEP_STEP = 4;
    localparam int RECOVERY_CROSSINGS = 400;
 +  localparam int WRAP_EVENTS = EVENT_NUMBERS + 8;
 +  localparam int REPLACE_LATENCY = 300;
++  localparam int LATE_LATENCY = 100;
++  localparam int LATE_AGE = 150;
++  localparam int CATCH_UP_OFFSET = 26;
++  localparam int HELD_DENSE = 32;
++  localparam int HELD_STEADY = 560;
++  localparam int HELD_LAG = 534;
++  localparam int HELD_PROBE = 8;
  
    // design ports
    logic                             clk;
-@@ -106,6 +108,7 @@
+@@ -106,6 +115,7 @@
    int name_period;
    int name_jitter;
    int name_per_100k;
@@ -17,7 +24,7 @@
    bit pending_late_name;
    longint sweep_first;
    int sweep_named;
-@@ -166,6 +169,7 @@
+@@ -166,6 +176,7 @@
      name_period = 4;
      name_jitter = 0;
      name_per_100k = 0;
@@ -25,7 +32,7 @@
      pending_late_name = 0;
      ready_mode = 0;
      ready_per_mille = 1000;
-@@ -423,6 +427,15 @@
+@@ -423,6 +434,15 @@
          return 1;
        end
  
@@ -41,7 +48,7 @@
        default: begin
          return 0;
        end
-@@ -907,6 +920,7 @@
+@@ -907,6 +927,7 @@
      if (test == "workload") begin
        $display("FIGURE lost_hits %0d", lost);
      end
@@ -49,7 +56,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1967,377 @@
+@@ -1953,6 +1974,537 @@
      end_run();
    endtask
  
@@ -424,10 +431,170 @@
 +    end_run();
 +  endtask
 +
++  // Quadrant 2 is lent bank 2 and moves on to it, so its home bank drains and goes back. Quadrant 1
++  // then finds banks 1, 2 and 0 held and is lent bank 3, where the words of its named crossings are
++  // read.
++
++  task automatic quadrant_hits(int quadrant, int count, output longint last);
++    longint first = model.current_edge + 8;
++    for (int i = 0; i < count; i++) begin
++      hit_requests[first + i].push_back('{group: NUM_GROUPS * quadrant + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++    end
++    last = first + count - 1;
++    until_slot(model.slot_of(last) + 4);
++  endtask
++
++  task automatic test_home_bank_lent();
++    longint last;
++    longint checked;
++    start_up();
++    set_latency(REPLACE_LATENCY);
++
++    // quadrant 2 fills bank 3 and writes on into bank 2
++    quadrant_hits(2, ASK_THRESHOLD + 16, last);
++    wait_banks_held(2, 2, 200, "quadrant 2 at the ask threshold");
++    expect_register(3, REG_BANKS_HELD, 8'h0c, "quadrant 2 on banks 3 and 2");
++    not_before_slot(model.slot_of(last) + model.latency + 8);
++    wait_banks_held(2, 1, 400, "quadrant 2 hands back bank 3");
++    expect_banks(8'h01, 8'h02, 8'h04, 8'h20, 8'h18, "quadrant 2 on bank 2 alone");
++
++    // quadrant 1 writes 128 words past its ask, most of them into bank 3, and every fourth
++    // crossing of them is named, which the event builder keeps up with
++    checked = model.hits_checked;
++    quadrant_hits(1, ASK_THRESHOLD + 128, last);
++    for (longint slot = model.slot_of(last) - 59; slot <= model.slot_of(last); slot += 4) begin
++      name_now(0, int'(slot % BANK_WORDS), -1);
++    end
++    expect_register(2, REG_BANKS_HELD, 8'h0a, "quadrant 1 on banks 1 and 3");
++    drain(2 * model.latency + 400);
++    if (model.hits_checked != checked + 30) begin
++      model.error($sformatf("bench: %0d hit words checked in the named crossings of quadrant 1, expected 30", model.hits_checked - checked));
++    end
++
++    // quadrant 1 keeps bank 3 and hands back its home bank
++    wait_banks_held(1, 1, 400, "quadrant 1 hands back bank 1");
++    expect_banks(8'h01, 8'h08, 8'h04, 8'h20, 8'h12, "quadrant 1 on bank 3 alone");
++    end_run();
++  endtask
++
++  // late flags in the trailers, by quadrant
++  longint late_trailers[NUM_QUADRANTS];
++
++  always @(posedge clk) begin
++    if (started && rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1 && out_data[31:30] === 2'b11) begin
++      for (int q = 0; q < NUM_QUADRANTS; q++) begin
++        late_trailers[q] += longint'(out_data[26 + q]);
++      end
++    end
++  end
++
++  task automatic set_node_latency(int node, int value);
++    wait_ring_sees_main();
++    ring_write(node, REG_LATENCY_LOW, 8'(value % 256));
++    ring_write(node, REG_LATENCY_HIGH, {7'(random.next()), 1'(value / 256)});
++    ring_settle();
++    #(TRANSFER_TIME_NS + 4.0 * clk_period);
++  endtask
++
++  // Quadrant 1 runs at latency 16 with two hits in every crossing, so its matcher is always inside
++  // a crossing whose first hit it has freed, and is put back to 500. It stops there, and the name
++  // of that crossing, which then arrives in time for 500, must still give a late marker. The 32
++  // crossings named cover the stop for the ring's delay to quadrant 1, and the bench checks that
++  // they do.
++  task automatic catch_up_round();
++    longint first;
++    longint late_before = late_trailers[1];
++    int refused = model.names_refused_total;
++    set_node_latency(2, LATENCY_MIN);
++    crossings(LATENCY_DEFAULT);
++    rate = '{0, 2, 0, 0};
++    traffic_on = 1;
++    crossings(20);
++    first = model.current_slot() + CATCH_UP_OFFSET;
++    ring_write(2, REG_LATENCY_LOW, 8'(LATENCY_DEFAULT % 256));
++    ring_write(2, REG_LATENCY_HIGH, {7'(random.next()), 1'(LATENCY_DEFAULT / 256)});
++    ring_settle();
++    #(TRANSFER_TIME_NS + 4.0 * clk_period);
++    traffic_on = 0;
++    for (int i = 0; i < TRIGGER_DEPTH; i++) begin
++      name_now(0, int'((first + i) % BANK_WORDS), -1);
++    end
++    if (model.names_refused_total != refused) begin
++      model.error($sformatf("bench: %0d names of stored crossings refused", model.names_refused_total - refused));
++    end
++    drain(2 * LATENCY_DEFAULT + 1000);
++    if (late_trailers[1] == late_before || late_trailers[1] >= late_before + TRIGGER_DEPTH) begin
++      model.error($sformatf("bench: %0d of %0d named crossings of quadrant 1 late, expected some but not all",
++                            late_trailers[1] - late_before, TRIGGER_DEPTH));
++    end
++  endtask
++
++  task automatic test_late_markers();
++    start_up();
++    model.allow_late = 1;
++
++    // quadrant 3 at latency 100 sends late markers while the others send hits
++    set_node_latency(NUM_QUADRANTS, LATE_LATENCY);
++    traffic_on = 1;
++    rate = '{1, 0, 1, 1};
++    crossings(LATE_AGE + 8);
++    for (int i = 0; i < 8; i++) begin
++      name_now(1, LATE_AGE, -1);
++      crossings(6);
++    end
++    traffic_on = 0;
++    drain(2 * LATENCY_DEFAULT + 400);
++    if (late_trailers[3] != 8 || late_trailers[0] + late_trailers[1] + late_trailers[2] != 0) begin
++      model.error($sformatf("bench: late flags %0d, %0d, %0d and %0d in quadrants 0 to 3, expected 8 in quadrant 3 alone",
++                            late_trailers[0], late_trailers[1], late_trailers[2], late_trailers[3]));
++    end
++    set_node_latency(NUM_QUADRANTS, LATENCY_DEFAULT);
++
++    // a stop inside a partly freed crossing, three times
++    model.allow_truncation = 1;
++    for (int round = 0; round < 3; round++) begin
++      catch_up_round();
++    end
++    end_run();
++  endtask
++
++  // Quadrant 0 falls 534 crossings behind: a dense stretch of four hits per crossing leaves 64 hits
++  // in its FIFOs, where they stay at two hits per crossing, and costs its matcher 32 crossings. Its
++  // FIFOs run empty while the matcher is still more than 509 crossings behind, and the next hit
++  // comes 542 crossings after the last one, so the writer must hold it until the matcher is within
++  // 511 crossings of it (interface specification, section Hits). That hit is named.
++  task automatic test_held_back();
++    longint first;
++    longint last;
++    longint probe;
++    start_up();
++    first = model.edge_of_slot(model.current_slot() + 4);
++    for (int i = 0; i < 2 * HELD_DENSE; i++) begin
++      for (int g = 0; g < 2; g++) begin
++        hit_requests[first + i].push_back('{group: (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
++      end
++    end
++    for (int i = 2 * HELD_DENSE; i < 2 * (HELD_DENSE + HELD_STEADY); i++) begin
++      hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++    end
++    last = model.slot_of(first) + HELD_DENSE + HELD_STEADY - 1;
++    until_slot(last + 8);
++    name_now(0, int'(last % BANK_WORDS), -1);
++
++    // one hit shortly after the matcher has taken the last word
++    probe = last + HELD_LAG + HELD_PROBE;
++    until_slot(probe - 4);
++    hit_requests[model.edge_of_slot(probe)].push_back('{group: 5, data: DATA_BITS'(random.next())});
++    until_slot(probe + 4);
++    name_now(0, int'(probe % BANK_WORDS), -1);
++    drain(6000);
++    end_run();
++  endtask
++
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2402,7 @@
+@@ -2017,6 +2569,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -435,7 +602,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2425,13 @@
+@@ -2039,6 +2592,16 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
@@ -446,6 +613,9 @@
 +      "ring_full": test_ring_full();
 +      "trigger_depth": test_trigger_depth();
 +      "run_replace": test_run_replace();
++      "home_bank_lent": test_home_bank_lent();
++      "late_markers": test_late_markers();
++      "held_back": test_held_back();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();
