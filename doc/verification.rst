@@ -169,7 +169,8 @@ Known limits of the verification
 
 The matcher's lag behind its decision schedule is bounded by argument, not by proof. A hit waits in
 its FIFO at most as long as the FIFOs take to drain at one word per cycle (128 hits, 64 crossings),
-and the ring writer's hold at 512 crossings keeps every stored crossing within 511 of the matcher.
+and the ring writer's hold at 512 crossings keeps every stored crossing within 511 of the matcher,
+except in the case of the open defect under Release 1.2, which ``held_back`` shows.
 The pipeline model found that a hit can wait 512 crossings and that the lag can grow without bound,
 but only at its scaled size, where the latency (1 crossing) is shorter than the read loop. At the
 design's size the read loop is far shorter than the smallest latency (16 crossings), and no bench
@@ -239,19 +240,38 @@ Runs added for release 1.2
        back, then one hit into the bank lent, named, and the occupancy back at 0. Between the
        rounds a bank lent with 16 hits behind it moves the head of the run list on, so that the
        four rounds replace its four entries
+   * - ``+test=home_bank_lent +seed=20``
+     - at latency 300, quadrant 2 fills bank 3, is lent bank 2 and writes on into it, and hands
+       bank 3 back once it has drained; quadrant 1 then fills bank 1 and is lent bank 3, the first
+       free bank in its order with banks 1, 2 and 0 held. Every fourth crossing of its 128 words
+       past the ask is named, the banks held are read back, and quadrant 1 ends on bank 3 alone
+   * - ``+test=late_markers +seed=21``
+     - quadrant 3 at latency 100 and the others at 500, eight names 150 crossings old: quadrant 3
+       sends late markers while quadrants 0 to 2 send their hits. Then three rounds in which
+       quadrant 1 runs at latency 16 with two hits in every crossing and is set back to 500, so
+       that its matcher stops inside a crossing whose first hit it has freed; 32 successive
+       crossings around the stop are named, and some but not all must come late from quadrant 1
+   * - ``+test=held_back +seed=22``
+     - not in the run list, fails on release 1.1 (see Open defect): quadrant 0 falls 534
+       crossings behind, its FIFOs run empty, and one hit comes 542 crossings after the last
 
 The last three answer survivors of the ECO's draws in release 1.1's logic: the ring-full drop of
 quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``), which ``ring_full`` catches, entry 31
 of quadrant 3's ``trigger_fifo``, which ``trigger_depth`` catches, and the run count of quadrant
-1's run-head replace, which ``run_replace`` catches. The names run held 32 names
+1's run-head replace, which ``run_replace`` catches. ``home_bank_lent`` and ``late_markers``
+answer three survivors of the second draw (see Survivors of the ECO's draw). No earlier run lent a
+home bank to another quadrant, and none gave a late marker, since the bench keeps every node's
+latency equal while hits are named. The names run held 32 names
 in quadrant 3 only with the output blocked, where the truncated flag covered the missing hits.
 Names closer than one every fourth crossing truncate events with the output free, because the
 event builder takes about ten cycles for such an event (see Known limits of the verification).
 
 Sign-off allows a design twelve bench runs, and release 1.1's twelve fill the bench of
 ``designs/hit_buffer_eco.json``. With four runs added there, the design check fails
-(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The seven runs are therefore an extra
-bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. Coverage and mutants count
+(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The nine runs are therefore an extra
+bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. ``held_back`` is in the
+patched bench but not in that list, because the mutants check needs every listed run to pass with
+no mutant. Coverage and mutants count
 an extra bench, and the mutants check runs it with no mutant, where it must pass. The bench check
 does not run it, and at a release neither coverage nor mutants counts it. ``make eco-sim`` builds
 the patched bench with Verilator and runs the extra bench's runs, judged as ``make sim`` judges a
@@ -260,8 +280,8 @@ run, and ``make check-eco-function`` runs it after sign-off's lock, design and b
 Function group of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants``
-(``build/signoff/eco_function2``, with the seven extra runs):
+Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants
+-j 3`` (``build/signoff/eco_function``, after ``make eco-source``, with the nine extra runs):
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +290,10 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
      - With the extra bench
      - Design's bench alone, as at a release
    * - bench
-     - 12 runs pass, ``lost_hits`` 0, 14.6 s of simulation
+     - 12 runs pass, ``lost_hits`` 0, 15.9 s of simulation
      -
    * - extra bench
-     - 7 runs pass in the mutants check and in ``make eco-sim`` (4.1 s together)
+     - 9 runs pass in the mutants check and in ``make eco-sim`` (4.4 s together)
      -
    * - mutants, all
      - 30 of 30
@@ -282,21 +302,29 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
      - 18 of 20
      - 17 of 20
    * - coverage
-     - 100% of lines, 99.4% of branches
+     - 100% of lines, 100% of branches
      - 99.6% of lines, 99.1% of branches
 
 One control mutant was set aside by sign-off's rule without proof (bit 4 of a ``region_fifo``
 count in quadrant 3). The two survivors are ``run_open`` of quadrant 3's ``ring_writer`` stuck at
 1 and ``request`` stuck at 1 in the capture of quadrant 2's ``ring_node``, both equivalent by the
-arguments below. No mutant of this draw falls in the event number counter. The first run of this
-draw, with the six extra runs before ``run_replace`` (``build/signoff/eco_function``), caught 29 of
-30 and 18 of 20 and left the run-head replace as a third survivor. A second draw
-(``--seed 2``, ``build/signoff/eco_mutants_seed2``, with the first four extra runs only) caught
-27 of 30 and 18 of 20, among them bit 6 of the counter stuck at 0 after its reset. Its five
-survivors lie in release 1.1's logic and are not yet answered by a test: ``close`` and
-``clear_now`` of a ``matcher`` stuck at 1, a read address bit of ``bank_crossbar``, a count bit
-of a ``match_queue``, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker,
-which shows only when quadrants 2 and 3 differ in their late flags.
+arguments below. No mutant of this draw falls in the event number counter. The branches that the
+seven earlier extra runs left uncovered were the late arms of the matcher's marker fields, which
+``late_markers`` reaches. Earlier runs of this draw caught 29 of 30 with the six extra runs before
+``run_replace``, which left the run-head replace as a third survivor, and 30 of 30 and 18 of 20
+with seven.
+
+A second draw (``signoff run signoff/hit_buffer_eco.toml --only mutants --seed 2 -j 3``,
+``build/signoff/eco_mutants_seed2``, with the nine extra runs) catches 29 of 30 and
+19 of 20 (27 and 18 by the design's own twelve runs), among them bit 6 of the counter stuck at 0 after its reset. Run with the
+first four extra runs only, this draw had caught 27 of 30 and 18 of 20 and left five survivors in
+release 1.1's logic: ``close`` of quadrant 1's ``matcher`` stuck at 1 in the logic of ``freed``,
+bit 3 of quadrant 1's read address into bank 3 in ``bank_crossbar``, bit 2 of quadrant 2's
+``match_queue`` hit count in its room compare, ``clear_now`` of quadrant 0's ``matcher`` stuck at
+1, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker.
+``late_markers`` now catches the ``freed`` and late flag mutants, and ``home_bank_lent`` the read
+address bit. The hit count bit is equivalent by the argument below. ``clear_now`` is the one
+survivor left in release 1.1's logic that no test answers.
 
 The run-head replace is taken only when a quadrant stops writing just after a grant. The grant
 makes the bank lent the write bank at once, while the run list still holds the home bank's run
@@ -334,6 +362,27 @@ which is not part of ``eco/``, and run with the patched bench.
    * - quadrant 2 ``ring_node``, ``request`` stuck at 1 in ``capture``
      - ``run_replace``, ``ring``, ``reset_sweep``, ``resets``, ``number_other_resets``
      - all pass, equivalent at the ports by the argument below
+   * - quadrant 1 ``matcher``, ``close`` stuck at 1 as the condition of ``if (close)`` in the
+       logic of ``freed`` (second draw)
+     - all 21 listed runs (``build/scratch_4``)
+     - ``late_markers`` fails in each of its three rounds: crossing 179 of quadrant 1 has 1 of 2
+       hits missing with no overflow or truncated flag, then crossings 495 and 322. The other 20
+       runs pass
+   * - ``bank_crossbar``, bit 3 of quadrant 1's read address into bank 3 stuck at 0 (second draw)
+     - all 21 listed runs (``build/scratch_27``)
+     - ``home_bank_lent`` fails: crossing 450 of quadrant 1 has 2 of 2 hits missing with no flag,
+       and so has every later named crossing. The other 20 runs pass
+   * - quadrant 2 ``match_queue``, ``hit_count[2]`` stuck at 0 in ``hit_count == 16`` (second
+       draw)
+     - all 21 listed runs (``build/scratch_28``)
+     - all pass, equivalent by the argument below
+   * - quadrant 0 ``matcher``, ``clear_now`` stuck at 1 (second draw)
+     - all 21 listed runs and ``held_back`` (``build/scratch_98``)
+     - all listed runs pass. Not equivalent, and not answered by a test (see below)
+   * - ``event_builder``, ``late[2]`` loaded with the flag of every marker (second draw)
+     - all 21 listed runs (``build/scratch_104``)
+     - ``late_markers`` fails: crossing 220 of quadrant 2 is flagged late but sent 1 hit, and so
+       is each of its eight named crossings. The other 20 runs pass
 
 The ``ring_node`` mutant loads the ring-side copy whenever ``acknowledge_seen`` is high, so also at
 the one or two ``ring_clk`` edges at the end of a handshake after the request has fallen.
@@ -348,6 +397,68 @@ cycles, and ``acknowledge_seen`` two ``ring_clk`` edges later. A ring reset of t
 is low when the reset ends, and ``copy_valid`` is first set by a capture with a request, as in the
 design. The argument uses the minimum reset length of the interface specification. It is an
 argument, not a proof.
+
+The survivors of the second draw were written into a copy of ``build/eco/src/rtl`` each (the
+matcher and match queue ones through a parameter set on their quadrant alone) and run with the
+bench of these patches. The ``freed`` mutant forgets that a crossing's first hits were freed as
+soon as the matcher takes its next word. It matters only when a name for the crossing under
+decision arrives after that, and such a name is flagged late on arrival unless the limit no longer
+allows the crossing, that is, after the quadrant's latency has been raised in mid-decision. Every
+quadrant's node then held the same latency in every earlier run. The ``bank_crossbar`` mutant needs
+a home bank lent to another quadrant, which the lending order gives only when its owner has handed
+it back, and the late flag needs quadrants 2 and 3 to differ in lateness.
+
+The ``match_queue`` mutant compares ``hit_count`` with bit 2 forced to 0, which also matches 20.
+``hit_count`` never exceeds 16. A hit enters only in the cycle after the matcher saw room, and
+room was denied at 16, and at 15 with a hit already on its way, so ``hit_count`` plus
+``hit_valid`` is at most 16 in every cycle, and the mutated compare gives the same result for
+every value from 0 to 16. The scratch copy printed a line whenever ``hit_count`` reached 20 and
+printed none in the 21 runs.
+
+The ``clear_now`` mutant is not equivalent. It changes ``close`` only in a cycle in which the
+prefetch buffer is empty, nothing is left to fetch or in flight, the limit allows a decision and
+the clear flag is low. The scratch copy printed a line for each such cycle. In the 21 runs they
+all fall in the second cycle after a main reset: the ``limit`` register leaves reset at 0, so the
+limit flags allow crossing 0 for that one cycle, and the restart that the first crossing after a
+main reset always brings takes the same edge and overrides the close, so the ports do not see it.
+The other cycles in which the mutant differs are those of the open defect below. There, release
+1.1 waits at its last crossing with hits until the next hit arrives, while the mutant closes on
+and, if a hit arrives before the arbiter's oldest crossing has jumped to the current one, leaves
+that crossing behind the matcher for good. A run that catches it needs that hit within 511
+crossings of the last one, so that release 1.1 stores it correctly, and within the few cycles
+before the jump.
+No such run has been written.
+
+Open defect of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=held_back +seed=22`` fails on the unmutated sources, run with the program that ``make
+eco-sim`` builds (``build/eco/sim/obj/hit_buffer_tb +verilator+seed+1 +test=held_back +seed=22
++period_ns=12.5``)::
+
+    ERROR 67331.2 ns, edge 5387: crossing 112 quadrant 0: 1 of 1 hits missing with no overflow or truncated flag
+
+Quadrant 0 takes four hits per crossing for 32 crossings and then two per crossing for 560, so
+its matcher is about 535 crossings behind when the hits stop. Its FIFOs run empty while the matcher is
+more than 509 crossings behind, so ``jump_room`` is low and the arbiter's ``oldest`` stays at the
+last crossing with hits (crossing 82 as a 10-bit number). The matcher takes that crossing's last
+word at crossing 618 and then waits there, because ``oldest`` is not past it. The next hit comes
+at crossing 624, 542 crossings after the last. The arbiter finds it at no head that it compares
+and moves ``oldest`` on by one a cycle, until the 9-bit number of ``oldest`` equals that of the
+hit (112), then pops it as a hit of crossing 112 and writes it. The matcher frees it as a word of
+crossing 112, so the named crossing misses its hit with no flag. The interface specification
+(section Hits) has the writer hold a hit whose crossing is 512 or more crossings after the crossing
+under decision. The arbiter holds against ``oldest``, not against the hit, and ``oldest`` can stand
+512 or more crossings behind a new hit once it has stopped with the FIFOs empty. The same state
+also holds back the events of named crossings after the last hit until the quadrant receives
+another hit.
+
+It needs more than two hits per crossing for long enough to put a matcher more than 509 crossings
+behind at latency 500, followed by a pause of at least 512 crossings in that quadrant. The
+workload's 1, 1, 1 and 2 hits per crossing do not reach it. Release 1.1's RTL stays as it is, so
+the defect is recorded here and not fixed, and ``held_back`` stays in the patched bench as a miss,
+outside the extra bench's run list. The displays that traced it were in a scratch copy of the RTL
+only.
 
 Seen to fail
 ~~~~~~~~~~~~
