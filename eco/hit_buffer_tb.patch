@@ -1,6 +1,6 @@
 --- a/tb/hit_buffer_tb.sv
 +++ b/tb/hit_buffer_tb.sv
-@@ -20,6 +20,15 @@
+@@ -20,6 +20,18 @@
    localparam int WORKLOAD_NAMES = 250;
    localparam int SWEEP_STEP = 4;
    localparam int RECOVERY_CROSSINGS = 400;
@@ -13,10 +13,13 @@
 +  localparam int HELD_STEADY = 560;
 +  localparam int HELD_LAG = 534;
 +  localparam int HELD_PROBE = 8;
++  localparam int WAIT_DENSE = 7;
++  localparam int WAIT_PROBE = 510;
++  localparam int WAIT_EDGE = 3;
  
    // design ports
    logic                             clk;
-@@ -106,6 +115,7 @@
+@@ -106,6 +118,7 @@
    int name_period;
    int name_jitter;
    int name_per_100k;
@@ -24,7 +27,7 @@
    bit pending_late_name;
    longint sweep_first;
    int sweep_named;
-@@ -166,6 +176,7 @@
+@@ -166,6 +179,7 @@
      name_period = 4;
      name_jitter = 0;
      name_per_100k = 0;
@@ -32,7 +35,7 @@
      pending_late_name = 0;
      ready_mode = 0;
      ready_per_mille = 1000;
-@@ -423,6 +434,15 @@
+@@ -423,6 +437,15 @@
          return 1;
        end
  
@@ -48,7 +51,7 @@
        default: begin
          return 0;
        end
-@@ -907,6 +927,7 @@
+@@ -907,6 +930,7 @@
      if (test == "workload") begin
        $display("FIGURE lost_hits %0d", lost);
      end
@@ -56,7 +59,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1974,537 @@
+@@ -1953,6 +1977,569 @@
      end_run();
    endtask
  
@@ -591,10 +594,42 @@
 +    end_run();
 +  endtask
 +
++  // The same lag one crossing short of the defect: a dense stretch of seven crossings puts the
++  // matcher of quadrant 0 511 crossings behind when it takes its last word, with the FIFOs empty,
++  // and it must wait there. The next hit comes 511 crossings after the last one, three cycles into
++  // the wait, and is named. A hit one edge later would be 512 crossings after the last, which
++  // release 1.1 stores under the wrong crossing (held_back).
++  task automatic test_held_wait();
++    longint first;
++    longint last;
++    longint probe;
++    start_up();
++    first = model.edge_of_slot(model.current_slot() + 4);
++    for (int i = 0; i < 2 * WAIT_DENSE; i++) begin
++      for (int g = 0; g < 2; g++) begin
++        hit_requests[first + i].push_back('{group: (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
++      end
++    end
++    for (int i = 2 * WAIT_DENSE; i < 2 * (WAIT_DENSE + HELD_STEADY); i++) begin
++      hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++    end
++    last = model.slot_of(first) + WAIT_DENSE + HELD_STEADY - 1;
++    until_slot(last + 8);
++    name_now(0, int'(last % BANK_WORDS), -1);
++
++    probe = model.edge_of_slot(last + WAIT_PROBE) + WAIT_EDGE;
++    until_slot(model.slot_of(probe) - 4);
++    hit_requests[probe].push_back('{group: 5, data: DATA_BITS'(random.next())});
++    until_slot(model.slot_of(probe) + 4);
++    name_now(0, model.crossing_of(probe), -1);
++    drain(2 * LATENCY_DEFAULT + 400);
++    end_run();
++  endtask
++
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2569,7 @@
+@@ -2017,6 +2604,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -602,7 +637,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2592,16 @@
+@@ -2039,6 +2627,17 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
@@ -616,6 +651,7 @@
 +      "home_bank_lent": test_home_bank_lent();
 +      "late_markers": test_late_markers();
 +      "held_back": test_held_back();
++      "held_wait": test_held_wait();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();

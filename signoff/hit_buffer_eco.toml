@@ -153,4 +153,4 @@ top = "hit_buffer_tb"
 files = ["build/eco/src/tb/hb_reference.sv", "build/eco/src/tb/hit_buffer_tb.sv"]
 plusargs = ["+test=number_wrap +seed=13", "+test=number_main_reset +seed=14", "+test=number_other_resets +seed=15", "+test=number_refused +seed=16",
             "+test=ring_full +seed=17", "+test=trigger_depth +seed=18", "+test=run_replace +seed=19", "+test=home_bank_lent +seed=20",
-            "+test=late_markers +seed=21"]
+            "+test=late_markers +seed=21", "+test=held_wait +seed=23"]
