@@ -59,7 +59,7 @@
      $display("FIGURE cycles %0d", model.current_edge);
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
-@@ -1953,6 +1977,569 @@
+@@ -1953,6 +1977,558 @@
      end_run();
    endtask
  
@@ -561,30 +561,33 @@
 +    end_run();
 +  endtask
 +
-+  // Quadrant 0 falls 534 crossings behind: a dense stretch of four hits per crossing leaves 64 hits
-+  // in its FIFOs, where they stay at two hits per crossing, and costs its matcher 32 crossings. Its
-+  // FIFOs run empty while the matcher is still more than 509 crossings behind, and the next hit
-+  // comes 542 crossings after the last one, so the writer must hold it until the matcher is within
-+  // 511 crossings of it (interface specification, section Hits). That hit is named.
-+  task automatic test_held_back();
-+    longint first;
-+    longint last;
-+    longint probe;
-+    start_up();
-+    first = model.edge_of_slot(model.current_slot() + 4);
-+    for (int i = 0; i < 2 * HELD_DENSE; i++) begin
++  // Quadrant 0 takes four hits per crossing for a dense stretch and then two per crossing for 560
++  // crossings. The dense stretch leaves twice its length in hits in the FIFOs, where they stay at
++  // two hits per crossing, and puts the matcher that many crossings further behind, so its FIFOs
++  // run empty while it is more than 509 crossings behind. The last crossing with hits is named.
++  task automatic lag_hits(int dense, output longint last);
++    longint first = model.edge_of_slot(model.current_slot() + 4);
++    for (int i = 0; i < 2 * dense; i++) begin
 +      for (int g = 0; g < 2; g++) begin
 +        hit_requests[first + i].push_back('{group: (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
 +      end
 +    end
-+    for (int i = 2 * HELD_DENSE; i < 2 * (HELD_DENSE + HELD_STEADY); i++) begin
++    for (int i = 2 * dense; i < 2 * (dense + HELD_STEADY); i++) begin
 +      hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
 +    end
-+    last = model.slot_of(first) + HELD_DENSE + HELD_STEADY - 1;
++    last = model.slot_of(first) + dense + HELD_STEADY - 1;
 +    until_slot(last + 8);
 +    name_now(0, int'(last % BANK_WORDS), -1);
++  endtask
 +
-+    // one hit shortly after the matcher has taken the last word
++  // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
++  // crossings after the last one, so the writer must hold it until the matcher is within 511
++  // crossings of it (interface specification, section Hits). That hit is named.
++  task automatic test_held_back();
++    longint last;
++    longint probe;
++    start_up();
++    lag_hits(HELD_DENSE, last);
 +    probe = last + HELD_LAG + HELD_PROBE;
 +    until_slot(probe - 4);
 +    hit_requests[model.edge_of_slot(probe)].push_back('{group: 5, data: DATA_BITS'(random.next())});
@@ -594,29 +597,15 @@
 +    end_run();
 +  endtask
 +
-+  // The same lag one crossing short of the defect: a dense stretch of seven crossings puts the
-+  // matcher of quadrant 0 511 crossings behind when it takes its last word, with the FIFOs empty,
-+  // and it must wait there. The next hit comes 511 crossings after the last one, three cycles into
-+  // the wait, and is named. A hit one edge later would be 512 crossings after the last, which
-+  // release 1.1 stores under the wrong crossing (held_back).
++  // The same lag one crossing short of that: after 7 dense crossings the matcher takes its last
++  // word 511 crossings behind, with the FIFOs empty, and must wait there. The next hit comes 511
++  // crossings after the last one, three cycles into the wait, and is named. A hit one edge later
++  // would be 512 crossings after the last, which release 1.1 stores under the wrong crossing.
 +  task automatic test_held_wait();
-+    longint first;
 +    longint last;
 +    longint probe;
 +    start_up();
-+    first = model.edge_of_slot(model.current_slot() + 4);
-+    for (int i = 0; i < 2 * WAIT_DENSE; i++) begin
-+      for (int g = 0; g < 2; g++) begin
-+        hit_requests[first + i].push_back('{group: (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
-+      end
-+    end
-+    for (int i = 2 * WAIT_DENSE; i < 2 * (WAIT_DENSE + HELD_STEADY); i++) begin
-+      hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
-+    end
-+    last = model.slot_of(first) + WAIT_DENSE + HELD_STEADY - 1;
-+    until_slot(last + 8);
-+    name_now(0, int'(last % BANK_WORDS), -1);
-+
++    lag_hits(WAIT_DENSE, last);
 +    probe = model.edge_of_slot(last + WAIT_PROBE) + WAIT_EDGE;
 +    until_slot(model.slot_of(probe) - 4);
 +    hit_requests[probe].push_back('{group: 5, data: DATA_BITS'(random.next())});
@@ -629,7 +618,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2017,6 +2604,7 @@
+@@ -2017,6 +2593,7 @@
      case (test)
        "workload": watchdog_us = 900.0;
        "reset_sweep": watchdog_us = 1200.0;
@@ -637,7 +626,7 @@
        default: watchdog_us = 600.0;
      endcase
      $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
-@@ -2039,6 +2627,17 @@
+@@ -2039,6 +2616,17 @@
        "bcid": test_bcid();
        "random": test_random();
        "flags": test_flags();
