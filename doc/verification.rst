@@ -251,37 +251,44 @@ Runs added for release 1.2
        quadrant 1 runs at latency 16 with two hits in every crossing and is set back to 500, so
        that its matcher stops inside a crossing whose first hit it has freed; 32 successive
        crossings around the stop are named, and some but not all must come late from quadrant 1
+   * - ``+test=held_wait +seed=23``
+     - quadrant 0 at four hits per crossing for 7 crossings, then two per crossing for 560, so that
+       its matcher takes its last word 511 crossings behind with the FIFOs empty and waits there;
+       one hit 511 crossings after the last, three cycles into the wait, is named with the last
+       crossing
    * - ``+test=held_back +seed=22``
      - not in the run list, fails on release 1.1 (see Open defect): quadrant 0 falls 534
        crossings behind, its FIFOs run empty, and one hit comes 542 crossings after the last
 
-The last three answer survivors of the ECO's draws in release 1.1's logic: the ring-full drop of
-quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``), which ``ring_full`` catches, entry 31
-of quadrant 3's ``trigger_fifo``, which ``trigger_depth`` catches, and the run count of quadrant
-1's run-head replace, which ``run_replace`` catches. ``home_bank_lent`` and ``late_markers``
-answer three survivors of the second draw (see Survivors of the ECO's draw). No earlier run lent a
-home bank to another quadrant, and none gave a late marker, since the bench keeps every node's
-latency equal while hits are named. The names run held 32 names
-in quadrant 3 only with the output blocked, where the truncated flag covered the missing hits.
-Names closer than one every fourth crossing truncate events with the output free, because the
-event builder takes about ten cycles for such an event (see Known limits of the verification).
+``ring_full``, ``trigger_depth`` and ``run_replace`` answer survivors of the ECO's earlier draws in
+release 1.1's logic: the ring-full drop of quadrant 2 (``hit_valid`` stuck at 0 in ``hit_dropped``),
+which ``ring_full`` catches, entry 31 of quadrant 3's ``trigger_fifo``, which ``trigger_depth``
+catches, and the run count of quadrant 1's run-head replace, which ``run_replace`` catches.
+``home_bank_lent``, ``late_markers`` and ``held_wait`` answer four survivors of the second draw (see
+Survivors of the ECO's draw). No earlier run lent a home bank to another quadrant, and none gave a
+late marker, since the bench keeps every node's latency equal while hits are named. The names run
+held 32 names in quadrant 3 only with the output blocked, where the truncated flag covered the
+missing hits. Names closer than one every fourth crossing truncate events with the output free,
+because the event builder takes about ten cycles for such an event (see Known limits of the
+verification).
 
 Sign-off allows a design twelve bench runs, and release 1.1's twelve fill the bench of
 ``designs/hit_buffer_eco.json``. With four runs added there, the design check fails
-(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The nine runs are therefore an extra
+(``16 runs (at most 12)``, ``build/signoff/eco_design16``). The ten runs are therefore an extra
 bench of ``signoff/hit_buffer_eco.toml`` with the same top and files. ``held_back`` is in the
-patched bench but not in that list, because the mutants check needs every listed run to pass with
-no mutant. Coverage and mutants count
-an extra bench, and the mutants check runs it with no mutant, where it must pass. The bench check
-does not run it, and at a release neither coverage nor mutants counts it. ``make eco-sim`` builds
-the patched bench with Verilator and runs the extra bench's runs, judged as ``make sim`` judges a
-run, and ``make check-eco-function`` runs it after sign-off's lock, design and bench checks.
+patched bench but not in that list, because the mutants check needs every listed run to pass with no
+mutant. Coverage and mutants count an extra bench, and the mutants check runs it with no mutant,
+where it must pass. The bench check does not run it, and at a release neither coverage nor mutants
+counts it. ``make eco-sim`` builds the patched bench with Verilator and runs the extra bench's runs,
+judged as ``make sim`` judges a run, and ``make check-eco-function`` runs it after sign-off's lock,
+design and bench checks.
 
 Function group of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants
--j 3`` (``build/signoff/eco_function``, after ``make eco-source``, with the nine extra runs):
+Figures with the ten extra runs, from
+``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants -j 3`` after
+``make eco-source`` (``build/signoff/eco_function``):
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +297,10 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
      - With the extra bench
      - Design's bench alone, as at a release
    * - bench
-     - 12 runs pass, ``lost_hits`` 0, 15.9 s of simulation
+     - 12 runs pass, ``lost_hits`` 0, 17.1 s of simulation
      -
    * - extra bench
-     - 9 runs pass in the mutants check and in ``make eco-sim`` (4.4 s together)
+     - 10 runs pass in the mutants check and in ``make eco-sim`` (4.3 s together)
      -
    * - mutants, all
      - 30 of 30
@@ -305,6 +312,9 @@ Figures from ``signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,
      - 100% of lines, 100% of branches
      - 99.6% of lines, 99.1% of branches
 
+``make check-eco-function THREADS=3``, CI's target, passes on the same sources (lock, design and
+bench, then the ten extra runs in ``make eco-sim``).
+
 One control mutant was set aside by sign-off's rule without proof (bit 4 of a ``region_fifo``
 count in quadrant 3). The two survivors are ``run_open`` of quadrant 3's ``ring_writer`` stuck at
 1 and ``request`` stuck at 1 in the capture of quadrant 2's ``ring_node``, both equivalent by the
@@ -315,16 +325,18 @@ seven earlier extra runs left uncovered were the late arms of the matcher's mark
 with seven.
 
 A second draw (``signoff run signoff/hit_buffer_eco.toml --only mutants --seed 2 -j 3``,
-``build/signoff/eco_mutants_seed2``, with the nine extra runs) catches 29 of 30 and
-19 of 20 (27 and 18 by the design's own twelve runs), among them bit 6 of the counter stuck at 0 after its reset. Run with the
-first four extra runs only, this draw had caught 27 of 30 and 18 of 20 and left five survivors in
-release 1.1's logic: ``close`` of quadrant 1's ``matcher`` stuck at 1 in the logic of ``freed``,
-bit 3 of quadrant 1's read address into bank 3 in ``bank_crossbar``, bit 2 of quadrant 2's
-``match_queue`` hit count in its room compare, ``clear_now`` of quadrant 0's ``matcher`` stuck at
-1, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker.
-``late_markers`` now catches the ``freed`` and late flag mutants, and ``home_bank_lent`` the read
-address bit. The hit count bit is equivalent by the argument below. ``clear_now`` is the one
-survivor left in release 1.1's logic that no test answers.
+``build/signoff/eco_mutants_seed2``, with the ten extra runs) catches 30 of 30 and 20 of 20 (28 and
+18 by the design's own twelve runs), among them bit 6 of the counter stuck at 0 after its reset. Run
+with the first four extra runs only, this draw had caught 27 of 30 and 18 of 20 and left five
+survivors in release 1.1's logic: ``close`` of quadrant 1's ``matcher`` stuck at 1 in the logic of
+``freed``, bit 3 of quadrant 1's read address into bank 3 in ``bank_crossbar``, bit 2 of quadrant
+2's ``match_queue`` hit count in its room compare, ``clear_now`` of quadrant 0's ``matcher`` stuck
+at 1, and the late flag of quadrant 2 in ``event_builder`` loaded at every marker. ``late_markers``
+now catches the ``freed`` and late flag mutants, ``home_bank_lent`` the read address bit and
+``held_wait`` the ``clear_now`` mutant. The hit count bit is equivalent by the argument below. In
+this run sign-off set it aside by its rule, without proof, and drew another mutant in its place,
+which was caught. A run of the same draw with nine extra runs, before ``held_wait``, caught 29 of
+30 and 19 of 20, with the hit count bit and ``clear_now`` as its survivors.
 
 The run-head replace is taken only when a quadrant stops writing just after a grant. The grant
 makes the bank lent the write bank at once, while the run list still holds the home bank's run
@@ -377,8 +389,9 @@ which is not part of ``eco/``, and run with the patched bench.
      - all 21 listed runs (``build/scratch_28``)
      - all pass, equivalent by the argument below
    * - quadrant 0 ``matcher``, ``clear_now`` stuck at 1 (second draw)
-     - all 21 listed runs and ``held_back`` (``build/scratch_98``)
-     - all listed runs pass. Not equivalent, and not answered by a test (see below)
+     - all 22 listed runs and ``held_back`` (``build/scratch_98``)
+     - ``held_wait`` fails: crossing 56 of quadrant 0 has 1 of 1 hits missing with no flag. The
+       other 21 listed runs pass, and ``held_back`` fails as it does on release 1.1
    * - ``event_builder``, ``late[2]`` loaded with the flag of every marker (second draw)
      - all 21 listed runs (``build/scratch_104``)
      - ``late_markers`` fails: crossing 220 of quadrant 2 is flagged late but sent 1 hit, and so
@@ -398,60 +411,68 @@ is low when the reset ends, and ``copy_valid`` is first set by a capture with a 
 design. The argument uses the minimum reset length of the interface specification. It is an
 argument, not a proof.
 
-The survivors of the second draw were written into a copy of ``build/eco/src/rtl`` each (the
-matcher and match queue ones through a parameter set on their quadrant alone) and run with the
-bench of these patches. The ``freed`` mutant forgets that a crossing's first hits were freed as
-soon as the matcher takes its next word. It matters only when a name for the crossing under
-decision arrives after that, and such a name is flagged late on arrival unless the limit no longer
-allows the crossing, that is, after the quadrant's latency has been raised in mid-decision. Every
-quadrant's node then held the same latency in every earlier run. The ``bank_crossbar`` mutant needs
-a home bank lent to another quadrant, which the lending order gives only when its owner has handed
-it back, and the late flag needs quadrants 2 and 3 to differ in lateness.
+The survivors of the second draw were written into a copy of ``build/eco/src/rtl`` each (the matcher
+and match queue ones through a parameter set on their quadrant alone) and run with the bench of
+these patches, the first four before ``held_wait`` was added. The ``freed`` mutant forgets that a
+crossing's first hits were freed as soon as the matcher takes its next word. It matters only when a
+name for the crossing under decision arrives after that, and such a name is flagged late on arrival
+unless the limit no longer allows the crossing, that is, after the quadrant's latency has been
+raised in mid-decision, and every earlier run kept all nodes at one latency while hits were named.
+The ``bank_crossbar`` mutant needs a home bank lent to another quadrant, which the lending order
+gives only when its owner has handed it back, and the late flag needs quadrants 2 and 3 to differ in
+lateness.
 
 The ``match_queue`` mutant compares ``hit_count`` with bit 2 forced to 0, which also matches 20.
 ``hit_count`` never exceeds 16. A hit enters only in the cycle after the matcher saw room, and
 room was denied at 16, and at 15 with a hit already on its way, so ``hit_count`` plus
 ``hit_valid`` is at most 16 in every cycle, and the mutated compare gives the same result for
-every value from 0 to 16. The scratch copy printed a line whenever ``hit_count`` reached 20 and
-printed none in the 21 runs.
+every value from 0 to 16. The scratch copy printed a line whenever bits 4 and 2 of ``hit_count``
+were both set, and printed none in the 21 runs.
 
 The ``clear_now`` mutant is not equivalent. It changes ``close`` only in a cycle in which the
-prefetch buffer is empty, nothing is left to fetch or in flight, the limit allows a decision and
-the clear flag is low. The scratch copy printed a line for each such cycle. In the 21 runs they
-all fall in the second cycle after a main reset: the ``limit`` register leaves reset at 0, so the
-limit flags allow crossing 0 for that one cycle, and the restart that the first crossing after a
-main reset always brings takes the same edge and overrides the close, so the ports do not see it.
-The other cycles in which the mutant differs are those of the open defect below. There, release
-1.1 waits at its last crossing with hits until the next hit arrives, while the mutant closes on
-and, if a hit arrives before the arbiter's oldest crossing has jumped to the current one, leaves
-that crossing behind the matcher for good. A run that catches it needs that hit within 511
-crossings of the last one, so that release 1.1 stores it correctly, and within the few cycles
-before the jump.
-No such run has been written.
+prefetch buffer is empty, nothing is left to fetch or in flight, the limit allows a decision and the
+clear flag is low. The scratch copy printed a line for each such cycle. In the 21 runs before
+``held_wait`` they all fall in the second cycle after a main reset: the ``limit`` register leaves
+reset at 0, so the limit flags allow crossing 0 for that one cycle, and the restart that the first
+crossing after a main reset always brings takes the same edge and overrides the close. In trials of
+``held_wait`` they also fell where the arbiter's ``oldest`` climbs through empty crossings one a
+cycle with the matcher one crossing behind it. The registered clear flag wants a distance of two
+after a move, so release 1.1 closes there only every other cycle where the mutant closes every
+cycle, and the bench cannot see that either. The cycles that matter are those of the open defect
+below: a matcher more than 509 crossings behind with its FIFOs empty, where ``oldest`` has stopped
+at the last crossing with hits. Release 1.1 waits there for the next hit. The mutant closes on past
+``oldest``, and a hit that reaches a FIFO before ``oldest`` has jumped to the current crossing finds
+``oldest_room`` low for good, so it is never written. ``held_wait`` sends that hit 511 crossings
+after the last one, so that release 1.1 stores it under the right crossing. The window is one edge
+wide. Dense stretches of 5 to 8 crossings were each tried with the hit at 17 edges around the wait,
+and only 7 crossings with the hit three cycles into the wait fails on the mutant and passes on
+release 1.1. One edge later release 1.1 itself sends the hit in the event of the last crossing, the
+defect again, and one edge earlier the mutant passes. That choice gives the same verdicts with seeds
+22 to 26, since the run's hits and names do not depend on the ring clock.
 
 Open defect of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``+test=held_back +seed=22`` fails on the unmutated sources, run with the program that ``make
-eco-sim`` builds (``build/eco/sim/obj/hit_buffer_tb +verilator+seed+1 +test=held_back +seed=22
-+period_ns=12.5``)::
+``+test=held_back +seed=22`` fails on the unmutated sources. Run with the program that
+``make eco-sim`` builds,
+``build/eco/sim/obj/hit_buffer_tb +verilator+seed+1 +test=held_back +seed=22 +period_ns=12.5``,
+it prints::
 
     ERROR 67331.2 ns, edge 5387: crossing 112 quadrant 0: 1 of 1 hits missing with no overflow or truncated flag
 
-Quadrant 0 takes four hits per crossing for 32 crossings and then two per crossing for 560, so
-its matcher is about 535 crossings behind when the hits stop. Its FIFOs run empty while the matcher is
+Quadrant 0 takes four hits per crossing for 32 crossings and then two per crossing for 560, so its
+matcher is about 535 crossings behind when the hits stop. Its FIFOs run empty while the matcher is
 more than 509 crossings behind, so ``jump_room`` is low and the arbiter's ``oldest`` stays at the
 last crossing with hits (crossing 82 as a 10-bit number). The matcher takes that crossing's last
-word at crossing 618 and then waits there, because ``oldest`` is not past it. The next hit comes
-at crossing 624, 542 crossings after the last. The arbiter finds it at no head that it compares
-and moves ``oldest`` on by one a cycle, until the 9-bit number of ``oldest`` equals that of the
-hit (112), then pops it as a hit of crossing 112 and writes it. The matcher frees it as a word of
+word at crossing 618 and then waits there, because ``oldest`` is not past it. The next hit comes at
+crossing 624, 542 crossings after the last. The arbiter finds it at no head that it compares and
+moves ``oldest`` on by one a cycle, until the 9-bit number of ``oldest`` equals that of the hit
+(112), then pops it as a hit of crossing 112 and writes it. The matcher frees it as a word of
 crossing 112, so the named crossing misses its hit with no flag. The interface specification
 (section Hits) has the writer hold a hit whose crossing is 512 or more crossings after the crossing
 under decision. The arbiter holds against ``oldest``, not against the hit, and ``oldest`` can stand
-512 or more crossings behind a new hit once it has stopped with the FIFOs empty. The same state
-also holds back the events of named crossings after the last hit until the quadrant receives
-another hit.
+512 or more crossings behind a new hit once it has stopped with the FIFOs empty. The same state also
+holds back the events of named crossings after the last hit until the quadrant receives another hit.
 
 It needs more than two hits per crossing for long enough to put a matcher more than 509 crossings
 behind at latency 500, followed by a pause of at least 512 crossings in that quadrant. The
