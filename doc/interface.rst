@@ -171,6 +171,13 @@ write bank is full, and while the next hit's crossing is 512 or more crossings a
 that the matcher is deciding. The second hold keeps every stored crossing within 511 crossings of
 the matcher, so that a 9-bit crossing number in the ring never stands for two crossings.
 
+Releases 1.1 and 1.2 break the second hold in one case. When a quadrant's matcher has fallen more
+than 509 crossings behind, which takes more than two hits per crossing for a long stretch, and its
+FIFOs then run empty, the next hit that comes 512 or more crossings after the last is stored under
+the crossing 512 before its own. The named crossing then misses it with no flag, and the events of
+later named crossings wait for that quadrant's next hit (doc/verification.rst, section Open defect
+of release 1.1).
+
 Triggers
 --------
 

@@ -33,7 +33,9 @@ and own script passed on it except the ECO's sign-off, which the kernel killed f
 while two release runs had been started beside it. Run again on the same build, the ECO's sign-off
 gives SIGNOFF PASS (31 passed), and the ECO's targets pass after it. `signoff run --release` on
 that build passes at the quadrant, the top and the ECO. Release 1.2 is signed off on that build,
-with the one repeated sign-off run stated here.
+with the one repeated sign-off run stated here. A bench run added after the release commit shows an
+open defect of both releases after an overload, outside the throughput target (section Release
+1.2, Open).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -65,7 +67,9 @@ with the one repeated sign-off run stated here.
 | ECO size and placement | at most 150 cells added, 0 moved | 76 added, 0 moved, 0 removed, 0 resized, 141 nets rerouted | 224756d, ECO sign-off (frozen) | met |
 | ECO clock: insertion, taps, skew, edges | as release 1.1's targets | 5.806 ns, 44 ps, 0.646 ns at ss, worst edge 0.138 ns at tt over 1,949 pins; counter at 5.652 to 5.655 ns at ss | 224756d, `make eco-tap-report-final` | met |
 | ECO flat timing, clock-path transition, scan flush, four-state check, targets | pass | flat setup +0.089 ns at ss, hold +0.052 ns at ff; no tree pin over 0.55 ns; chain 0 906 flip-flops, flush passes; IR VDD 1.869%, VSS 1.459%, hold buffers 0.54% | 224756d, `make eco-flat-timing eco-clock-transition eco-scan-flush eco-xcheck eco-targets` | met |
-| ECO function group | the top's mutant and coverage bars | mutants 30 of 30, 18 of 20 (28 and 17 by the design's own twelve runs, which bind at a release); coverage 100% and 99.4%; seven extra runs pass; the two survivors argued equivalent in doc/verification.rst | 541a1a7, ECO sign-off on the same build (`make eco-signoff RECORD=1`); `make eco-sim` | met |
+| ECO function group | the top's mutant and coverage bars | mutants 30 of 30, 18 of 20 (28 and 17 by the design's own twelve runs, which bind at a release); coverage 100% and 99.4%; seven extra runs pass; the two survivors argued equivalent in doc/verification.rst | 541a1a7, ECO sign-off on the same build (`make eco-signoff RECORD=1`), and the same at c58b133 on the release 1.2 clean build; `make eco-sim` | met |
+| ECO function group with the runs of commit a95ff0e | the top's mutant and coverage bars | ten extra runs pass; mutants 30 of 30 and 18 of 20, coverage 100% of lines and of branches; the second draw (`--seed 2`) 30 of 30 and 20 of 20; `make check-eco-function` passes | a95ff0e, `signoff run signoff/hit_buffer_eco.toml --only lock,design,bench,coverage,mutants` and `--only mutants --seed 2` on a build of that commit's sources (doc/verification.rst, section Function group of the ECO); not run as part of a `make signoff` | met |
+| Hit held 512 or more crossings after the crossing under decision (doc/interface.rst, section Hits) | held, never stored under another crossing | broken after an overload: bench run `held_back` fails on releases 1.1 and 1.2 with a hit stored under the crossing 512 before its own | a95ff0e, `held_back` on the patched bench (doc/verification.rst, section Open defect of release 1.1) | open |
 | Release 1.2 clean run from an empty build folder | one `make signoff`, every check passing | every stage built and every level and check passed, except the ECO's sign-off, killed by the kernel for want of memory (status 2, 4 h 19 min); run again on the same build: SIGNOFF PASS (31 passed), ECO targets pass | c58b133, `make signoff RECORD=1` from a fresh worktree and an empty build folder, then `make eco-signoff RECORD=1 eco-targets` | met, with the sign-off rerun |
 | Release 1.2 with the release bars | SIGNOFF PASS at the quadrant, the top and the ECO | SIGNOFF PASS (29, 31 and 32 passed) | c58b133, release 1.2 clean run, `signoff run --release` | met |
 
@@ -127,6 +131,18 @@ Open:
 - The clean run's own status was 2, since its ECO sign-off was killed and its ECO targets then
   found no report. The sign-off that passed is the second run on the same build, not a part of the
   same `make signoff`.
+- The ring writer of releases 1.1 and 1.2 stores a hit under the crossing 512 before its own when
+  the hit comes 512 or more crossings after the last, once the quadrant's matcher has fallen more
+  than 509 crossings behind and its FIFOs have run empty. The named crossing misses the hit with
+  no flag. It takes more than two hits per crossing in one quadrant for long enough, so the
+  throughput workload (1, 1, 1 and 2) does not reach it. The bench run `held_back` shows it and
+  fails. It is kept in the patched bench as a listed miss, outside the extra bench's run list,
+  because the mutants check needs every listed run to pass (doc/verification.rst, section Open
+  defect of release 1.1). A fix changes release 1.1's ring writer and arbiter, which release 1.2
+  leaves as they are.
+- Commit a95ff0e, after the release commit, adds three extra bench runs (`home_bank_lent`,
+  `late_markers`, `held_wait`) that answer four survivors of a second mutant draw. They change no
+  design file, and the release 1.2 clean run's ECO sign-off ran with the seven runs of c58b133.
 - The header load adds a gate input and a stub to the load enable of `out_data`, which costs 0.16 ns
   on the paths from `out_ready` into `out_data` at ss (top with the quadrant's views, +0.742 to
   +0.582 ns). Flat timing's worst setup (+0.089 ns) is elsewhere and unchanged.
@@ -181,6 +197,8 @@ Open or seen on this build and left as it is:
   by the top's tap.
 - OpenSTA gives the loads of a paired driver the waveform of one cell, so the figures above take
   no credit for the second cell of a pair.
+- The ring writer's defect after an overload, found after the release by the bench run
+  `held_back`, is in release 1.1's logic (section Release 1.2, Open).
 
 ## Release 1.0
 
