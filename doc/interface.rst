@@ -171,12 +171,64 @@ write bank is full, and while the next hit's crossing is 512 or more crossings a
 that the matcher is deciding. The second hold keeps every stored crossing within 511 crossings of
 the matcher, so that a 9-bit crossing number in the ring never stands for two crossings.
 
-Releases 1.1 and 1.2 break the second hold in one case. When a quadrant's matcher has fallen more
-than 509 crossings behind, which takes more than two hits per crossing for a long stretch, and its
-FIFOs then run empty, the next hit that comes 512 or more crossings after the last is stored under
-the crossing 512 before its own. The named crossing then misses it with no flag, and the events of
-later named crossings wait for that quadrant's next hit (doc/verification.rst, section Open defect
-of release 1.1).
+Oldest crossing
+~~~~~~~~~~~~~~~
+
+Each quadrant's arbiter keeps the oldest crossing O that a hit in the region FIFOs, or between the
+column port registers and the FIFOs, can belong to. The matcher decides a crossing only while it
+is before O, so that no hit of it can still arrive. In this section C is the quadrant's crossing
+register, D the crossing that the matcher is deciding, and every distance is taken in the 10-bit
+crossing count, so that O - D is the number of crossings from D to O. Two room flags are
+registered at every edge from the values of the cycle before it:
+
+* ``oldest_room``, O - D at most 508, and
+* ``jump_room``, C - D at most 509.
+
+Both are 0 at the first edge after a main reset and after a restart of the crossing counter. At
+each edge O takes the first value that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition in the cycle before the edge
+     - O after the edge
+   * - main reset
+     - 0
+   * - restart of the crossing counter
+     - the crossing that the counter restarts at
+   * - the arbiter's hit register holds a hit that the writer does not take
+     - O
+   * - a FIFO head belongs to crossing O (that head is taken)
+     - O
+   * - every FIFO empty and ``jump_room`` set
+     - C
+   * - ``oldest_room`` set
+     - O + 1, taking a head of crossing O + 1 if there is one
+   * - otherwise
+     - O
+
+From release 1.3 the following hold at every edge:
+
+* O is at most 510 crossings after D, and so is every stored hit.
+* C is at most 511 crossings after O, so that O, and every hit still to be written, stands for one
+  crossing however long the quadrant has been quiet.
+* O is never after the crossing of a hit that is in a FIFO or on its way to one.
+* C is at most the matcher's greatest age after D (doc/plan.rst, section Release 1.3, Matcher
+  age bound), so that every name gets its end marker by that age.
+
+When the FIFOs run empty while the matcher is behind, O steps by one a cycle and comes to rest 510
+crossings after D. The matcher then closes the empty crossings at one a cycle, twice as fast as the
+counter moves, and once C is within 509 of D again, O jumps to C. A hit that comes after any gap is
+stored under its own crossing.
+
+Releases 1.1 and 1.2 lack the step with every FIFO empty: in that row O stays where it is. When a
+quadrant's matcher has fallen more than 509 crossings behind, which takes more than two hits per
+crossing for a long stretch, and its FIFOs then run empty, O stands at the last crossing with hits
+and the matcher waits there. The next hit that comes 512 or more crossings after the last is stored
+under the crossing 512 before its own, so the named crossing misses it with no flag, and the
+events of later named crossings wait for that quadrant's next hit. With no hit at all, the wait
+ends when C - D wraps after 1,024 crossings, and the matcher then runs 1,024 crossings late
+(doc/verification.rst, section Open defect of release 1.1).
 
 Triggers
 --------
