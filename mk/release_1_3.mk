@@ -30,3 +30,101 @@ eco2-source:
 	@rsync -rc --delete $(ECO2_SRC).tmp/ $(ECO2_SRC)/
 	@rm -rf $(ECO2_SRC).tmp
 	@echo "eco2-source: $(ECO2_SRC) holds rtl, tb and model with $(words $(ECO2_PATCHES)) patches"
+
+# The patched quadrant, synthesized with release 1.1's script and settings. Its netlist is the one
+# that sign-off's equivalence check holds the quadrant ECO to.
+QUADRANT_ECO := build/quadrant_eco
+QUADRANT_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(QUADRANT_ECO_DESIGN)"))["files"]))')
+QUADRANT_ECO_ORFS_RESULTS := $(QUADRANT_ECO)/orfs/results/sky130hd/quadrant/base
+QUADRANT_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/quadrant/config.mk \
+	WORK_HOME=$(CURDIR)/$(QUADRANT_ECO)/orfs FLOW_VARIANT=base \
+	NUM_CORES=$(QUADRANT_THREADS) QUADRANT_RTL="$(QUADRANT_ECO_RTL)"
+
+.PHONY: quadrant-eco-synth
+
+quadrant-eco-synth: $(QUADRANT_ECO)/1_synth.v
+
+$(QUADRANT_ECO)/1_synth.key: eco2-source FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $(QUADRANT_ECO_RTL) flow/quadrant/config.mk
+
+$(QUADRANT_ECO)/1_synth.v: $(QUADRANT_ECO)/1_synth.key
+	$(QUADRANT_ECO_ORFS) clean_synth
+	$(QUADRANT_ECO_ORFS) synth
+	cp $(QUADRANT_ECO_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(QUADRANT_ECO)/orfs/reports/sky130hd/quadrant/base/synth_stat.txt $(QUADRANT_ECO)/1_synth_stat.txt
+
+# The ECO stage edits release 1.1's routed quadrant after its route repair, with that build's
+# extracted wires, and writes its database under the route repair's name, so that the release's
+# fill, final and view scripts serve it unchanged. Its net choices are made for that database
+# alone, which must be the file whose digest eco/release_1_3/start_database.sha256 holds.
+QUADRANT_ECO_START := $(QUADRANT)/7_repair.odb
+QUADRANT_ECO_START_SPEF := $(QUADRANT)/abstract/quadrant_slow.spef $(QUADRANT)/abstract/quadrant_fast.spef
+QUADRANT_ECO_OPENROAD := BUILD_DIR=$(QUADRANT_ECO) $(QUADRANT_OPENROAD)
+
+.PHONY: quadrant-eco-stage quadrant-eco-fill quadrant-eco-final quadrant-eco-views quadrant-eco-signoff
+
+quadrant-eco-stage: $(QUADRANT_ECO)/7_repair.odb
+
+$(QUADRANT_ECO)/7_repair.key: $(QUADRANT_ECO_START) $(QUADRANT_ECO_START_SPEF) FORCE
+	@test "$$(sha256sum < $(QUADRANT_ECO_START) | cut -d' ' -f1)" = "$$(cat eco/release_1_3/start_database.sha256)" \
+		|| { echo "quadrant-eco-stage: $(QUADRANT_ECO_START) is not release 1.1's route repair output"; exit 1; }
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $(QUADRANT_ECO_START) $(QUADRANT_ECO_START_SPEF) flow/quadrant_eco/eco.tcl \
+		flow/quadrant/spine.tcl flow/common/stage_checks.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
+
+$(QUADRANT_ECO)/7_repair.odb: $(QUADRANT_ECO)/7_repair.key
+	START_DATABASE=$(QUADRANT_ECO_START) START_SPEF_SLOW=$(QUADRANT)/abstract/quadrant_slow.spef \
+		START_SPEF_FAST=$(QUADRANT)/abstract/quadrant_fast.spef $(QUADRANT_ECO_OPENROAD) -log $(QUADRANT_ECO)/7_eco.log flow/quadrant_eco/eco.tcl
+
+# filler cells and metal fill, then the patched quadrant's database, DEF, netlist and GDS, by the
+# release's scripts
+quadrant-eco-fill: $(QUADRANT_ECO)/8_fill.odb
+
+$(QUADRANT_ECO)/8_fill.key: $(QUADRANT_ECO)/7_repair.odb $(QUADRANT_FILL_RULES) FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< $(QUADRANT_FILL_RULES) flow/quadrant/fill.tcl flow/common/libraries.tcl flow/quadrant/settings.tcl
+
+$(QUADRANT_ECO)/8_fill.odb: $(QUADRANT_ECO)/8_fill.key
+	FILL_RULES=$(QUADRANT_FILL_RULES) $(QUADRANT_ECO_OPENROAD) -log $(QUADRANT_ECO)/8_fill.log flow/quadrant/fill.tcl
+
+QUADRANT_ECO_FINAL := $(QUADRANT_ECO)/final.odb $(QUADRANT_ECO)/final.def $(QUADRANT_ECO)/final.v
+
+quadrant-eco-final: $(QUADRANT_ECO)/final.gds $(QUADRANT_ECO)/1_synth.v
+
+$(QUADRANT_ECO)/final.key: $(QUADRANT_ECO)/8_fill.odb FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS)" $< flow/quadrant/final.tcl flow/common/libraries.tcl flow/quadrant/settings.tcl
+
+$(QUADRANT_ECO_FINAL) &: $(QUADRANT_ECO)/final.key
+	$(QUADRANT_ECO_OPENROAD) -log $(QUADRANT_ECO)/final.log flow/quadrant/final.tcl
+
+$(QUADRANT_ECO)/final_gds.key: $(QUADRANT_ECO)/final.def FORCE
+	@$(STAGE_KEY) $@ $< flow/common/stream_gds.py
+
+$(QUADRANT_ECO)/final.gds: $(QUADRANT_ECO)/final_gds.key
+	$(PYTHON_EXE) flow/common/stream_gds.py --lyt $(QUADRANT_PLATFORM)/sky130hd.lyt --def $(QUADRANT_ECO)/final.def --top quadrant --out $@.tmp \
+		--lef $(QUADRANT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(QUADRANT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds > $(QUADRANT_ECO)/final_gds.log
+	mv $@.tmp $@
+
+# LEF, and Liberty with SPEF at the slow, typical and fast corners, one session each, from the
+# finished patched quadrant
+QUADRANT_ECO_VIEWS := $(QUADRANT_ECO)/abstract/quadrant.lef $(QUADRANT_ECO)/abstract/quadrant_slow.lib \
+	$(QUADRANT_ECO)/abstract/quadrant_typical.lib $(QUADRANT_ECO)/abstract/quadrant_fast.lib
+QUADRANT_ECO_ABSTRACT := ABSTRACT_SOURCE=final $(QUADRANT_ECO_OPENROAD)
+
+quadrant-eco-views: $(QUADRANT_ECO_VIEWS)
+
+$(QUADRANT_ECO)/abstract/abstract.key: $(QUADRANT_ECO)/final.odb FORCE
+	@$(STAGE_KEY) $@ -s "$(QUADRANT_THREADS) final" $< flow/quadrant/abstract.tcl $(QUADRANT_COMMON_TCL) $(QUADRANT_SDC)
+
+$(QUADRANT_ECO)/abstract/quadrant.lef $(QUADRANT_ECO)/abstract/quadrant_slow.lib &: $(QUADRANT_ECO)/abstract/abstract.key
+	CORNER=slow $(QUADRANT_ECO_ABSTRACT) -log $(QUADRANT_ECO)/abstract/slow.log flow/quadrant/abstract.tcl
+
+$(QUADRANT_ECO)/abstract/quadrant_typical.lib: $(QUADRANT_ECO)/abstract/abstract.key
+	CORNER=typical $(QUADRANT_ECO_ABSTRACT) -log $(QUADRANT_ECO)/abstract/typical.log flow/quadrant/abstract.tcl
+
+$(QUADRANT_ECO)/abstract/quadrant_fast.lib: $(QUADRANT_ECO)/abstract/abstract.key
+	CORNER=fast $(QUADRANT_ECO_ABSTRACT) -log $(QUADRANT_ECO)/abstract/fast.log flow/quadrant/abstract.tcl
+
+# sign-off of the patched quadrant, against its start and the patched RTL's synthesis
+quadrant-eco-signoff: $(QUADRANT_ECO)/1_synth.v $(QUADRANT_ECO_FINAL) $(QUADRANT_ECO)/final.gds
+	$(SIGNOFF) run signoff/quadrant_eco.toml -j $(QUADRANT_THREADS) $(if $(RECORD),--record) --out build/signoff/quadrant_eco_full

@@ -1,0 +1,1 @@
+f5593311924132b7aca858221fb30f628f4e5ef1da733feaf483a80871a53213
