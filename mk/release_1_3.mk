@@ -128,3 +128,11 @@ $(QUADRANT_ECO)/abstract/quadrant_fast.lib: $(QUADRANT_ECO)/abstract/abstract.ke
 # sign-off of the patched quadrant, against its start and the patched RTL's synthesis
 quadrant-eco-signoff: $(QUADRANT_ECO)/1_synth.v $(QUADRANT_ECO_FINAL) $(QUADRANT_ECO)/final.gds
 	$(SIGNOFF) run signoff/quadrant_eco.toml -j $(QUADRANT_THREADS) $(if $(RECORD),--record) --out build/signoff/quadrant_eco_full
+
+# the patched quadrant with the ECO's cells marked, runs/quadrant_eco.png
+.PHONY: quadrant-eco-picture
+
+quadrant-eco-picture:
+	@test -f $(QUADRANT_ECO)/7_repair.odb || { echo "quadrant-eco-picture: no ECO database at $(QUADRANT_ECO)/7_repair.odb"; exit 1; }
+	DATABASE=$(QUADRANT_ECO)/7_repair.odb BOXES=$(QUADRANT_ECO)/picture.txt openroad -no_init -no_splash -exit -threads 1 flow/quadrant_eco/picture.tcl
+	klayout -zz -r flow/quadrant_eco/picture.py -rd boxes=$(QUADRANT_ECO)/picture.txt -rd image=runs/quadrant_eco.png -rd width=900

@@ -157,10 +157,12 @@ for {set k 2} {$k < 9} {incr k} {
   lappend following_flip [gate and3_low eco_oldest_following_flip_$k [list A_N [lindex $oldest 0] B $step C [lindex $following_carry $k]] X]
 }
 
+# Each xor2 sits at its register's data pin, so that the old next state and the new one stay as
+# short as the start's wire. Placed amid the group, they took 23 fF each way and 0.6 ns of setup.
 proc flip_bit {flop flip name} {
   set target [$flop findITerm D]
   set old [$target getNet]
-  set gate [add_cell xor $name $::mid_x $::mid_y]
+  set gate [add_cell xor $name {*}[iterm_xy $target]]
   join_pin $gate A $old
   join_pin $gate B $flip
   set net [add_net ${name}_net]
@@ -188,10 +190,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $added] cells and [llength $new_nets] nets added"
 
-# new nets get a wire load from their pins' spread until they are routed and extracted
+# new nets and the start nets that gained a pin get a wire load from their pins' spread until
+# they are routed and extracted
 proc estimate_loads {} {
   lassign $::layer_rc(slow,met3) resistance capacitance
-  foreach net $::new_nets {
+  foreach net [concat $::new_nets $::touched] {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -322,6 +325,16 @@ foreach {name before} $start_cells {
   }
 }
 puts "eco: $moved start cells moved, resized or removed"
+set kinds {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    dict incr kinds [[$inst getMaster] getName]
+  }
+}
+dict for {kind count} $kinds {
+  puts "eco: in the routed database $count $kind added"
+}
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $kinds]] cells added in all, antenna diodes included"
 report_design_area
 
 set faults [expr {[check_constrained] + [check_supplies]}]
