@@ -219,7 +219,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        partition: insertion 5.820 ns, taps 80 ps apart, skew 0.660 ns at ss, not signed off. With
        the first split in two pair stages, a seventh stage, the release 1.1 build (bc2b90a) has its
        taps at 3.358 to 3.401 ns and insertion 5.806 ns at ss, skew 0.646 ns, and the tap report
-       passes at ss, tt and ff in ``make signoff`` (README, section Release 1.1).
+       passes at ss, tt and ff in ``make signoff`` (doc/releases.rst, section Release 1.1).
    * - DR-25
      - One ``clkbuf_16`` on a first-split arm handed on 0.597 ns at its output and 0.635 ns at the
        next input in release 1.0, about 1.4 times the Liberty table's edge. Moving that wire to

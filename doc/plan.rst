@@ -1398,18 +1398,18 @@ wires. Later RTL changes need a reason from a report, a review or a failing test
 set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,728.88 x
 1,379.04 um.
 
-Release 1.0 (README, section Release 1.0) gives SIGNOFF PASS at both levels: the top of one
+Release 1.0 (doc/releases.rst, section Release 1.0) gives SIGNOFF PASS at both levels: the top of one
 ``make signoff`` from an empty build folder at commit 790eb78, with the route repair of commit
 2d64220 run on it. Its clock misses the insertion, skew, tap spread and clock-path transition
 figures of section Clocking at ss, which sign-off does not judge and the pending list held, so
-that release was not signed off as a design. Release 1.1 (README, section Release 1.1), with the
+that release was not signed off as a design. Release 1.1 (doc/releases.rst, section Release 1.1), with the
 laid trunk, the first split in two stages, the rebuilt partition tree and the trim of the top's
 hold-back chains, gives SIGNOFF PASS at both levels, also with the release bars, and meets every
 clock figure at ss, tt and ff (insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss). Its
 build is one ``make signoff`` from an empty folder at the release commit 8af52c6, which gave the
 same databases as the earlier build over three commits.
 
-Release 1.2 (README, section Release 1.2) changes only the event builder, by a functional ECO on
+Release 1.2 (doc/releases.rst, section Release 1.2) changes only the event builder, by a functional ECO on
 release 1.1's routed top: a 12-bit count of the headers sent, in header bits [20:9]. The patch adds
 76 cells and moves none (at most 150 and none, its own goals), keeps every port, pin, the outline
 and the clock tree but for the counter's sinks and their own chain, and gives SIGNOFF PASS with
