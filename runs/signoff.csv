@@ -44,3 +44,18 @@ quadrant,setup_slack_ns,0.080609
 quadrant,synth_cells,26632
 quadrant,timed_endpoints,30902
 quadrant,wire_length_um,1.69608e+06
+quadrant_eco,bench_cycles,31905
+quadrant_eco,bench_lost_hits,0
+quadrant_eco,cell_area_um2,361975
+quadrant_eco,core_area_um2,798153
+quadrant_eco,die_area_um2,843697
+quadrant_eco,excepted_endpoints,252
+quadrant_eco,exceptions,6
+quadrant_eco,hold_slack_ns,0.051562
+quadrant_eco,max_delays_ns,12.5
+quadrant_eco,period_ns,12.5
+quadrant_eco,power_mw,23.3273
+quadrant_eco,setup_slack_ns,0.038098
+quadrant_eco,synth_cells,26925
+quadrant_eco,timed_endpoints,30902
+quadrant_eco,wire_length_um,1.69823e+06
