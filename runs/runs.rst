@@ -332,3 +332,19 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 209,649 (cells)
+   * - quadrant, release 1.3 ECO with the xor gates amid the arbiter, at 78d5dc8 (quadrant_eco, section First attempts)
+     - routed, sign-off failed on setup alone (28 passed)
+     - -0.622 (sign-off)
+     - -0.821
+     - +0.053 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 361,980 (cells)
+   * - quadrant, release 1.3 ECO on the route repair output of the release 1.1 clean run, at 8c8324e (quadrant_eco)
+     - signed off (SIGNOFF PASS, 29 passed); 52 cells added, 0 moved; LEF unchanged
+     - +0.038 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 361,970 (cells)
