@@ -209,7 +209,9 @@ each edge O takes the first value that applies:
 
 From release 1.3 the following hold at every edge:
 
-* O is at most 510 crossings after D, and so is every stored hit.
+* O is at most 511 crossings after D, and so is every stored hit. The 511th comes only from a
+  jump to C at 510 followed at the next edge by a step, whose ``oldest_room`` was registered before
+  the jump.
 * C is at most 511 crossings after O, so that O, and every hit still to be written, stands for one
   crossing however long the quadrant has been quiet.
 * O is never after the crossing of a hit that is in a FIFO or on its way to one.
@@ -217,7 +219,7 @@ From release 1.3 the following hold at every edge:
   age bound), so that every name gets its end marker by that age.
 
 When the FIFOs run empty while the matcher is behind, O steps by one a cycle and comes to rest 510
-crossings after D. The matcher then closes the empty crossings at one a cycle, twice as fast as the
+crossings after D, because each step reads a flag registered one edge earlier. The matcher then closes the empty crossings at one a cycle, twice as fast as the
 counter moves, and once C is within 509 of D again, O jumps to C. A hit that comes after any gap is
 stored under its own crossing.
 
