@@ -1443,3 +1443,154 @@ figures above stand unchanged on the ECO's extracted top.
    * - static IR drop, quadrant
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)
+
+Release 1.3
+-----------
+
+Release 1.3 changes how the arbiter moves the oldest crossing O when every FIFO is empty and the
+matcher is behind (interface specification, section Hits, Oldest crossing). It is a functional ECO
+on release 1.1's routed quadrant. This section derives the greatest age that the matcher can reach,
+on which that rule and the timing of the end markers rest.
+
+Matcher age bound
+~~~~~~~~~~~~~~~~~
+
+The matcher's age is C - D in crossings. At the latency of 500 it is 502 while the matcher keeps
+up. Every cycle that the matcher spends on a crossing beyond that crossing's two cycles adds half a
+crossing to the age, and every cycle it saves takes half a crossing off, down to 502.
+
+The matcher spends n cycles on a crossing with n stored hits and one cycle on a crossing with
+none, because it takes the first hit of a crossing in the cycle that closes the one before. The
+arbiter spends the same on every crossing that O steps through: one cycle per hit, the first taken
+in the cycle that steps O, or one cycle for an empty crossing. The matcher therefore repeats the
+arbiter's work on the same crossings 502 crossings later, and it loses time against the arbiter in
+one place only. With every FIFO empty and ``jump_room`` set, O moves to C in one cycle over every
+crossing in between, and the matcher then spends a cycle on each of those empty crossings.
+
+Three limits set the greatest age:
+
+* The FIFOs. The arbiter writes at most one hit per cycle, so a burst puts O behind C only by what
+  the 8 x 16 FIFO entries hold. One burst of 144 hits over 9 crossings (128 in the FIFOs, 16
+  written meanwhile) puts O 63 crossings behind, and the matcher reaches 502 + 63 = 565.
+* The jump. Once the FIFOs run empty, the arbiter jumps over the crossings by which it had fallen
+  behind, and the matcher pays one cycle for each. Bursts of 16 hits per crossing, spaced so that
+  the FIFOs just run empty before the next burst, cost the matcher 7 cycles more than the counter
+  gives it in every 8 crossings, so the age grows by 7/16 of a crossing per crossing. No pattern
+  does better, because a crossing holds at most 16 hits and the arbiter takes one per cycle.
+* The hold. The jump needs C - D of at most 509, so it stops once the matcher is seven crossings
+  behind its decision age, and only the crossings that arrive before then are jumped over, about
+  510 after the matcher last kept up. They give 502 + 7 + 7/16 x 510 = 732. Later hits wait in the
+  FIFOs until D is within 510 of their crossing, O steps through their crossings instead of jumping,
+  and the FIFOs drop what does not fit. Held crossings still add to the age while their hits are
+  denser than 16 in 15 crossings, which the 128 entries allow only while C - D is below about 630.
+  They add about 90 crossings.
+
+The greatest age found is 821 crossings, from a search over burst patterns on a cycle model of the
+FIFOs, arbiter, writer and matcher that gives the RTL's ages on the patterns of the table. The
+bound is taken as 830. The RTL reaches these ages in simulation of release 1.3's patched sources,
+quadrant 0 at latency 500 from an idle start, with 16 hits in a crossing meaning every group in
+both cycles:
+
+.. list-table:: Greatest age by input pattern
+   :header-rows: 1
+
+   * - Hits in one quadrant
+     - Greatest C - D (RTL)
+   * - one burst of 144 hits over 9 crossings
+     - 567
+   * - 16 hits every 8 crossings, sustained
+     - 616
+   * - 144 hits over 9 crossings, every 74 crossings
+     - 773
+   * - 16 hits every 9 crossings
+     - 776
+   * - 16 hits in each of 4 crossings, every 33 crossings
+     - 806, about 1,630 crossings after the first burst
+   * - the pattern above with bursts moved by search
+     - 816
+
+The bench run for the bound uses the pattern of 4 crossings in 33 for at least 1,700 crossings,
+with names at 1 MHz, and asserts C - D of at most 830 at every edge. These runs are not yet part of
+the bench. The single burst and the sustained 16 in 8 reproduce the review's figures of 565 and 625.
+The gap between them and the greatest age is the jump, which repays the arbiter's lag at one cycle
+per crossing and is not in those figures.
+
+Every compare of crossing numbers in the quadrant is listed below with the largest C - D at which it
+is still exact at the latency of 500. Distances are taken in the 10-bit count.
+
+.. list-table:: Crossing compares in the quadrant
+   :header-rows: 1
+
+   * - Compare
+     - Unit
+     - Exact while
+     - Limit on C - D
+     - Margin to 830
+   * - FIFO head stamp (9 bits) equal to O or O + 1
+     - ``hit_arbiter``
+     - C - O at most 511. The same search gives C - O of 309 at most.
+     - none, 202 on C - O
+     -
+   * - ``oldest_room``: O - D at most 508, the writer's hold
+     - ``hit_arbiter``
+     - O - D below 1,024. It is at most 511 (see below).
+     - none
+     -
+   * - ``jump_room``: C - D at most 509
+     - ``hit_arbiter``
+     - C - D below 1,024
+     - 1,023
+     - 193
+   * - decision flags: C - latency - 2 - D, bit 9 read as sign
+     - ``matcher``
+     - the lag C - D - latency - 2 at most 511
+     - latency + 513, so 1,013
+     - 183
+   * - clear flags: O - D, bit 9 read as sign
+     - ``matcher``
+     - O - D at most 511
+     - none
+     -
+   * - ring word stamp (9 bits) equal to D or D + 1
+     - ``matcher``
+     - stored crossings within 511 of D, which the hold keeps
+     - none
+     -
+   * - name (10 bits) equal to D or D + 1
+     - ``matcher``
+     - name - D below 1,024
+     - 1,023
+     - 193
+   * - ``name_late``: the name's 9-bit age against C - D
+     - ``quadrant``
+     - C - D below 1,024
+     - 1,023
+     - 193
+   * - bit 9 of a name from ``trig_bcid`` greater than ``bcid``
+     - ``quadrant``
+     - the name's age at most 511 (at most 501 there)
+     - none
+     -
+   * - overflow flag of crossing c, rewritten when c + 1,024 begins
+     - ``overflow_flags``
+     - the marker of c read before c + 1,024
+     - 1,023
+     - 193
+
+The decision flags bind. The names are compared in 10 bits, so the lag of 255 crossings once given
+for them (design review, DR-19) does not limit the age. A stored hit can stand 511 crossings after
+D, one more than the interface specification states: a jump at C - D of 510 is followed by a step
+on the ``oldest_room`` registered before the jump (doc/models.rst, section Oldest crossing). Its
+stamp still differs from every other stamp in the ring, so no compare is affected.
+
+No drop at the column ports is needed at the latency of 500, since every compare holds there with
+at least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and
+the greatest age does not fall with the latency, because the hold is set by the stamp range. Below a
+latency of 317 the bound of 830 is past that limit. At the least latency of 16 the pattern of 4
+crossings in 33 takes the lag past 511 in simulation, the matcher stops deciding, and C - D wraps
+at 1,024, so hits are sent under wrong crossings. This is open: the quadrant needs a rule that keeps
+the matcher's lag within 511 crossings at every latency, and release 1.3 does not have one.
+
+End markers follow from the bound. The matcher sends a name's end marker in the cycle in which D
+passes its crossing, so every marker leaves the matcher at most 830 crossings after its crossing at
+the latency of 500, and its event is held in the event builder by at most the slowest quadrant.
