@@ -425,3 +425,194 @@ Case:
 #. Quadrant 0 must receive 7 (refused), ask again, and be lent bank 2 by an answer no earlier than
    f+4. Its hits are held while the request is outstanding and its bank is full, and dropped and
    flagged otherwise.
+
+Oldest crossing model
+---------------------
+
+Release 1.3 changes the arbiter's rule for the oldest crossing O (interface specification,
+section Hits, Oldest crossing). Its model, ``eco/release_1_3/oldest.m``, is one quadrant's path
+from the column port registers through the region FIFOs, the arbiter and the ring to the matcher,
+one rule per rising edge of ``clk``, with O as the RTL keeps it. It is a file of its own rather
+than a patch of ``model/pipeline.m``, because that model has no O: its matcher decides a crossing
+once no hit of it is left anywhere, so a patch would replace most of it. ``model/`` stays as release
+1.1 has it.
+
+``make model-release-1-3`` (fragment ``mk/model_release_1_3.mk``) writes the two rules into
+``build/model_release_1_3`` with sed, ``oldest_1_3.m`` with ``STEP_WHEN_EMPTY`` true and
+``oldest_1_1.m`` with it false, and runs each on two threads with deadlock detection off and a
+limit of five minutes. The release 1.3 run must end with ``No error found`` and every cover hit.
+The release 1.1 run must stop on the invariant ``crossing within the age bound of D`` and on
+nothing else, and a pass, another error, a crash or a time-out fails the target. ``make model``
+runs it after release 1.1's two models.
+
+Contents
+~~~~~~~~
+
+Every crossing is kept as its distance behind the counter at the column port registers, and every
+distance grows by one when the counter steps, so the counter's value is not in the state and the
+age of D is a plain counter that cannot wrap. The design's compares are taken on these distances
+modulo the stamp range (9-bit stamps) and modulo twice the stamp range (10-bit crossings). The
+model holds:
+
+* the column port registers, whose hits belong to the counter's crossing, and the crossing
+  register one edge behind the counter,
+* the region FIFOs, which can run empty, and which drop a hit that finds them full,
+* the arbiter: the compare of the head stamps with the low bits of O and O + 1, the lowest group
+  first, the jump to C, the step to O + 1 with and without a head, the room flags registered one
+  edge early from O - D and C - D, and the hit register with its ready,
+* the writer, which writes the hit register into the ring, holds it for one cycle when the ring is
+  full and then drops it,
+* the matcher, which decides D once its age, read as a signed 10-bit lag, reaches the decision age,
+  takes one ring word of D per edge or closes D, takes the first word of D + 1 when it closes D,
+  and closes an empty D once the ring is empty and O - D is between 1 and one stamp range less one,
+* one outstanding name, given at the latency, whose end marker leaves when D passes it,
+* a main reset from any state, and a renumbering of the crossings while nothing is stored, which
+  clears both room flags.
+
+The constants are written from ``STAMP_BITS``, and ``STEP_WHEN_EMPTY`` chooses the rule.
+
+.. list-table:: Sizes in the oldest crossing model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - stamp
+     - 3 bits, 8 crossings
+     - 9 bits, 512 crossings
+   * - crossing under decision, O and C in compares
+     - 4 bits, 16 crossings
+     - 10 bits, 1,024 crossings
+   * - jump room, C - D at most
+     - 5, the stamp range less 3
+     - 509
+   * - step room, O - D at most
+     - 4, the stamp range less 4
+     - 508
+   * - writer's hold, O after D
+     - 6, or 7 after a jump (see below)
+     - 510, or 511 after a jump
+   * - decision age
+     - 4, one below the jump room
+     - 502, seven below the jump room
+   * - age bound
+     - 7, two past the jump room
+     - 830 (plan, section Release 1.3)
+   * - column groups, FIFO depth
+     - 2, 2
+     - 8, 16
+   * - ring
+     - 6 words in one block
+     - two banks of 512 words
+   * - names outstanding
+     - 1
+     - 32
+
+The decision age sits one crossing below the jump room, so that two crossings of lag stop the jump,
+where the design needs eight. With eight, the matcher would need 16 cycles of extra work to reach
+the case, and the ring and FIFOs to store it would not fit in five minutes. The age bound is the
+greatest age for these FIFO and ring sizes, and the cover ``age bound reached`` shows that the
+checker reaches it. The model's FIFOs are too small for the held crossings that add to the design's
+age, so the design's bound is derived in the plan, not here. A 4-bit stamp needs only
+``STAMP_BITS`` changed, but with ring and FIFOs grown to reach the case it does not finish in five
+minutes.
+
+Checks
+~~~~~~
+
+* Progress, as bounds that a stuck D breaks however long the counter goes on stepping: C at most
+  the age bound after D, C at most one stamp range less one after O, and every outstanding name's
+  crossing at most the age bound before C. Rumur's deadlock and liveness checks cannot show a stuck
+  D, since the counter keeps stepping and a later hit releases it.
+* O is never after the crossing of a hit in a column port register or a FIFO.
+* O and every hit in the hit register or the ring are at most one stamp range less one after D,
+  so no two stored crossings share a stamp.
+* A hit taken under another crossing than its own, a ring word of another crossing taken for D,
+  and a crossing passed while a hit of it is still stored stop the run.
+* Covers: every FIFO empty with C - D past the jump room, the age bound reached, and O one
+  crossing past the hold.
+
+Runs
+~~~~
+
+.. list-table:: Oldest crossing model, two threads
+   :header-rows: 1
+
+   * - Rule
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - release 1.3, step with every FIFO empty
+     - 3,111,634
+     - 30,578,517
+     - 122 s
+     - no error, all three covers hit
+   * - releases 1.1 and 1.2, O stands with every FIFO empty
+     - 2,087,194
+     - 20,172,942
+     - 76 s
+     - ``crossing within the age bound of D`` fails after 48 edges
+
+The figures come from one ``make model-release-1-3`` on a shared machine. The two threads search
+in an order that changes from run to run, so the release 1.1 run stops at a different point each
+time: in five runs it explored 2.1 to 2.9 million states, and its counterexample took 40 to 48
+edges, each showing the same case. The release 1.3 run gives the same states every time. With
+``MODEL_R13_INVARIANT`` set to another invariant's name, the target fails with ``model oldest_1_1
+did not fail on "crossing within one stamp range of oldest"``.
+
+Counterexample of the old rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the model's sizes, one run of 40 edges: both groups take a hit at both edges of crossings 1, 3,
+6 and 8, three hits come in crossing 10 and two in crossing 12 (edge 24), and no hit after that.
+Each crossing of four hits costs the matcher four cycles where the counter gives two, so the
+matcher is six crossings behind C, past the jump room, when the FIFOs run empty at edge 29. O
+stands at crossing 12, the last with hits. The matcher takes crossing 12's words, reaches O with
+the ring empty at edge 37 and waits there, and C - D reaches 8 at edge 40, past the age bound of 7.
+The name of crossing 12, given at edge 29, waits with D. With the release 1.3 rule the same inputs
+let O step on toward D + 6, and the matcher closes the empty crossings at one per cycle.
+
+In the design's sizes:
+
+#. Put one quadrant more than 509 crossings behind while hits still wait in its FIFOs, with more
+   than two hits per crossing for long enough, for example four hits per crossing for 32
+   crossings and then two per crossing for 560.
+#. Stop that quadrant's hits for 1,100 crossings, with names at 1 MHz in all quadrants.
+#. On the old rule D stops at the last crossing with hits, C - D passes 830 and wraps at 1,024.
+   On the new rule C - D stays at most 830 at every edge, and every name's end marker leaves
+   within 830 crossings of its crossing.
+
+O 511 crossings after D
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release 1.3 run had the invariant "O at most the hold after D", with the hold of 510
+that the interface specification states, and it failed. ``jump_room`` is registered from C - D of
+the cycle before, so O can jump to C = D + 510 in the cycle after C steps. ``oldest_room``,
+registered in the same way from O - D before the jump (at most 508), then lets O step once more,
+to D + 511. The flags read the new distance from then on, so O goes no further. The invariant is
+therefore checked against 511 for O and for every stored hit. In the model no hit is stored 511
+crossings after D, and none was in the RTL runs of the plan's section Release 1.3. One stored there
+would still have a stamp that differs from every other stamp between D and D + 511, so the
+matcher's compares would not be affected. Simulation of the patched RTL shows O - D of 511, with
+C = O and every FIFO empty. The interface specification's figure of 510 holds except in this case.
+
+Case:
+
+#. Let the matcher be 509 crossings behind C with O at most 508 after D, and let the last hit
+   leave the FIFOs in that cycle.
+#. The counter steps in the next cycle, and O jumps to D + 510.
+#. One cycle later O steps to D + 511. A hit of crossing D + 511 that reaches a FIFO head before
+   D moves on would be stored at that distance, and must be sent under its own crossing.
+
+Left out
+~~~~~~~~
+
+The read loop (a word written at one edge is seen by the matcher at the next, not five cycles
+later), the matcher's registered decision and clear flags (it reads the current age and O - D),
+bank lending, the second bank and the run list (the ring is one block of six words), overflow
+flags, the match queue, the trigger path (a name enters at the latency directly) and latency
+changes. The model has two groups and at most four hits per crossing, and one name outstanding.
+The decision age lies one crossing below the jump room instead of seven, and its lag limit of one
+stamp range is never reached, so the short-latency case of the plan (section Release 1.3) is not in
+the model.

@@ -1483,13 +1483,13 @@ Three limits set the greatest age:
   FIFOs until D is within 510 of their crossing, O steps through their crossings instead of jumping,
   and the FIFOs drop what does not fit. Held crossings still add to the age while their hits are
   denser than 16 in 15 crossings, which the 128 entries allow only while C - D is below about 630.
-  They add about 90 crossings.
+  They add about 85 crossings.
 
-The greatest age found is 821 crossings, from a search over burst patterns on a cycle model of the
-FIFOs, arbiter, writer and matcher that gives the RTL's ages on the patterns of the table. The
-bound is taken as 830. The RTL reaches these ages in simulation of release 1.3's patched sources,
-quadrant 0 at latency 500 from an idle start, with 16 hits in a crossing meaning every group in
-both cycles:
+These limits are not summed in closed form, so the greatest age is found by search. The ages below
+come from simulation of release 1.3's patched sources, quadrant 0 at latency 500 from an idle
+start, where 16 hits in a crossing means every group in both cycles. A local search of 1,500 steps
+that moved, added and removed bursts of the pattern of 4 crossings in 33, each step judged by a
+simulation, raised the greatest age from 806 to 816. The bound is taken as 830.
 
 .. list-table:: Greatest age by input pattern
    :header-rows: 1
@@ -1511,9 +1511,8 @@ both cycles:
 
 The bench run for the bound uses the pattern of 4 crossings in 33 for at least 1,700 crossings,
 with names at 1 MHz, and asserts C - D of at most 830 at every edge. These runs are not yet part of
-the bench. The single burst and the sustained 16 in 8 reproduce the review's figures of 565 and 625.
-The gap between them and the greatest age is the jump, which repays the arbiter's lag at one cycle
-per crossing and is not in those figures.
+the bench. Estimates from a single burst or from the sustained 16 in 8 give about 565 and 625. They
+leave out the jump, which repays the arbiter's lag at one cycle per crossing and makes up the rest.
 
 Every compare of crossing numbers in the quadrant is listed below with the largest C - D at which it
 is still exact at the latency of 500. Distances are taken in the 10-bit count.
@@ -1578,10 +1577,11 @@ is still exact at the latency of 500. Distances are taken in the 10-bit count.
      - 193
 
 The decision flags bind. The names are compared in 10 bits, so the lag of 255 crossings once given
-for them (design review, DR-19) does not limit the age. A stored hit can stand 511 crossings after
-D, one more than the interface specification states: a jump at C - D of 510 is followed by a step
-on the ``oldest_room`` registered before the jump (doc/models.rst, section Oldest crossing). Its
-stamp still differs from every other stamp in the ring, so no compare is affected.
+for them (doc/design_review.rst, DR-19) does not limit the age. O can stand 511 crossings after D,
+one more than the interface specification states, when a jump at C - D of 510 is followed by a step
+on the ``oldest_room`` registered before the jump (doc/models.rst, section Oldest crossing model). A
+hit stored there would still have a stamp that differs from every other stamp in the ring, so no
+compare is affected.
 
 No drop at the column ports is needed at the latency of 500, since every compare holds there with
 at least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and

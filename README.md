@@ -258,7 +258,8 @@ floorplan and scan checks of both placed levels, and the four-state check.
 |---|---|
 | `make test` | everything CI runs |
 | `make sim` | every bench run on the RTL, outside sign-off |
-| `make model` | the two protocol models (rumur, about five minutes, outside CI) |
+| `make model` | the two protocol models of release 1.1, then release 1.3's model of the oldest crossing (rumur, about ten minutes, outside CI) |
+| `make model-release-1-3` | release 1.3's model alone: no error with the new rule, and a counterexample of the age bound with release 1.1's (doc/models.rst, section Oldest crossing model) |
 | `make eco-source` | the release 1.2 sources: rtl/, tb/ and model/ copied to `build/eco/src` with the patches of eco/ applied |
 | `make check-eco-function`, `make eco-function` | the ECO's lock, design and bench checks with the release 1.2 runs of `make eco-sim` (about two minutes), and its whole function group with coverage and mutants |
 | `make quadrant-place`, `make top-place` | each level through placement |
