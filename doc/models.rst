@@ -556,7 +556,7 @@ Runs
 
 The figures come from one ``make model-release-1-3`` on a shared machine. The two threads search
 in an order that changes from run to run, so the release 1.1 run stops at a different point each
-time: in five runs it explored 2.1 to 2.9 million states, and its counterexample took 40 to 48
+time: in four runs it explored 2.1 to 3.0 million states, and its counterexample took 40 to 48
 edges, each showing the same case. The release 1.3 run gives the same states every time. With
 ``MODEL_R13_INVARIANT`` set to another invariant's name, the target fails with ``model oldest_1_1
 did not fail on "crossing within one stamp range of oldest"``.
@@ -566,8 +566,8 @@ Counterexample of the old rule
 
 In the model's sizes, one run of 40 edges: both groups take a hit at both edges of crossings 1, 3,
 6 and 8, three hits come in crossing 10 and two in crossing 12 (edge 24), and no hit after that.
-Each crossing of four hits costs the matcher four cycles where the counter gives two, so the
-matcher is six crossings behind C, past the jump room, when the FIFOs run empty at edge 29. O
+Each crossing of four hits costs the matcher four cycles where the counter gives two, so C - D is
+6, past the jump room of 5, when the FIFOs run empty at edge 29. O
 stands at crossing 12, the last with hits. The matcher takes crossing 12's words, reaches O with
 the ring empty at edge 37 and waits there, and C - D reaches 8 at edge 40, past the age bound of 7.
 The name of crossing 12, given at edge 29, waits with D. With the release 1.3 rule the same inputs
@@ -575,8 +575,8 @@ let O step on toward D + 6, and the matcher closes the empty crossings at one pe
 
 In the design's sizes:
 
-#. Put one quadrant more than 509 crossings behind while hits still wait in its FIFOs, with more
-   than two hits per crossing for long enough, for example four hits per crossing for 32
+#. Put one quadrant's matcher more than 509 crossings behind C while hits still wait in its FIFOs,
+   with more than two hits per crossing for long enough, for example four hits per crossing for 32
    crossings and then two per crossing for 560.
 #. Stop that quadrant's hits for 1,100 crossings, with names at 1 MHz in all quadrants.
 #. On the old rule D stops at the last crossing with hits, C - D passes 830 and wraps at 1,024.
