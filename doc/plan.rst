@@ -1477,13 +1477,13 @@ Three limits set the greatest age:
   the FIFOs just run empty before the next burst, cost the matcher 7 cycles more than the counter
   gives it in every 8 crossings, so the age grows by 7/16 of a crossing per crossing. No pattern
   does better, because a crossing holds at most 16 hits and the arbiter takes one per cycle.
-* The hold. The jump needs C - D of at most 509, so it stops once the matcher is seven crossings
-  behind its decision age, and only the crossings that arrive before then are jumped over, about
-  510 after the matcher last kept up. They give 502 + 7 + 7/16 x 510 = 732. Later hits wait in the
-  FIFOs until D is within 510 of their crossing, O steps through their crossings instead of jumping,
-  and the FIFOs drop what does not fit. Held crossings still add to the age while their hits are
-  denser than 16 in 15 crossings, which the 128 entries allow only while C - D is below about 630.
-  They add about 85 crossings.
+* The hold. The jump needs C - D of at most 509, so it stops once the matcher is more than seven
+  crossings behind its decision age, and only the crossings that arrive before then are jumped over,
+  about 510 after the matcher last kept up. They give 502 + 7 + 7/16 x 510 = 732. Later hits wait in
+  the FIFOs until D is within 510 of their crossing, O steps through their crossings instead of
+  jumping, and the FIFOs drop what does not fit. Held crossings still add to the age while their
+  hits are denser than 16 in 15 crossings, which the 128 entries allow only while C - D is below
+  about 630. They add about 85 crossings.
 
 These limits are not summed in closed form, so the greatest age is found by search. The ages below
 come from simulation of release 1.3's patched sources, quadrant 0 at latency 500 from an idle
