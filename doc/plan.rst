@@ -1509,8 +1509,14 @@ simulation, raised the greatest age from 806 to 816. The bound is taken as 830.
    * - the pattern above with bursts moved by search
      - 816
 
-The bench run for the bound uses the pattern of 4 crossings in 33 for at least 1,700 crossings,
-with names at 1 MHz, and asserts C - D of at most 830 at every edge. These runs are not yet part of
+The searched pattern is kept in ``tests/cases/matcher_age/searched_bursts.txt``, one line per
+crossing with the number of hits (0 to 16), from a crossing at which the quadrant is idle. The hits
+of a crossing go to the groups in turn, continuing from the crossing before, the first eight at its
+first edge. With it the ring holds 1,015 of its 1,024 words at the greatest age, so the ring's size
+is close to being a fourth limit. The bench run for the bound uses this pattern, or the pattern of 4
+crossings in 33 for at least 1,700 crossings, with names every 10 crossings, and asserts C - D of
+at most 830 at every edge. With names every 10 crossings both patterns give every event as the
+reference model expects, the overflow flags of quadrant 0 allowed. These runs are not yet part of
 the bench. Estimates from a single burst or from the sustained 16 in 8 give about 565 and 625. They
 leave out the jump, which repays the arbiter's lag at one cycle per crossing and makes up the rest.
 
