@@ -1589,13 +1589,14 @@ on the ``oldest_room`` registered before the jump (doc/models.rst, section Oldes
 hit stored there would still have a stamp that differs from every other stamp in the ring, so no
 compare is affected.
 
-No drop at the column ports is needed at the latency of 500, since every compare holds there with
-at least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and
-the greatest age does not fall with the latency, because the hold is set by the stamp range. Below a
-latency of 317 the bound of 830 is past that limit. At the least latency of 16 the pattern of 4
-crossings in 33 takes the lag past 511 in simulation, the matcher stops deciding, and C - D wraps
-at 1,024, so hits are sent under wrong crossings. This is open: the quadrant needs a rule that keeps
-the matcher's lag within 511 crossings at every latency, and release 1.3 does not have one.
+No drop at the column ports is needed at the latency of 500, since every compare holds there with at
+least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and the
+greatest age does not fall with the latency, because the hold is set by the stamp range. Below a
+latency of 317 the bound of 830 is past that limit. In simulation the pattern of 4 crossings in 33
+takes the lag past 511 at latencies of 16, 250 and 280, the matcher stops deciding, and C - D wraps
+at 1,024, so hits are sent under wrong crossings. At 300 the lag reaches 497. This is open: the
+quadrant needs a rule that keeps the matcher's lag within 511 crossings at every latency, and
+release 1.3 does not have one.
 
 End markers follow from the bound. The matcher sends a name's end marker in the cycle in which D
 passes its crossing, so every marker leaves the matcher at most 830 crossings after its crossing at
