@@ -1594,9 +1594,10 @@ least 183 crossings of margin. The decision flags limit the age to latency + 513
 greatest age does not fall with the latency, because the hold is set by the stamp range. Below a
 latency of 317 the bound of 830 is past that limit. In simulation the pattern of 4 crossings in 33
 takes the lag past 511 at latencies of 16, 250 and 280, the matcher stops deciding, and C - D wraps
-at 1,024, so hits are sent under wrong crossings. At 300 the lag reaches 497. This is open: the
-quadrant needs a rule that keeps the matcher's lag within 511 crossings at every latency, and
-release 1.3 does not have one.
+at 1,024, so hits are sent under wrong crossings. At 300 the lag reaches 497. Release 1.1's arbiter
+gives the same at 16 and 280, so the case is not new with release 1.3. It is open: the quadrant
+needs a rule that keeps the matcher's lag within 511 crossings at every latency, and release 1.3
+does not have one.
 
 End markers follow from the bound. The matcher sends a name's end marker in the cycle in which D
 passes its crossing, so every marker leaves the matcher at most 830 crossings after its crossing at
