@@ -1533,8 +1533,8 @@ is still exact at the latency of 500. Distances are taken in the 10-bit count.
      - Margin to 830
    * - FIFO head stamp (9 bits) equal to O or O + 1
      - ``hit_arbiter``
-     - C - O at most 511. The same search gives C - O of 309 at most.
-     - none, 202 on C - O
+     - C - O at most 511. The patterns above and those of the search give 308 at most.
+     - none, 203 on C - O
      -
    * - ``oldest_room``: O - D at most 508, the writer's hold
      - ``hit_arbiter``
