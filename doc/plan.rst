@@ -1486,10 +1486,11 @@ Three limits set the greatest age:
   about 630. They add about 85 crossings.
 
 These limits are not summed in closed form, so the greatest age is found by search. The ages below
-come from simulation of release 1.3's patched sources, quadrant 0 at latency 500 from an idle
-start, where 16 hits in a crossing means every group in both cycles. A local search of 1,500 steps
-that moved, added and removed bursts of the pattern of 4 crossings in 33, each step judged by a
-simulation, raised the greatest age from 806 to 816. The bound is taken as 830.
+come from simulation of release 1.3's patched sources, quadrant 0 at latency 500 from an idle start,
+where 16 hits in a crossing means every group in both cycles. A local search of 1,500 steps that
+moved, added and removed bursts of the pattern of 4 crossings in 33, each step judged by a
+simulation, raised the greatest age from 806 to 816, and 2,500 more steps from that pattern found
+none higher. The bound is taken as 830.
 
 .. list-table:: Greatest age by input pattern
    :header-rows: 1
