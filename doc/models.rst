@@ -583,6 +583,11 @@ In the design's sizes:
    On the new rule C - D stays at most 830 at every edge, and every name's end marker leaves
    within 830 crossings of its crossing.
 
+In simulation of the RTL with these steps, 1,300 quiet crossings and names every 40 crossings,
+release 1.1's arbiter lets C - D reach 1,023, and the bench reports markers flagged late while the
+latency was constant. Release 1.3's keeps C - D at 536 at most, and every event is as the reference
+model expects. This run is not yet part of the bench.
+
 O 511 crossings after D
 ~~~~~~~~~~~~~~~~~~~~~~~
 
