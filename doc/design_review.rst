@@ -7,8 +7,8 @@ and the test or run that covers it. Rows DR-1 to DR-17 come from the review of t
 rows DR-18 to DR-22 from a second review of the plan, DR-23 from the review of the change of
 band heights after the first top placement, DR-24 to DR-26 from the review of the clock
 revision after release 1.0, read against the requirements with the measured figures of that
-release, and ECO-1 to ECO-4 from the review of the release 1.2 ECO, read against the released RTL,
-flow and sign-off. The bench runs named here are listed in the
+release, ECO-1 to ECO-4 from the review of the release 1.2 ECO, read against the released RTL,
+flow and sign-off, and R13-1 to R13-6 from the review of the release 1.3 partition ECO. The bench runs named here are listed in the
 verification notes: the workload run covers DR-1, DR-4 and DR-17; the lending run DR-2, DR-3 and
 DR-18; the names run DR-5, DR-7 and DR-21; the matcher run DR-6, DR-19 and DR-22; the bcid run
 DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of every crossing number.
@@ -300,3 +300,65 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        are refused, then no gap in the numbers (``make eco-sim``, ECO sign-off's mutants and
        coverage). Passed in ``make eco-sim`` and the ECO's sign-off on the release 1.2 clean run at
        c58b133 (runs/make_signoff_clean.rst).
+   * - R13-1
+     - The model could not show the stuck matcher. With the FIFOs empty, D = O = L and C at L + 520,
+       the crossing keeps stepping, so no deadlock is found, and a later hit releases D, so a
+       reachability check passes. With no hit the 10-bit distance wraps at L + 1,024, and the
+       matcher runs 1,024 crossings late.
+     - serious
+     - Progress is checked by bounded invariants on an age that cannot wrap: C within the bound of
+       D and within one stamp range less one of O, and every marker within the bound. The plan's
+       defect text names the wrap.
+     - ``make model-release-1-3``: release 1.1's rule fails on the age bound of D after 40 to 48
+       edges, the new rule passes (3,111,634 states). Bench run ``long_gaps``, which has no hit for
+       1,100 crossings in its last round, and ``quiet_quadrant`` (doc/models.rst, doc/verification.rst).
+   * - R13-2
+     - The age bound was taken from the ring's 1,024 words and the FIFOs' 128 (1,078), which would
+       have added a column-port drop that can never fire, while the binding compare was not checked.
+       One burst of 144 hits over 9 crossings peaks near age 565, bursts of 16 every 8 crossings
+       near 625.
+     - serious
+     - The plan (section Release 1.3, Matcher age bound) derives the age from the arbiter's cost
+       per crossing, the FIFO depth, the jump and the hold, and checks it against every crossing
+       compare of the quadrant. The jump adds what those figures left out: the greatest age found
+       on the RTL is 816, the bound taken is 830, and the binding compare, the matcher's decision
+       flags, holds to 1,013 at the latency of 500. No drop is added. Below a latency of about 300
+       the same age passes the decision flags' limit, which stays open.
+     - The bench's probe asserts C - D, C - O and O - D at every edge of every run of ``make
+       eco2-sim``; ``greatest_age`` reaches the bound's pattern (doc/verification.rst).
+   * - R13-3
+     - Release 1.3's ``make signoff`` holds three sign-offs of a top, and make would start release
+       1.2's and release 1.3's beside release 1.1's, the load that the kernel killed in release
+       1.2's run.
+     - serious
+     - The three run one at a time, ordered in the Makefile. The peak memory of each sign-off and of
+       the quadrant ECO is recorded in ``build/signoff/logs/memory.txt``.
+     - ``make signoff`` at the release commit (runs/make_signoff_clean.rst, section Release 1.3,
+       order of make signoff).
+   * - R13-4
+     - A model with the design's 9-bit stamp and 10-bit age has about 2^31 states before any FIFO
+       or ring.
+     - minor
+     - The model scales the stamp to 3 bits and derives every constant from its range.
+       doc/models.rst says what it leaves out.
+     - ``make model-release-1-3``, both rules within five minutes at two threads.
+   * - R13-5
+     - A ``trig_bcid_reset`` while O rests 510 after D is always refused, since words are still
+       stored, so a test never renumbers there. After the last word is read, a room flag registered
+       from the old distance could let the new step move O to the restart crossing + 1 and take a
+       hit of the restart crossing as one 512 later.
+     - minor
+     - The room flags are cleared by a main reset and a restart, and the restart sets O, so the
+       step is blocked in the cycle of each and the next (interface specification, section Oldest
+       crossing). A pulse is acted on only while the block is idle after a main reset (section
+       Crossing numbers), so behind schedule it is ignored and counted.
+     - Bench runs ``bcid_behind`` (the pulse after the last ring word with the matcher behind, then
+       a hit of the following crossing, stored under its own crossing) and ``oldest_resets`` (main
+       and ring resets with O at rest, and hits in the first cycle after each reset).
+   * - R13-6
+     - An added flip-flop would need frozen exceptions and would lengthen every instance's chain.
+     - minor
+     - No flip-flop is added (runs/quadrant_eco.rst). The frozen table has no exception.
+     - Quadrant ECO sign-off, frozen: clock tree and placement unchanged, 52 cells added. Scan
+       flush of the patched quadrant and of the top with it.
+

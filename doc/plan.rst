@@ -1585,10 +1585,10 @@ is still exact at the latency of 500. Distances are taken in the 10-bit count.
 
 The decision flags bind. The names are compared in 10 bits, so the lag of 255 crossings once given
 for them (doc/design_review.rst, DR-19) does not limit the age. O can stand 511 crossings after D,
-one more than the interface specification states, when a jump at C - D of 510 is followed by a step
-on the ``oldest_room`` registered before the jump (doc/models.rst, section Oldest crossing model). A
-hit stored there would still have a stamp that differs from every other stamp in the ring, so no
-compare is affected.
+when a jump at C - D of 510 is followed by a step on the ``oldest_room`` registered before the jump
+(interface specification, section Oldest crossing; doc/models.rst, section Oldest crossing model).
+A hit stored there still has a stamp that differs from every other stamp in the ring, so no compare
+is affected.
 
 No drop at the column ports is needed at the latency of 500, since every compare holds there with at
 least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and the
@@ -1603,3 +1603,21 @@ does not have one.
 End markers follow from the bound. The matcher sends a name's end marker in the cycle in which D
 passes its crossing, so every marker leaves the matcher at most 830 crossings after its crossing at
 the latency of 500, and its event is held in the event builder by at most the slowest quadrant.
+
+Partition ECO
+~~~~~~~~~~~~~
+
+The fix is a patch of ``hit_arbiter`` (``eco/release_1_3/hit_arbiter.patch``). In the one case that
+it changes, every FIFO empty and no jump room, release 1.1's logic holds ``oldest`` and
+``oldest_plus_one``. The ECO stage therefore keeps each of the 19 registers' old next state and flips
+the bit that the step changes, one ``xor2`` at each data pin, fed by the carries of ``oldest`` and a
+step condition built from five nets of the start. It adds 52 logic cells and 4 antenna diodes, no
+flip-flop, and moves no start cell, so the scan chains, the clock tree and the abstract LEF stay as
+they are (runs/quadrant_eco.rst). The patched quadrant serves all four instances. Release 1.2's
+routed top is used unchanged, with the patched quadrant's GDS merged into its GDS and its views for
+timing, and the flat netlist and SPEF come from both levels' final databases.
+
+The patch lies on the quadrant's slowest path. The reset port has the budget of 6.0 ns (section
+Port budgets) and reaches every register through the reset tree, and the xor comes after the old
+next state, so the block's worst setup falls from +0.081 to +0.038 ns at ss in sign-off.
+
