@@ -126,3 +126,18 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Sign-off takes twelve runs in the design's bench, and release 1.1's fill them, so the runs of
+# releases 1.2 and 1.3 are an extra bench of the same top, with the rest of the top's RTL as in the
+# design's bench
+[[extra_bench]]
+top = "hit_buffer_tb"
+files = ["build/eco2/src/rtl/reset_sync.sv", "build/eco2/src/rtl/bank.sv", "build/eco2/src/rtl/bank_crossbar.sv",
+         "build/eco2/src/rtl/bank_allocator.sv", "build/eco2/src/rtl/bcid_counter.sv", "build/eco2/src/rtl/trigger_queue.sv",
+         "build/eco2/src/rtl/event_builder.sv", "build/eco2/src/rtl/ring_master.sv", "build/eco2/src/rtl/hit_buffer.sv",
+         "build/eco2/src/tb/hb_reference.sv", "build/eco2/src/tb/hit_buffer_tb.sv"]
+plusargs = ["+test=number_wrap +seed=13", "+test=number_main_reset +seed=14", "+test=number_other_resets +seed=15", "+test=number_refused +seed=16",
+            "+test=ring_full +seed=17", "+test=trigger_depth +seed=18", "+test=run_replace +seed=19", "+test=home_bank_lent +seed=20",
+            "+test=late_markers +seed=21", "+test=held_back +seed=22", "+test=held_wait +seed=23", "+test=quiet_quadrant +seed=24",
+            "+test=long_gaps +seed=25", "+test=greatest_age +seed=26", "+test=random_overloads +seed=27", "+test=oldest_resets +seed=28",
+            "+test=bcid_behind +seed=29"]
