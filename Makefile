@@ -28,9 +28,9 @@ top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
 
 check-early: top-early
 
-# CI: function of both releases, the quadrant through placement with its own stage checks, early sign-off of
+# CI: function of every release, the quadrant through placement with its own stage checks, early sign-off of
 # both levels, both placed levels held to their floorplan and scan targets, the four-state check
-test: check-function check-eco-function quadrant-place check-early check-floorplan xcheck
+test: check-function check-eco-function check-eco2-function quadrant-place check-early check-floorplan xcheck
 
 # whole sign-off of the finished top, with the routed quadrant's views
 top-signoff:
