@@ -48,29 +48,43 @@
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
        $display("BENCH FAIL");
-@@ -2480,6 +2507,12 @@
+@@ -2480,18 +2507,27 @@
    // two hits per crossing, and puts the matcher that many crossings further behind, so its FIFOs
    // run empty while it is more than 509 crossings behind. The last crossing with hits is named.
    task automatic lag_hits(int dense, output longint last);
-+    lag_traffic(dense, last);
++    lag_traffic(dense, 4'b0001, last);
 +    until_slot(last + 8);
 +    name_now(0, int'(last % BANK_WORDS), -1);
 +  endtask
 +
-+  task automatic lag_traffic(int dense, output longint last);
++  // the same traffic in each quadrant given; each needs a second bank, so two at most at once
++  task automatic lag_traffic(int dense, logic [NUM_QUADRANTS-1:0] quadrants, output longint last);
      longint first = model.edge_of_slot(model.current_slot() + 4);
-     for (int i = 0; i < 2 * dense; i++) begin
-       for (int g = 0; g < 2; g++) begin
-@@ -2490,8 +2523,6 @@
-       hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
+-    for (int i = 0; i < 2 * dense; i++) begin
+-      for (int g = 0; g < 2; g++) begin
+-        hit_requests[first + i].push_back('{group: (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
++    for (int q = 0; q < NUM_QUADRANTS; q++) begin
++      if (quadrants[q]) begin
++        for (int i = 0; i < 2 * dense; i++) begin
++          for (int g = 0; g < 2; g++) begin
++            hit_requests[first + i].push_back('{group: NUM_GROUPS * q + (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
++          end
++        end
++        for (int i = 2 * dense; i < 2 * (dense + HELD_STEADY); i++) begin
++          hit_requests[first + i].push_back('{group: NUM_GROUPS * q + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
++        end
+       end
      end
+-    for (int i = 2 * dense; i < 2 * (dense + HELD_STEADY); i++) begin
+-      hit_requests[first + i].push_back('{group: i % NUM_GROUPS, data: DATA_BITS'(random.next())});
+-    end
      last = model.slot_of(first) + dense + HELD_STEADY - 1;
 -    until_slot(last + 8);
 -    name_now(0, int'(last % BANK_WORDS), -1);
    endtask
  
    // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
-@@ -2529,6 +2560,425 @@
+@@ -2529,6 +2565,435 @@
      end_run();
    endtask
  
@@ -245,7 +259,7 @@
 +    name_jitter = 0;
 +    model.timing_check = 1;
 +    crossings(20);
-+    lag_traffic(HELD_DENSE, last);
++    lag_traffic(HELD_DENSE, 4'b0001, last);
 +    until_slot(last - HELD_STEADY - HELD_DENSE + model.latency - 2);
 +    model.timing_check = 0;
 +    until_slot(last + RECOVERED + model.latency);
@@ -262,34 +276,44 @@
 +    end_run();
 +  endtask
 +
-+  // All four quadrants overloaded at once, then in each a single hit 511, 512, 513 and 1,023
-+  // crossings after its last; then a hit 1,024 crossings after the last in quadrant 0 alone; then
-+  // no hit at all for 1,100 crossings. Every eighth crossing after the last hit is named.
++  // Quadrants 0 and 3, then 1 and 2, fall more than 509 crossings behind and run empty, and a
++  // single hit follows 511 and 512 crossings after the last in the first round, 513 and 1,023 in
++  // the second and 1,024 in quadrant 0 in the third. In the fourth no hit comes for 1,100
++  // crossings. Every eighth crossing after the last hit is named, and each hit's own crossing.
 +  task automatic test_long_gaps();
-+    int gaps[NUM_QUADRANTS] = '{511, 512, 513, 1023};
-+    longint first;
 +    longint last;
 +    longint slots[$];
 +    start_up();
 +    age_checked();
-+    for (int round = 0; round < 3; round++) begin
-+      overload(4'hf, first, last);
++    for (int round = 0; round < 4; round++) begin
++      logic [NUM_QUADRANTS-1:0] quadrants = round % 2 == 0 ? 4'b1001 : 4'b0110;
++      lag_traffic(HELD_DENSE, quadrants, last);
 +      slots.delete();
-+      slots.push_back(first);
-+      slots.push_back(first + OVERLOAD_BURST - 1);
++      slots.push_back(last - HELD_STEADY - HELD_DENSE + 1);
 +      slots.push_back(last);
 +      for (longint slot = last + NAME_STEP; slot <= last + QUIET_CROSSINGS; slot += NAME_STEP) begin
 +        slots.push_back(slot);
 +      end
-+      if (round == 0) begin
-+        for (int q = 0; q < NUM_QUADRANTS; q++) begin
-+          hit_at_slot(q, last + gaps[q]);
-+          slots.push_back(last + gaps[q]);
++      case (round)
++        0: begin
++          hit_at_slot(0, last + 511);
++          hit_at_slot(3, last + 512);
++          slots.push_back(last + 511);
++          slots.push_back(last + 512);
 +        end
-+      end else if (round == 1) begin
-+        hit_at_slot(0, last + 1024);
-+        slots.push_back(last + 1024);
-+      end
++        1: begin
++          hit_at_slot(1, last + 513);
++          hit_at_slot(2, last + 1023);
++          slots.push_back(last + 513);
++          slots.push_back(last + 1023);
++        end
++        2: begin
++          hit_at_slot(0, last + 1024);
++          slots.push_back(last + 1024);
++        end
++        default: begin
++        end
++      endcase
 +      name_slots(slots, last + RECOVERED);
 +      drain(4000);
 +      crossings(LATENCY_DEFAULT + 20);
@@ -496,7 +520,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2627,6 +3077,12 @@
+@@ -2627,6 +3092,12 @@
        "late_markers": test_late_markers();
        "held_back": test_held_back();
        "held_wait": test_held_wait();
