@@ -512,3 +512,247 @@ part of ``eco/``.
 
 ``make eco-sim`` on the 11-bit copy fails on ``number_wrap`` (header of crossing 202 carries
 event number 0, expected 2048).
+
+Release 1.3
+-----------
+
+Release 1.3 changes the rule by which each quadrant's arbiter moves its oldest crossing
+(interface specification, section Hits, Oldest crossing). Release 1.2's bench and reference model
+gain ``eco/release_1_3/hit_buffer_tb.patch`` and ``eco/release_1_3/hb_reference.patch``, which
+``make eco2-source`` applies after release 1.2's patches and the arbiter's own to a copy under
+``build/eco2/src``.
+
+Matcher age and oldest crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each quadrant the bench reads the crossing register C (``crossing``), the crossing under
+decision D (``u_matcher.deciding``) and the arbiter's oldest crossing O (``u_hit_arbiter.oldest``)
+at every edge of every run, from the edge after the first one that samples the quadrant's reset
+low. It checks three distances in the 10-bit crossing count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance
+     - Greatest allowed
+     - Bench parameter
+   * - C - D
+     - 640
+     - ``AGE_BOUND``
+   * - C - O
+     - 511
+     - ``CROSSING_LEAD``
+   * - O - D
+     - 510
+     - ``OLDEST_LEAD``
+
+``AGE_BOUND`` is a parameter of the patched bench alone. Its value of 640 stands in for the matcher's
+greatest age until doc/plan.rst, section Release 1.3, Matcher age bound, gives the derived bound,
+which then replaces it there. A run ends with each quadrant's greatest C - D and prints it as
+``FIGURE greatest_age``.
+
+The probe is compiled only where ``AGE_PROBE`` is defined, and only ``make eco2-sim`` defines it.
+Sign-off's design check refuses a bench that reaches inside the design, and the netlists that its
+gate-level simulation runs do not keep these names. Sign-off's bench, coverage, mutants and
+gate-level runs of ``quadrant_eco`` and ``hit_buffer_eco2`` therefore do not check these three
+distances. They keep every check at the ports, and in the runs of release 1.3 the model's age check:
+every trailer must be transferred before its crossing is ``AGE_BOUND`` crossings old, plus the edges
+with ``out_ready`` low and the 64 edges of margin that the decision timing check allows. The model
+prints the greatest age of a crossing at its trailer.
+
+``make eco2-sim`` builds the patched bench with the probe and runs the design's twelve runs and the
+seventeen extra runs of ``signoff/quadrant_eco.toml``, judged as ``make sim`` judges a run. All 29
+pass, and the greatest age seen is 616 crossings (``greatest_age``).
+
+The same bench built on release 1.2's RTL, whose arbiter keeps release 1.1's rule
+(``make eco2-sim ECO2_SIM_RTL_DIR=build/eco/src/rtl ECO2_SIM_DIR=build/eco2/sim_release_1_1``),
+fails six runs at the probe, each with O standing 512 crossings behind C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First error
+   * - ``held_back``
+     - ``ERROR 28293.8 ns, edge 2263: quadrant 0: crossing 594 is 512 crossings after the oldest
+       crossing 82, more than 511``
+   * - ``quiet_quadrant``
+     - edge 2302, quadrant 0, oldest crossing 101
+   * - ``long_gaps``
+     - edge 2269, quadrant 3, oldest crossing 82
+   * - ``greatest_age``
+     - edge 3268, quadrant 1, oldest crossing 584
+   * - ``random_overloads``
+     - edge 6407, quadrant 3, oldest crossing 106
+   * - ``bcid_behind``
+     - edge 2269, quadrant 0, oldest crossing 82
+
+The other 23 runs pass there, ``held_wait`` and ``oldest_resets`` among them. In ``held_back`` the
+probe fails at 28.3 us, 39 us before the missing hit that the model reports (section Open defect of
+release 1.1).
+
+Built without the probe, as sign-off builds it, the same bench on release 1.2's RTL still fails five
+of the seven runs of release 1.3 at the ports (``build/try_noprobe``, a Verilator build of the
+patched bench on ``build/eco/src/rtl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First error at the ports
+   * - ``held_back``
+     - crossing 112 of quadrant 0 misses its hit with no flag
+   * - ``quiet_quadrant``
+     - the trailer of crossing 108 comes 1,534 crossings after it, past the age bound
+   * - ``long_gaps``
+     - a hit word sent in the event of crossing 82 that is not a hit of that crossing
+   * - ``random_overloads``
+     - a hit word sent in the event of crossing 224 that is not a hit of that crossing
+   * - ``bcid_behind``
+     - crossing 112 of quadrant 0 misses its hit with no flag
+
+``greatest_age`` and ``oldest_resets`` pass there, so ``greatest_age`` fails on release 1.1's rule
+only at the probe.
+
+At rest O stands 509 or 510 crossings after D: 510 when D stood still in the cycle that registered
+the room flag, and 509 otherwise. While the matcher reads two words per crossing, D moves every
+other cycle and O - D alternates between 508 and 509. The runs that need O at rest place it where
+the matcher reads a burst of 16 words per crossing.
+
+Runs added for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Quadrant 0's lag traffic of ``held_back`` (four hits per crossing for 32 crossings, then two for
+560) puts a matcher 534 crossings behind when its FIFOs run empty. It needs a second bank, so at
+most two quadrants take it at once. The overload of ``oldest_resets`` (16 hits in each of 8
+crossings, then one every fourth crossing for 532 crossings) fits in one bank, so all four
+quadrants take it together. Each run of release 1.3 applies the model's age check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=held_back +seed=22``
+     - unchanged, now in both run lists, and passes
+   * - ``+test=quiet_quadrant +seed=24``
+     - the lag traffic in quadrant 0 while quadrants 1 to 3 keep 1, 1 and 2 hits per crossing and a
+       name every eighth crossing at the latency; quadrant 0 then stays quiet. Every event comes by
+       the age bound, and names accepted from 100 crossings after quadrant 0's last hit are also
+       held to the decision timing, so no quadrant's events are held by it. No hit is dropped, and
+       every ring is empty at the end
+   * - ``+test=long_gaps +seed=25``
+     - four rounds of the lag traffic, in quadrants 0 and 3, then 1 and 2. A single hit follows 511
+       crossings after the last in quadrant 0 and 512 in quadrant 3, then 513 in quadrant 1 and
+       1,023 in quadrant 2, then 1,024 in quadrant 0, and in the fourth round no hit comes for
+       1,100 crossings. The first and last crossings of the traffic, every eighth crossing after it
+       up to 1,100 and each single hit's crossing are named at age 400 and must come by the age
+       bound, from 100 crossings after the last hit also on time; each single hit is sent under its
+       own crossing
+   * - ``+test=greatest_age +seed=26``
+     - 16 hits in every eighth crossing of quadrant 1 for 1,100 crossings, with drops allowed there,
+       and a name every 16th crossing at the latency, one in five of them on a burst. The
+       greatest C - D must reach 600 (616 in ``make eco2-sim``)
+   * - ``+test=random_overloads +seed=27``
+     - 6,000 crossings in which each quadrant runs its own random sequence of overloads at three or
+       four hits per crossing for 4 to 40 crossings, each followed by a steady stretch of 50 to 600
+       crossings at one or two, other steady stretches at 0 to 2 hits, and pauses of 10 to 1,200
+       crossings; random names, some refused; overflow allowed everywhere, since rings fill
+   * - ``+test=oldest_resets +seed=28``
+     - the overload in all four quadrants, and a main reset 8 crossings after the last hit, with O
+       at rest in every quadrant, followed by hits at E1+1 and E1+2 (ignored) and at E1+3 with a
+       name; the overload again, with a ring reset at the same point, a hit in every quadrant at the
+       next ``clk`` edge after it, named, and a read at R1+3; then a main reset with a
+       ``trig_bcid_reset`` at E1+3, acted on, and a hit in every quadrant at E1+5, the first edge
+       of the new crossing 0, named
+   * - ``+test=bcid_behind +seed=29``
+     - the lag traffic in quadrant 0, and ``trig_bcid_reset`` in phase 1 of the crossing 540 after
+       its last hit, when the matcher has passed that crossing and is still behind schedule, with
+       every quadrant's FIFOs and ring empty; a hit in every quadrant at the next edge, the first
+       of the following crossing, is named and must be sent under that crossing, and
+       ``bcid_resets_ignored`` must read 1
+
+The interface specification (section Crossing numbers) acts on ``trig_bcid_reset`` only while the
+block is idle after a main reset. In ``bcid_behind`` hits have been stored since the main reset, so
+the pulse is ignored and counted, even though every quadrant is empty, and the crossings stay
+numbered as before. The run checks exactly that, not a renumbering. A renumbering with the matcher
+behind schedule cannot be reached at the ports. ``oldest_resets`` takes a pulse that is acted on
+after a main reset instead, where the room flags start cleared.
+
+With the probe, ``bcid_behind`` checks that quadrant 0's D has passed its last crossing with hits
+by 1 to 64 crossings and is more than latency + 2 crossings behind C at the pulse, and
+``oldest_resets`` that O - D is at least 509 in every quadrant at each reset. Without the probe the
+runs reach the same states, since their traffic does not depend on the ring clock, but do not
+check them.
+
+Function group of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations carry the seventeen runs of releases 1.2 and 1.3 as an extra bench, and the
+design's twelve runs stay as they are. Figures from ``make eco2-function THREADS=4``, that is
+``signoff run signoff/quadrant_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/quadrant_eco_function`` and then the same for ``signoff/hit_buffer_eco2.toml`` with
+``--out build/signoff/hit_buffer_eco2_function``, after ``make eco2-source``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``quadrant_eco``
+     - ``hit_buffer_eco2``
+   * - bench
+     - 12 runs pass, ``lost_hits`` 0
+     - 12 runs pass, ``lost_hits`` 0
+   * - extra bench
+     - 17 runs pass in the mutants check
+     - 17 runs pass in the mutants check
+   * - mutants, all
+     - 28 of 30 (28 by the design's runs alone)
+     - 30 of 30 (28 by the design's runs alone)
+   * - mutants, control
+     - 19 of 20 (19 by the design's runs alone)
+     - 17 of 20 (16 by the design's runs alone)
+   * - coverage, lines
+     - 100% (99.4% by the design's runs alone)
+     - 100% (99.6% by the design's runs alone)
+   * - coverage, branches
+     - 100% (98.6% by the design's runs alone)
+     - 100% (99.1% by the design's runs alone)
+   * - time
+     - 5 min 55 s
+     - 9 min 58 s
+
+No mutant of either draw falls in the arbiter's new step, since the draw follows each expression's
+own text and that of release 1.1 is mostly kept. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutant
+     - Status
+   * - ``quadrant_eco``
+     - ``ring_writer``, ``room_other`` stuck at 1
+     - equivalent, since the run list never holds four runs (section Surviving mutants)
+   * - ``quadrant_eco``
+     - ``matcher``, ``!fetch_valid`` stuck at 1 in ``nothing_left``
+     - equivalent at the ports (section Surviving mutants)
+   * - ``quadrant_eco``
+     - ``match_queue``, ``send_hit`` stuck at 1 as the condition of the ``match_data`` load
+     - not visible: ``match_data`` is free while ``match_valid`` is low (section Surviving
+       mutants)
+   * - ``hit_buffer_eco2``
+     - quadrant 3 ``ring_writer``, ``run_open`` stuck at 1
+     - equivalent (section Surviving mutants)
+   * - ``hit_buffer_eco2``
+     - quadrant 2 ``ring_node``, ``request`` stuck at 1 in ``capture``
+     - equivalent at the ports (section Survivors of the ECO's draw)
+   * - ``hit_buffer_eco2``
+     - quadrant 3, group 7 ``region_fifo``, bit 4 of ``count - 1'b1`` stuck at 0
+     - equivalent, see below
+
+A ``region_fifo`` decrements its count only on a pop without a write, and the arbiter pops a group
+only while its ``head_valid`` is set, which the FIFO registers as a count other than 0. A write
+needs ``full`` low, which the FIFO registers as a count other than 16, so the count never exceeds
+16. The decrement therefore starts from 1 to 16 and gives 0 to 15, whose bit 4 is always 0. In
+release 1.2's run of this draw sign-off set the same mutant aside by its rule, without proof.

@@ -261,6 +261,8 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make model` | the two protocol models (rumur, about five minutes, outside CI) |
 | `make eco-source` | the release 1.2 sources: rtl/, tb/ and model/ copied to `build/eco/src` with the patches of eco/ applied |
 | `make check-eco-function`, `make eco-function` | the ECO's lock, design and bench checks with the release 1.2 runs of `make eco-sim` (about two minutes), and its whole function group with coverage and mutants |
+| `make eco2-source`, `make eco2-sim` | the release 1.3 sources in `build/eco2/src` (release 1.2's patches, then those of eco/release_1_3), and every design and extra bench run on them with the matcher age and oldest-crossing probe |
+| `make check-eco2-function`, `make eco2-function` | lock, design and bench of `quadrant_eco` and `hit_buffer_eco2` followed by `make eco2-sim`, and the whole function group of both with coverage and mutants |
 | `make quadrant-place`, `make top-place` | each level through placement |
 | `make quadrant-final`, `make quadrant-views`, `make quadrant-signoff` | the quadrant to GDS, its LEF, Liberty and SPEF, and its full sign-off |
 | `make top-cts`, `make top-tap-report`, `make top-tap-report-final` | the top's H-tree and its tap report, on placement estimates and on the extracted top |
