@@ -756,3 +756,7 @@ only while its ``head_valid`` is set, which the FIFO registers as a count other 
 needs ``full`` low, which the FIFO registers as a count other than 16, so the count never exceeds
 16. The decrement therefore starts from 1 to 16 and gives 0 to 15, whose bit 4 is always 0. In
 release 1.2's run of this draw sign-off set the same mutant aside by its rule, without proof.
+
+``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s: the
+lock, design and bench checks of both configurations (51 s of bench each) and ``make eco2-sim``,
+whose three minutes go almost wholly into the Verilator build.
