@@ -757,6 +757,63 @@ needs ``full`` low, which the FIFO registers as a count other than 16, so the co
 16. The decrement therefore starts from 1 to 16 and gives 0 to 15, whose bit 4 is always 0. In
 release 1.2's run of this draw sign-off set the same mutant aside by its rule, without proof.
 
+Mutants of the new step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Since no drawn mutant falls in the new step, four were written by hand into scratch copies of
+``build/eco2/src/rtl/hit_arbiter.sv`` (``build/scratch13_m1``, ``m2``, ``m4`` and ``m5`` in the
+table's order, not part of ``eco/``) and run
+with every listed run of ``signoff/quadrant_eco.toml``, built without the probe as sign-off builds
+the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail
+   * - the jump to C taken with FIFO heads present (``head_valid == '0`` dropped)
+     - 18 of 29, release 1.1's ``workload``, ``matcher`` and ``random`` among them
+   * - the jump to C taken without ``jump_room``
+     - ``matcher``, ``held_back``, ``quiet_quadrant``, ``long_gaps``, ``random_overloads``,
+       ``bcid_behind``
+   * - the step taken without ``oldest_room``
+     - 10 of 29, among them ``workload``, ``held_back``, ``quiet_quadrant``, ``long_gaps`` and
+       ``bcid_behind``
+   * - the room flags not cleared by a restart
+     - none
+   * - no step with every FIFO empty (release 1.1's rule, ``build/eco/src``)
+     - ``held_back``, ``quiet_quadrant``, ``long_gaps``, ``random_overloads``, ``bcid_behind``
+
+The last but one is equivalent at the ports. A restart is taken only while the block is idle after
+a main reset (interface specification, section Crossing numbers), where every FIFO is empty and the
+matcher closes each empty crossing at its decision age, so C - D is at most latency + 2 and O - D at
+most C - D. Both room flags are then set before the restart and set again from the new distances
+after it, so the stale flags that the mutant keeps for one cycle equal the cleared and recomputed
+ones wherever they are read. The clear matters only for a restart with the matcher behind schedule,
+which the ports cannot bring about.
+
+Second draw
+~~~~~~~~~~~
+
+``signoff run signoff/quadrant_eco.toml --only mutants --seed 2 -j 3 --out
+build/signoff/quadrant_eco_mutants_seed2`` catches 28 of 30, with one more proved equivalent, and
+19 of 20 (27 and 17 by the design's runs alone). Three of its mutants fall in the arbiter, one of them in the register of
+the oldest crossing, and all three are caught. Its survivors are in release 1.1's logic and have not been examined further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+   * - ``trigger_fifo``, ``count[4]`` inverted in the full compare
+     - differs only when a name arrives with 32 already held, which the top's limit of 32
+       outstanding names never sends, since a quadrant sends a name's marker before the trailer
+       leaves; an argument, not a proof
+   * - ``ring_node``, ``acknowledge_seen`` stuck at 1 in ``capture``
+     - open
+   * - ``ring_node``, the clear of ``main_reset`` stuck at 0
+     - open
+
 ``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s: the
 lock, design and bench checks of both configurations (51 s of bench each) and ``make eco2-sim``,
 whose three minutes go almost wholly into the Verilator build.

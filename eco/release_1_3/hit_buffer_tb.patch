@@ -1,6 +1,6 @@
 --- a/tb/hit_buffer_tb.sv
 +++ b/tb/hit_buffer_tb.sv
-@@ -33,6 +33,24 @@
+@@ -33,6 +33,23 @@
    localparam int WAIT_PROBE = 510;
    localparam int WAIT_EDGE = 3;
  
@@ -15,7 +15,6 @@
 +  localparam int NAME_STEP = 8;
 +  localparam int QUIET_CROSSINGS = 1100;
 +  localparam int RECOVERED = 100;
-+  localparam int AGE_PATTERN = 8;
 +  localparam int AGE_CROSSINGS = 1100;
 +  localparam int AGE_REACHED = 600;
 +  localparam int RANDOM_CROSSINGS = 6000;
@@ -25,7 +24,7 @@
    // design ports
    logic                             clk;
    logic                             ring_clk;
-@@ -148,6 +166,7 @@
+@@ -148,6 +165,7 @@
  
    // figures
    longint dropped_total;
@@ -33,7 +32,7 @@
    bit quarter_seen;
    logic quarter_valid;
  
-@@ -932,6 +951,14 @@
+@@ -932,6 +950,14 @@
      end
      $display("event numbers: %0d headers checked, %0d wraps past %0d", model.headers_checked, model.number_wraps, EVENT_NUMBERS - 1);
      $display("FIGURE cycles %0d", model.current_edge);
@@ -48,7 +47,7 @@
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
        $display("BENCH FAIL");
-@@ -2480,18 +2507,27 @@
+@@ -2480,18 +2506,27 @@
    // two hits per crossing, and puts the matcher that many crossings further behind, so its FIFOs
    // run empty while it is more than 509 crossings behind. The last crossing with hits is named.
    task automatic lag_hits(int dense, output longint last);
@@ -84,7 +83,7 @@
    endtask
  
    // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
-@@ -2529,6 +2565,435 @@
+@@ -2529,6 +2564,435 @@
      end_run();
    endtask
  
@@ -520,7 +519,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2627,6 +3092,12 @@
+@@ -2627,6 +3091,12 @@
        "late_markers": test_late_markers();
        "held_back": test_held_back();
        "held_wait": test_held_wait();
