@@ -552,10 +552,10 @@ which then replaces it there. A run ends with each quadrant's greatest C - D and
 ``FIGURE greatest_age``.
 
 The probe is compiled only where ``AGE_PROBE`` is defined, and only ``make eco2-sim`` defines it.
-Sign-off's design check refuses a bench that reaches inside the design, and the netlists that its
-gate-level simulation runs do not keep these names. Sign-off's bench, coverage, mutants and
-gate-level runs of ``quadrant_eco`` and ``hit_buffer_eco2`` therefore do not check these three
-distances. They keep every check at the ports, and in the runs of release 1.3 the model's age check:
+Sign-off's design check refuses a bench that reaches inside the design (its item
+``bench/inside``), and a gate-level netlist need not keep these names, the top's least of all, where
+the quadrant is a hardened block. Sign-off's bench, coverage, mutants and gate-level runs of
+``quadrant_eco`` and ``hit_buffer_eco2`` therefore do not check these three distances. They keep every check at the ports, and in the runs of release 1.3 the model's age check:
 every trailer must be transferred before its crossing is ``AGE_BOUND`` crossings old, plus the edges
 with ``out_ready`` low and the 64 edges of margin that the decision timing check allows. The model
 prints the greatest age of a crossing at its trailer.
@@ -682,8 +682,9 @@ after a main reset instead, where the room flags start cleared.
 With the probe, ``bcid_behind`` checks that quadrant 0's D has passed its last crossing with hits
 by 1 to 64 crossings and is more than latency + 2 crossings behind C at the pulse, and
 ``oldest_resets`` that O - D is at least 509 in every quadrant at each reset. Without the probe the
-runs reach the same states, since their traffic does not depend on the ring clock, but do not
-check them.
+runs apply the same stimulus, since the probe draws no random number, but do not check these
+states. ``held_back`` keeps its stimulus too: built without the probe on release 1.2's RTL it fails
+with the line recorded under Open defect of release 1.1.
 
 Function group of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,11 +719,9 @@ build/signoff/quadrant_eco_function`` and then the same for ``signoff/hit_buffer
    * - coverage, branches
      - 100% (98.6% by the design's runs alone)
      - 100% (99.1% by the design's runs alone)
-   * - time
-     - 5 min 55 s
-     - 9 min 58 s
 
-No mutant of either draw falls in the arbiter's new step, since the draw follows each expression's
+``make eco2-function THREADS=4`` took 20 min 15 s on the shared machine, and an earlier run of the
+same two commands 5 min 55 s and 9 min 58 s. No mutant of either draw falls in the arbiter's new step, since the draw follows each expression's
 own text and that of release 1.1 is mostly kept. The survivors:
 
 .. list-table::

@@ -4,8 +4,8 @@
    localparam int WAIT_PROBE = 510;
    localparam int WAIT_EDGE = 3;
  
-+  // Greatest distance from the crossing under decision to the current crossing (doc/plan.rst,
-+  // section Release 1.3, Matcher age bound), held here alone so that the derived value replaces it.
++  // The matcher's greatest age, C - D, stands here alone. 640 is an estimate, and the derived bound
++  // replaces it.
 +  localparam int AGE_BOUND = 640;
 +  localparam int OLDEST_LEAD = 510;
 +  localparam int CROSSING_LEAD = 511;
@@ -83,11 +83,10 @@
    endtask
  
    // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
-@@ -2529,6 +2564,435 @@
+@@ -2529,6 +2564,434 @@
      end_run();
    endtask
  
-+
 +  // Matcher age and oldest crossing in every quadrant, checked at every edge from the crossing
 +  // register C, the crossing under decision D and the arbiter's oldest crossing O, as 10-bit
 +  // distances. Sign-off does not let the bench reach into the design, so the probe is built
@@ -519,7 +518,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2627,6 +3091,12 @@
+@@ -2627,6 +3090,12 @@
        "late_markers": test_late_markers();
        "held_back": test_held_back();
        "held_wait": test_held_wait();
