@@ -481,6 +481,9 @@ the defect is recorded here and not fixed, and ``held_back`` stays in the patche
 outside the extra bench's run list. The displays that traced it were in a scratch copy of the RTL
 only.
 
+Release 1.3 changes the arbiter's rule, and ``held_back`` passes on its sources and stands in both of
+its run lists (section Release 1.3).
+
 Seen to fail
 ~~~~~~~~~~~~
 
