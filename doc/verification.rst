@@ -800,7 +800,7 @@ Second draw
 ``signoff run signoff/quadrant_eco.toml --only mutants --seed 2 -j 3 --out
 build/signoff/quadrant_eco_mutants_seed2`` catches 28 of 30, with one more proved equivalent, and
 19 of 20 (27 and 17 by the design's runs alone). Three of its mutants fall in the arbiter, one of them in the register of
-the oldest crossing, and all three are caught. Its survivors are in release 1.1's logic and have not been examined further:
+the oldest crossing, and all three are caught. Its survivors are in release 1.1's logic:
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +812,15 @@ the oldest crossing, and all three are caught. Its survivors are in release 1.1'
        outstanding names never sends, since a quadrant sends a name's marker before the trailer
        leaves; an argument, not a proof
    * - ``ring_node``, ``acknowledge_seen`` stuck at 1 in ``capture``
-     - open
+     - the copy is taken as the request rises, before the ``clk`` side loads ``snapshot``, so it
+       holds the value of the handshake before, about 1.2 us old at most. A read may return any
+       value that the ``clk`` domain held within the last 3 us (interface specification, section
+       Register ring), so no bench can tell; an argument, not a proof
    * - ``ring_node``, the clear of ``main_reset`` stuck at 0
-     - open
+     - ``main_reset`` falls at the end of the main reset, so the ring side can miss a reset of the
+       minimum length and a request open across it completes after it. Reads and writes near a
+       main reset have outcomes that the interface leaves free, and no run has shown a difference;
+       open
 
 ``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s: the
 lock, design and bench checks of both configurations (51 s of bench each) and ``make eco2-sim``,
