@@ -822,6 +822,7 @@ the oldest crossing, and all three are caught. Its survivors are in release 1.1'
        main reset have outcomes that the interface leaves free, and no run has shown a difference;
        open
 
-``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s: the
-lock, design and bench checks of both configurations (51 s of bench each) and ``make eco2-sim``,
-whose three minutes go almost wholly into the Verilator build.
+``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s and,
+at the final bench, in 5 min 20 s: the lock, design and bench checks of both configurations (50 to
+62 s of bench each) and ``make eco2-sim``, whose three minutes go almost wholly into the Verilator
+build.
