@@ -218,8 +218,9 @@ From release 1.3 the following hold at every edge:
 * C is at most the matcher's greatest age after D (doc/plan.rst, section Release 1.3, Matcher
   age bound), so that every name gets its end marker by that age.
 
-When the FIFOs run empty while the matcher is behind, O steps by one a cycle and comes to rest 510
-crossings after D, because each step reads a flag registered one edge earlier. The matcher then closes the empty crossings at one a cycle, twice as fast as the
+When the FIFOs run empty while the matcher is behind, O steps by one a cycle and comes to rest 509
+or 510 crossings after D, because each step reads a flag registered one edge earlier (510 where D
+stood still at the edge that registered it). The matcher then closes the empty crossings at one a cycle, twice as fast as the
 counter moves, and once C is within 509 of D again, O jumps to C. A hit that comes after any gap is
 stored under its own crossing.
 
