@@ -37,13 +37,17 @@ top-signoff:
 	$(SIGNOFF) run signoff/hit_buffer.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/hit_buffer_full
 
 # Every level to GDS, then sign-off of both levels and the project's own checks, then the ECO of
-# release 1.2 on the routed top with its own sign-off and checks. The quadrant is finished in a make
-# of its own, so that the top's views are written from its routed database. The quadrant's sign-off
-# and checks then run beside the top's build, and the top's sign-off beside its own checks, each
-# with a log in build/signoff/logs. The ECO is built beside the top's sign-off. Its sign-off waits
-# for both sign-off runs of release 1.1, since its levels check reads the quadrant's, and runs
-# beside the ECO's checks. The targets read the sign-off reports, so they run last. Every check runs
-# before the target fails.
+# release 1.2 on the routed top and the ECO of release 1.3 on the routed quadrant with its top, each
+# with its own sign-off and checks. The quadrant is finished in a make of its own, so that the top's
+# views are written from its routed database. The quadrant's sign-off and checks, then the quadrant
+# ECO with its sign-off and checks, run beside the top's build. The three sign-offs of a top run one
+# at a time, in the order of the releases, because two of them at once overran the machine's memory:
+# each waits for the one before, and each runs beside its own release's checks. Release 1.2's
+# sign-off also waits for the quadrant's chain, since its levels check reads the quadrant's report,
+# and release 1.3's reads the quadrant ECO's from the same chain. The targets read the sign-off
+# reports, so they run last. Every check runs before the target fails. Each step's log in
+# build/signoff/logs ends with its run time and the peak resident memory of its largest process,
+# and memory.txt collects those lines.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff:
@@ -52,19 +56,32 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	run() { for target in "$$@"; do \
 		echo "signoff: $$target started $$(date +%T)"; \
-		if $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; then echo "signoff: $$target passed $$(date +%T)"; \
-		else echo "signoff: $$target failed $$(date +%T), log $(SIGNOFF_LOGS)/$$target.log"; touch $(SIGNOFF_LOGS)/failed; fi; \
+		if /usr/bin/time -f "%e s, %M kB" -o $(SIGNOFF_LOGS)/$$target.time \
+			$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; then result=passed; \
+		else result=failed; touch $(SIGNOFF_LOGS)/failed; fi; \
+		usage=$$(tail -n 1 $(SIGNOFF_LOGS)/$$target.time); \
+		echo "signoff: $$target $$result, $$usage" >> $(SIGNOFF_LOGS)/$$target.log; \
+		printf '%-32s %-7s %s\n' $$target $$result "$$usage" >> $(SIGNOFF_LOGS)/memory.txt; \
+		if [ $$result = passed ]; then echo "signoff: $$target passed $$(date +%T)"; \
+		else echo "signoff: $$target failed $$(date +%T), log $(SIGNOFF_LOGS)/$$target.log"; fi; \
 	done; }; \
 	rm -f $(SIGNOFF_LOGS)/failed; \
-	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant & quadrant=$$!; \
+	echo "step, result, run time, peak resident memory of its largest process" > $(SIGNOFF_LOGS)/memory.txt; \
+	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant \
+		quadrant-eco-final quadrant-eco-views quadrant-eco-signoff quadrant-eco-lef-check quadrant-eco-tree-report \
+		quadrant-eco-clock-transition quadrant-eco-scan-flush & quadrant=$$!; \
 	run top-final top-spef top-tap-report; \
 	run top-signoff & top=$$!; \
 	run top-tap-report-final views-release-1-1 flat-timing scan-flush-top clock-transition; \
 	run eco-final eco-spef; \
 	wait $$quadrant $$top; \
 	run eco-signoff & eco=$$!; \
-	run eco-tap-report-final views eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck eco-sim eco-report; \
+	run eco-tap-report-final views-release-1-2 eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck eco-sim eco-report \
+		eco2-final; \
 	wait $$eco; \
-	run targets eco-targets; \
+	run eco2-signoff & eco2=$$!; \
+	run eco2-tap-report-final views eco2-flat-timing eco2-scan-flush eco2-clock-transition eco2-xcheck; \
+	wait $$eco2; \
+	run targets eco-targets eco2-targets; \
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "signoff: a level or check failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"

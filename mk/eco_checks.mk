@@ -21,12 +21,13 @@ eco-clock-transition-bad:
 	@$(MAKE) --no-print-directory clock-transition-bad CLOCK_TRANSITION_TOP=$(ECO_CHECKS_TOP) \
 		CLOCK_TRANSITION_BAD_OUT=$(ECO_CHECKS_OUT)/clock_transition_bad
 
-# flat timing of both levels from the hand-off views, which make views writes from the ECO's top
+# flat timing of both levels from release 1.2's views, which make views-release-1-2 writes from the
+# ECO's top and release 1.1's quadrant
 eco-flat-timing:
-	@$(MAKE) --no-print-directory flat-timing FLAT_VIEWS=$(VIEWS) FLAT_TIMING_OUT=$(ECO_CHECKS_OUT)/flat_timing
+	@$(MAKE) --no-print-directory flat-timing FLAT_VIEWS=$(VIEWS_RELEASE_1_2) FLAT_TIMING_OUT=$(ECO_CHECKS_OUT)/flat_timing
 
 eco-flat-timing-bad:
-	@$(MAKE) --no-print-directory flat-timing-bad FLAT_VIEWS=$(VIEWS) FLAT_TIMING_BAD_OUT=$(ECO_CHECKS_OUT)/flat_timing_bad
+	@$(MAKE) --no-print-directory flat-timing-bad FLAT_VIEWS=$(VIEWS_RELEASE_1_2) FLAT_TIMING_BAD_OUT=$(ECO_CHECKS_OUT)/flat_timing_bad
 
 # Shift through every chain of the routed ECO top, with the routed quadrant's chains. The counter's
 # flip-flops lengthen one chain of the top, and the chain table is traced from this database.

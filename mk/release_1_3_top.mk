@@ -200,3 +200,18 @@ eco2-targets:
 	@$(MAKE) --no-print-directory targets TARGETS_QUADRANT_ODB=$(QUADRANT_ECO)/final.odb TARGETS_TOP_ODB=$(ECO2_TOP)/final.odb \
 		TARGETS_QUADRANT_REPORT=build/signoff/quadrant_eco_full/report.json TARGETS_TOP_REPORT=build/signoff/hit_buffer_eco2_full/report.json \
 		TARGETS_TOP_LEFS="$(TOP_SRAM_LEF) $(ECO2_TOP_QUADRANT_LEF)" TARGETS_OUT=$(ECO2_CHECKS_OUT)/targets
+
+# the checks of the checks, on release 1.3's databases: each passes only when its check fails on a
+# limit or constraint that the design cannot meet
+.PHONY: quadrant-eco-clock-transition-bad eco2-clock-transition-bad eco2-flat-timing-bad
+
+quadrant-eco-clock-transition-bad:
+	@$(MAKE) --no-print-directory clock-transition-quadrant-bad CLOCK_TRANSITION_PARTITION=$(QUADRANT_ECO) \
+		CLOCK_TRANSITION_PARTITION_BAD_OUT=$(ECO2_CHECKS_OUT)/quadrant_clock_transition_bad
+
+eco2-clock-transition-bad:
+	@$(MAKE) --no-print-directory clock-transition-bad CLOCK_TRANSITION_TOP=$(ECO2_TOP) CLOCK_TRANSITION_QUADRANT=$(QUADRANT_ECO)/abstract \
+		CLOCK_TRANSITION_BAD_OUT=$(ECO2_CHECKS_OUT)/clock_transition_bad
+
+eco2-flat-timing-bad:
+	@$(MAKE) --no-print-directory flat-timing-bad FLAT_VIEWS=$(VIEWS) FLAT_TIMING_BAD_OUT=$(ECO2_CHECKS_OUT)/flat_timing_bad

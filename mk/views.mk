@@ -1,19 +1,21 @@
-.PHONY: views views-check views-release-1-1
+.PHONY: views views-check views-release-1-1 views-release-1-2
 
 # Hand-off views of both levels, written from the routed databases as they stand. The quadrant's
-# LEF, Liberty and SPEF are those that its abstract stage wrote from its routed database. The top's
-# database is the ECO's, and VIEWS_TOP=$(TOP) selects release 1.1's.
-VIEWS_TOP ?= build/hit_buffer_eco
+# LEF, Liberty and SPEF are those that its abstract stage wrote from its routed database. They are
+# release 1.3's: the patched quadrant and release 1.3's top. VIEWS_QUADRANT and VIEWS_TOP select
+# another release's databases, as views-release-1-1 and views-release-1-2 do.
+VIEWS_QUADRANT ?= build/quadrant_eco
+VIEWS_TOP ?= build/hit_buffer_eco2
 VIEWS ?= build/views
-VIEWS_WORK ?= build/checks/eco/views
+VIEWS_WORK ?= build/checks/eco2/views_work
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEWS_STA := sta -no_init -no_splash -exit -threads $(THREADS)
-VIEWS_ABSTRACT = $(QUADRANT)/abstract
+VIEWS_ABSTRACT = $(VIEWS_QUADRANT)/abstract
 VIEWS_SRAM_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
 
-VIEWS_INPUTS = $(QUADRANT)/final.odb $(QUADRANT)/final.def $(QUADRANT)/final.gds $(VIEWS_TOP)/final.odb $(VIEWS_TOP)/final.def \
+VIEWS_INPUTS = $(VIEWS_QUADRANT)/final.odb $(VIEWS_QUADRANT)/final.def $(VIEWS_QUADRANT)/final.gds $(VIEWS_TOP)/final.odb $(VIEWS_TOP)/final.def \
 	$(VIEWS_TOP)/final.gds $(TOP_SRAM_LIB) $(VIEWS_SRAM_GDS)
 VIEWS_QUADRANT_ABSTRACT = $(VIEWS_ABSTRACT)/quadrant.lef \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_ABSTRACT)/quadrant_$(corner).lib $(VIEWS_ABSTRACT)/quadrant_$(corner).spef)
@@ -38,36 +40,38 @@ echo "views: $(1)"; \
 endef
 
 views:
+	@echo "views: quadrant database $(VIEWS_QUADRANT)/final.odb, with its abstract views from $(VIEWS_ABSTRACT)"
 	@echo "views: top database $(VIEWS_TOP)/final.odb"
 	@missing=0; \
 	for file in $(VIEWS_INPUTS) $(VIEWS_QUADRANT_ABSTRACT); do \
 		if [ ! -f $$file ]; then echo "views: missing input $$file"; missing=1; fi; \
 	done; \
 	for file in $(VIEWS_QUADRANT_ABSTRACT); do \
-		if [ -f $$file ] && [ $$file -ot $(QUADRANT)/final.odb ]; then \
-			echo "views: $$file is older than $(QUADRANT)/final.odb, and make quadrant-views writes it again"; missing=1; \
+		if [ -f $$file ] && [ $$file -ot $(VIEWS_QUADRANT)/final.odb ]; then \
+			echo "views: $$file is older than $(VIEWS_QUADRANT)/final.odb, and the quadrant's views step writes it again"; missing=1; \
 		fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "views: the flow's results are read as they stand, and make views never builds them"; exit 1; fi
 	@mkdir -p $(VIEWS_WORK)
 
 # Release 1.1's SPEF of each corner comes from its own rule. Its database is taken as it stands, so
-# that this make extracts again only where the database is newer than the SPEF. The ECO's SPEF is
-# written by make eco-spef and read as it stands, so it must be newer than its database.
+# that this make extracts again only where the database is newer than the SPEF. An ECO top's SPEF is
+# written by make eco-spef, or copied with its date by make eco2-top, and read as it stands, so it must
+# be newer than its database.
 ifeq ($(VIEWS_TOP),$(TOP))
 	@$(call views_step,top_spef,$(MAKE) --no-print-directory -o $(TOP)/final.key $(foreach corner,$(VIEWS_CORNERS),$(TOP)/final_$(corner).spef))
 else
 	@for corner in $(VIEWS_CORNERS); do \
 		spef=$(VIEWS_TOP)/final_$$corner.spef; \
 		if [ ! -f $$spef ] || [ $$spef -ot $(VIEWS_TOP)/final.odb ]; then \
-			echo "views: $$spef is missing or older than $(VIEWS_TOP)/final.odb, and make eco-spef writes it"; exit 1; \
+			echo "views: $$spef is missing or older than $(VIEWS_TOP)/final.odb, and make eco-spef or eco2-top writes it"; exit 1; \
 		fi; \
 	done
 endif
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 
 # layouts, and the quadrant's abstract views
-	cp $(QUADRANT)/final.gds $(VIEWS)/quadrant.gds
+	cp $(VIEWS_QUADRANT)/final.gds $(VIEWS)/quadrant.gds
 	cp $(VIEWS_TOP)/final.gds $(VIEWS)/hit_buffer.gds
 	cp $(VIEWS_ABSTRACT)/quadrant.lef $(VIEWS)/quadrant.lef
 	@for corner in $(VIEWS_CORNERS); do \
@@ -78,7 +82,7 @@ endif
 	done
 
 # flat netlist, the quadrant module first, and the top's abstract
-	@$(call views_step,quadrant_netlist,SETTINGS=flow/quadrant/settings.tcl DATABASE=$(QUADRANT)/final.odb \
+	@$(call views_step,quadrant_netlist,SETTINGS=flow/quadrant/settings.tcl DATABASE=$(VIEWS_QUADRANT)/final.odb \
 		NETLIST=$(VIEWS_WORK)/quadrant.v NETLIST_PG=$(VIEWS_WORK)/quadrant_pg.v $(VIEWS_OPENROAD) scripts/views/netlist.tcl)
 	@$(call views_step,top_netlist,SETTINGS=flow/hit_buffer/settings.tcl DATABASE=$(VIEWS_TOP)/final.odb LEF=$(VIEWS)/hit_buffer.lef \
 		NETLIST=$(VIEWS_WORK)/hit_buffer.v NETLIST_PG=$(VIEWS_WORK)/hit_buffer_pg.v $(VIEWS_OPENROAD) scripts/views/netlist.tcl)
@@ -94,7 +98,7 @@ endif
 
 # constraints of each level and mode as timed, and the quadrant's port budgets from them
 	@for mode in $(VIEWS_MODES); do \
-		$(call views_step,quadrant_sdc_$$mode,DATABASE=$(QUADRANT)/final.odb SDC=constraints/quadrant_$$mode.sdc OUT=$(VIEWS)/quadrant_$$mode.sdc \
+		$(call views_step,quadrant_sdc_$$mode,DATABASE=$(VIEWS_QUADRANT)/final.odb SDC=constraints/quadrant_$$mode.sdc OUT=$(VIEWS)/quadrant_$$mode.sdc \
 			$(VIEWS_QUADRANT_MACROS) $(VIEWS_QUADRANT_SPEF) $(VIEWS_OPENROAD) scripts/views/constraints.tcl); \
 		$(call views_step,top_sdc_$$mode,DATABASE=$(VIEWS_TOP)/final.odb SDC=constraints/hit_buffer_$$mode.sdc OUT=$(VIEWS)/hit_buffer_$$mode.sdc \
 			$(VIEWS_TOP_MACROS) $(VIEWS_TOP_SPEF) $(VIEWS_OPENROAD) scripts/views/constraints.tcl); \
@@ -105,11 +109,18 @@ endif
 	@$(MAKE) --no-print-directory views-check
 
 # Release 1.1's views, for its own flat timing. They are written from build/hit_buffer beside the
-# hand-off views, which are release 1.2's.
+# hand-off views, which are release 1.3's. Release 1.2's are written in the same way from its ECO
+# top and release 1.1's quadrant, for its own flat timing.
 VIEWS_RELEASE_1_1 := build/checks/release_1_1/views
+VIEWS_RELEASE_1_2 := build/checks/release_1_2/views
 
 views-release-1-1:
-	@$(MAKE) --no-print-directory views VIEWS_TOP=$(TOP) VIEWS=$(VIEWS_RELEASE_1_1) VIEWS_WORK=build/checks/release_1_1/views_work
+	@$(MAKE) --no-print-directory views VIEWS_QUADRANT=$(QUADRANT) VIEWS_TOP=$(TOP) VIEWS=$(VIEWS_RELEASE_1_1) \
+		VIEWS_WORK=build/checks/release_1_1/views_work
+
+views-release-1-2:
+	@$(MAKE) --no-print-directory views VIEWS_QUADRANT=$(QUADRANT) VIEWS_TOP=build/hit_buffer_eco VIEWS=$(VIEWS_RELEASE_1_2) \
+		VIEWS_WORK=build/checks/release_1_2/views_work
 
 # A check passes only with exit status 0, a PASS line and no FAIL line. One that stops without a
 # verdict gets a FAIL line here, and the next check runs regardless.
@@ -126,16 +137,16 @@ endef
 # The views are read as they stand, so this target also judges a folder that was copied or changed.
 views-check:
 	@missing=0; \
-	for file in $(VIEWS_FILES) $(QUADRANT)/final.def $(VIEWS_TOP)/final.def $(QUADRANT)/final.odb $(VIEWS_TOP)/final.odb $(TOP_SRAM_LIB) $(VIEWS_SRAM_GDS); do \
+	for file in $(VIEWS_FILES) $(VIEWS_QUADRANT)/final.def $(VIEWS_TOP)/final.def $(VIEWS_QUADRANT)/final.odb $(VIEWS_TOP)/final.odb $(TOP_SRAM_LIB) $(VIEWS_SRAM_GDS); do \
 		if [ ! -f $$file ]; then echo "views-check: missing $$file"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "views-check: make views writes the views from the routed databases"; exit 1; fi
 	@mkdir -p $(VIEWS_WORK) && rm -f $(VIEWS_WORK)/checks.tmp
 	@status=0; \
-	$(call views_check,gds_quadrant,$(PYTHON_EXE) scripts/views/check_gds.py --gds $(VIEWS)/quadrant.gds --top quadrant --def $(QUADRANT)/final.def); \
+	$(call views_check,gds_quadrant,$(PYTHON_EXE) scripts/views/check_gds.py --gds $(VIEWS)/quadrant.gds --top quadrant --def $(VIEWS_QUADRANT)/final.def); \
 	$(call views_check,gds_top,$(PYTHON_EXE) scripts/views/check_gds.py --gds $(VIEWS)/hit_buffer.gds --top hit_buffer --def $(VIEWS_TOP)/final.def \
 		--placed quadrant=$(VIEWS)/quadrant.gds:4 $(SRAM)=$(VIEWS_SRAM_GDS):6); \
-	$(call views_check,lef_quadrant,CELL=quadrant LEF=$(VIEWS)/quadrant.lef DEF=$(QUADRANT)/final.def NETLIST=$(VIEWS)/hit_buffer.v $(VIEWS_OPENROAD) scripts/views/check_lef.tcl); \
+	$(call views_check,lef_quadrant,CELL=quadrant LEF=$(VIEWS)/quadrant.lef DEF=$(VIEWS_QUADRANT)/final.def NETLIST=$(VIEWS)/hit_buffer.v $(VIEWS_OPENROAD) scripts/views/check_lef.tcl); \
 	$(call views_check,lef_top,CELL=hit_buffer LEF=$(VIEWS)/hit_buffer.lef DEF=$(VIEWS_TOP)/final.def NETLIST=$(VIEWS)/hit_buffer.v $(VIEWS_OPENROAD) scripts/views/check_lef.tcl); \
 	$(call views_check,liberty_quadrant,CELL=quadrant NETLIST=$(VIEWS)/hit_buffer.v LIBERTY_SLOW=$(VIEWS)/quadrant_slow.lib \
 		LIBERTY_TYPICAL=$(VIEWS)/quadrant_typical.lib LIBERTY_FAST=$(VIEWS)/quadrant_fast.lib $(VIEWS_STA) scripts/views/check_liberty.tcl); \
@@ -143,12 +154,12 @@ views-check:
 		LIBERTY_TYPICAL=$(VIEWS)/hit_buffer_typical.lib LIBERTY_FAST=$(VIEWS)/hit_buffer_fast.lib $(VIEWS_STA) scripts/views/check_liberty.tcl); \
 	$(call views_check,netlist,NETLIST=$(VIEWS)/hit_buffer.v NETLIST_PG=$(VIEWS)/hit_buffer_pg.v TOP=hit_buffer PARTITION=quadrant \
 		SRAM_LIB=$(TOP_SRAM_LIB) $(VIEWS_STA) scripts/views/check_netlist.tcl); \
-	$(call views_check,spef_quadrant,CELL=quadrant DATABASE=$(QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) $(VIEWS_QUADRANT_SPEF) \
+	$(call views_check,spef_quadrant,CELL=quadrant DATABASE=$(VIEWS_QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) $(VIEWS_QUADRANT_SPEF) \
 		$(VIEWS_OPENROAD) scripts/views/check_spef.tcl); \
 	$(call views_check,spef_top,CELL=hit_buffer DATABASE=$(VIEWS_TOP)/final.odb $(VIEWS_TOP_MACROS) $(VIEWS_TOP_SPEF) \
 		$(VIEWS_OPENROAD) scripts/views/check_spef.tcl); \
 	for mode in $(VIEWS_MODES); do \
-		$(call views_check,sdc_quadrant_$$mode,DATABASE=$(QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) SDC=$(VIEWS)/quadrant_$$mode.sdc \
+		$(call views_check,sdc_quadrant_$$mode,DATABASE=$(VIEWS_QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) SDC=$(VIEWS)/quadrant_$$mode.sdc \
 			OUT=$(VIEWS_WORK)/quadrant_$$mode.sdc $(VIEWS_OPENROAD) scripts/views/constraints.tcl && \
 			python3 scripts/views/port_budgets.py check --sdc $(VIEWS)/quadrant_$$mode.sdc --netlist $(VIEWS)/hit_buffer.v --module quadrant \
 			--same $(VIEWS_WORK)/quadrant_$$mode.sdc); \
@@ -156,7 +167,7 @@ views-check:
 			OUT=$(VIEWS_WORK)/hit_buffer_$$mode.sdc $(VIEWS_OPENROAD) scripts/views/constraints.tcl && \
 			python3 scripts/views/port_budgets.py check --sdc $(VIEWS)/hit_buffer_$$mode.sdc --netlist $(VIEWS)/hit_buffer.v --module hit_buffer \
 			--same $(VIEWS_WORK)/hit_buffer_$$mode.sdc); \
-		$(call views_check,budgets_$$mode,DATABASE=$(QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) SDC=$(VIEWS)/quadrant_budgets_$$mode.sdc \
+		$(call views_check,budgets_$$mode,DATABASE=$(VIEWS_QUADRANT)/final.odb $(VIEWS_QUADRANT_MACROS) SDC=$(VIEWS)/quadrant_budgets_$$mode.sdc \
 			OUT=$(VIEWS_WORK)/quadrant_budgets_$$mode.sdc $(VIEWS_OPENROAD) scripts/views/constraints.tcl && \
 			python3 scripts/views/port_budgets.py check --sdc $(VIEWS)/quadrant_$$mode.sdc --netlist $(VIEWS)/hit_buffer.v --module quadrant \
 			--boundary $(VIEWS_WORK)/quadrant_budgets_$$mode.sdc --name quadrant_budgets_$$mode.sdc); \

@@ -416,3 +416,88 @@ the record; write it in a run of your own``) and it ran without it.
 This run builds release 1.2 from an empty folder at its release commit, and the release runs pass
 at all three configurations. It is not one ``make signoff`` that ended with status 0: the ECO's
 sign-off passed on a second run on the same build, after the first was killed for want of memory.
+
+Release 1.3, order of make signoff
+----------------------------------
+
+Release 1.3 adds the quadrant ECO with its sign-off and checks, and a third sign-off of a top
+(``hit_buffer_eco2``). Three sign-offs of a top at once overran the machine's 47 GB in the release
+1.2 run, so ``make signoff`` now runs them one at a time, in the order of the releases, each
+beside its own release's checks. The order is written in the Makefile's ``signoff`` recipe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Runs beside
+     - Waits for
+   * - quadrant, synthesis to GDS and views
+     - nothing
+     -
+   * - quadrant sign-off and checks, then the quadrant ECO (``quadrant-eco-final``,
+       ``quadrant-eco-views``, ``quadrant-eco-signoff``) and its checks
+     - the top's build and release 1.1's part
+     - the quadrant's views
+   * - top, synthesis to SPEF and tree-stage tap report
+     - the quadrant's chain
+     - the quadrant's views
+   * - top sign-off (``hit_buffer``)
+     - release 1.1's checks, then the release 1.2 ECO stage, fill, GDS and SPEF
+     - the top's SPEF
+   * - release 1.2 sign-off (``hit_buffer_eco``)
+     - release 1.2's checks, then release 1.3's top (``eco2-final``)
+     - the top's sign-off and the whole quadrant chain
+   * - release 1.3 sign-off (``hit_buffer_eco2``)
+     - release 1.3's checks and the hand-off views (``make views``)
+     - release 1.2's sign-off
+   * - targets of releases 1.1, 1.2 and 1.3
+     - nothing
+     - every sign-off
+
+Release 1.2's sign-off reads the quadrant's report in its levels check, and release 1.3's reads the
+quadrant ECO's, which the same chain writes, so release 1.2's sign-off waits for the whole chain.
+At most one sign-off of a top runs at any time. Beside it runs one chain of checks, one session at
+a time, the largest of which took 1.46 to 1.49 GB in the release 1.2 run (flat timing), and the
+quadrant's chain ends during the top's build.
+
+Each step's log in ``build/signoff/logs`` ends with its run time and the peak resident memory of
+its largest process (GNU ``time``), and ``build/signoff/logs/memory.txt`` lists every step with its
+result, in the order in which the steps ended. That figure is the largest single process of a step,
+not the sum of the processes that it runs at once (a top's sign-off runs a DRC process of about
+4 GB beside its own), and it is the figure recorded for each sign-off and for the quadrant ECO.
+
+Estimated run time, from the stage times of the release 1.2 clean run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - From
+   * - quadrant, synthesis to GDS and views
+     - 94
+     - 01:37 to 03:11
+   * - top build, synthesis to SPEF (the quadrant's chain beside it)
+     - 107
+     - 03:11 to 04:58
+   * - top sign-off, with release 1.1's checks (18 min) and the ECO stage (7 min) beside it
+     - 27
+     - 04:57 to 05:24
+   * - release 1.2 sign-off, with its checks (32 min) beside it
+     - 36
+     - its second run, 05:55 to 06:31
+   * - release 1.3 sign-off, with its checks beside it
+     - 36
+     - taken as release 1.2's, since it signs off the same top
+   * - targets of the three releases
+     - 2
+     - 05:56 to 05:57 for two releases
+   * - total
+     - 302, about 5 h
+     -
+
+The quadrant's chain (its sign-off of 14 minutes, 03:11 to 03:25, then the quadrant ECO and its
+sign-off) adds to the total only if it takes longer than the top's build, 107 minutes, since
+release 1.2's sign-off waits for it. The quadrant ECO's stage times are not part of the clean-run
+record, so the estimate leaves them out. This order has not yet been run as one ``make signoff``
+from an empty build folder.
