@@ -133,9 +133,11 @@ scheme = "qualified"
 from = ["u_ring_master.u_node.request_latency", "u_ring_master.u_node.request_load", "u_ring_master.u_node.snapshot"]
 reason = "held steady while the request or acknowledge that enables their capture passes its synchroniser"
 
-# the unchanged top against release 1.2's final database
+# The unchanged top against release 1.2's final database, read from the DEF that its final stage wrote
+# with it. The database of release 1.3 is a copy of release 1.2's, held to it by digest (make eco2-top),
+# and the command refuses a start that is the final layout's own file.
 [frozen]
-start = "build/hit_buffer_eco/final.odb"
+start = "build/hit_buffer_eco/final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
