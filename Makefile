@@ -80,7 +80,7 @@ signoff:
 		eco2-final; \
 	wait $$eco; \
 	run eco2-signoff & eco2=$$!; \
-	run eco2-tap-report-final views eco2-flat-timing eco2-scan-flush eco2-clock-transition eco2-xcheck; \
+	run eco2-tap-report-final views eco2-flat-timing eco2-scan-flush eco2-clock-transition eco2-xcheck eco2-sim; \
 	wait $$eco2; \
 	run targets eco-targets eco2-targets; \
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "signoff: a level or check failed"; exit 1; fi; \
