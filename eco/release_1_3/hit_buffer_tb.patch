@@ -1,13 +1,16 @@
 --- a/tb/hit_buffer_tb.sv
 +++ b/tb/hit_buffer_tb.sv
-@@ -33,6 +33,23 @@
+@@ -33,6 +33,30 @@
    localparam int WAIT_PROBE = 510;
    localparam int WAIT_EDGE = 3;
  
-+  // The matcher's greatest age, C - D, stands here alone. 640 is an estimate, and the derived bound
-+  // replaces it.
-+  localparam int AGE_BOUND = 640;
-+  localparam int OLDEST_LEAD = 510;
++  // The matcher's greatest age C - D is derived in the plan (section Release 1.3, Matcher age
++  // bound), and O - D reaches 511 only after a jump (interface specification, section Oldest
++  // crossing). Both stand here alone.
++  localparam int AGE_BOUND = 830;
++  localparam int OLDEST_LEAD = 511;
++  localparam int OLDEST_REST = 509;
++  localparam int JUMP_ROOM = 509;
 +  localparam int CROSSING_LEAD = 511;
 +  localparam int OVERLOAD_BURST = 8;
 +  localparam int OVERLOAD_TAIL = 540;
@@ -15,8 +18,12 @@
 +  localparam int NAME_STEP = 8;
 +  localparam int QUIET_CROSSINGS = 1100;
 +  localparam int RECOVERED = 100;
-+  localparam int AGE_CROSSINGS = 1100;
-+  localparam int AGE_REACHED = 600;
++  localparam int AGE_BURSTS = 4;
++  localparam int AGE_PERIOD = 33;
++  localparam int AGE_CROSSINGS = 1700;
++  localparam int AGE_NAME_STEP = 10;
++  localparam int AGE_REACHED = 800;
++  localparam int SHORT_LATENCY = 16;
 +  localparam int RANDOM_CROSSINGS = 6000;
 +  localparam int REST_OFFSET = 8;
 +  localparam int BEHIND_OFFSET = 540;
@@ -24,7 +31,7 @@
    // design ports
    logic                             clk;
    logic                             ring_clk;
-@@ -148,6 +165,7 @@
+@@ -148,6 +172,7 @@
  
    // figures
    longint dropped_total;
@@ -32,7 +39,7 @@
    bit quarter_seen;
    logic quarter_valid;
  
-@@ -932,6 +950,14 @@
+@@ -932,6 +957,14 @@
      end
      $display("event numbers: %0d headers checked, %0d wraps past %0d", model.headers_checked, model.number_wraps, EVENT_NUMBERS - 1);
      $display("FIGURE cycles %0d", model.current_edge);
@@ -47,7 +54,7 @@
      if (model.errors > 0) begin
        $display("%0d errors", model.errors);
        $display("BENCH FAIL");
-@@ -2480,18 +2506,27 @@
+@@ -2480,18 +2513,27 @@
    // two hits per crossing, and puts the matcher that many crossings further behind, so its FIFOs
    // run empty while it is more than 509 crossings behind. The last crossing with hits is named.
    task automatic lag_hits(int dense, output longint last);
@@ -83,7 +90,7 @@
    endtask
  
    // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
-@@ -2529,6 +2564,434 @@
+@@ -2529,6 +2571,462 @@
      end_run();
    endtask
  
@@ -173,7 +180,7 @@
 +  // the state that a run is built to reach, where the probe can see it
 +  task automatic expect_oldest_at_rest(int quadrant, string when);
 +`ifdef AGE_PROBE
-+    if (probe_oldest_lead(quadrant) < OLDEST_LEAD - 1 || probe_age(quadrant) <= 509) begin
++    if (probe_oldest_lead(quadrant) < OLDEST_REST || probe_age(quadrant) <= JUMP_ROOM) begin
 +      model.error($sformatf("bench: %s, quadrant %0d has its oldest crossing %0d crossings after the crossing under decision, which is %0d old",
 +                            when, quadrant, probe_oldest_lead(quadrant), probe_age(quadrant)));
 +    end
@@ -323,34 +330,62 @@
 +    end_run();
 +  endtask
 +
-+  // Sixteen hits every eighth crossing in quadrant 1. Each burst takes the writer 16 cycles, and
-+  // each empty crossing costs the matcher one, so it falls behind until the writer holds and the
-+  // FIFOs fill. A name every 16th crossing falls on a burst one time in five, which keeps the names
-+  // far enough apart for the event builder.
-+  task automatic test_greatest_age();
-+    start_up();
-+    age_checked();
-+    model.allow_overflow[1] = 1;
-+    pattern[1] = '{16, 0, 0, 0, 0, 0, 0, 0};
++  // Sixteen hits, every group in both cycles, in each of four crossings out of every 33, in one
++  // quadrant, with a name every tenth crossing at the latency. The FIFOs drop hits during the
++  // bursts, so that quadrant's overflow flags are allowed.
++  task automatic age_traffic(int quadrant);
++    model.allow_overflow[quadrant] = 1;
++    pattern[quadrant].delete();
++    for (int c = 0; c < AGE_PERIOD; c++) begin
++      pattern[quadrant].push_back(c < AGE_BURSTS ? 16 : 0);
++    end
 +    rate = '{0, 0, 0, 0};
 +    traffic_on = 1;
 +    name_mode = 2;
-+    name_period = 16;
-+    name_jitter = 4;
++    name_period = AGE_NAME_STEP;
++    name_jitter = 0;
 +    crossings(AGE_CROSSINGS);
 +    traffic_on = 0;
 +    name_mode = 0;
-+    pattern[1].delete();
-+    rate[1] = 0;
++    pattern[quadrant].delete();
++    rate[quadrant] = 0;
++  endtask
++
++  // The pattern of the plan's age search in quadrant 0. The arbiter jumps over the empty crossings
++  // that the matcher must still close one a cycle, so the matcher falls behind until the writer
++  // holds, and C - D peaks about 1,630 crossings after the first burst.
++  task automatic test_greatest_age();
++    start_up();
++    age_checked();
++    age_traffic(0);
 +    drain(4000);
 +    crossings(LATENCY_DEFAULT + 20);
-+    model.allow_overflow[1] = 0;
++    model.allow_overflow[0] = 0;
++    if (model.greatest_event_age < AGE_REACHED) begin
++      model.error($sformatf("bench: greatest age of a crossing at its trailer %0d, expected at least %0d", model.greatest_event_age,
++                            AGE_REACHED));
++    end
 +`ifdef AGE_PROBE
 +    if (greatest_age_seen() < AGE_REACHED) begin
 +      model.error($sformatf("bench: greatest matcher age %0d, expected at least %0d", greatest_age_seen(), AGE_REACHED));
 +    end
 +`endif
 +    expect_quiet_registers("after the bursts");
++    end_run();
++  endtask
++
++  // The same traffic at a short latency. The greatest age does not fall with the latency, so the
++  // matcher's lag behind its decision age passes 511 and its 10-bit decision flags misread it.
++  // Release 1.3 fails this run, which is kept out of the run lists.
++  task automatic test_short_latency();
++    start_up();
++    set_latency(SHORT_LATENCY);
++    age_checked();
++    age_traffic(0);
++    drain(4000);
++    crossings(SHORT_LATENCY + 20);
++    model.allow_overflow[0] = 0;
++    expect_quiet_registers("after the bursts at a short latency");
 +    end_run();
 +  endtask
 +
@@ -518,7 +553,7 @@
    // random mixes
  
    task automatic test_random();
-@@ -2627,6 +3090,12 @@
+@@ -2627,6 +3125,13 @@
        "late_markers": test_late_markers();
        "held_back": test_held_back();
        "held_wait": test_held_wait();
@@ -528,6 +563,7 @@
 +      "random_overloads": test_random_overloads();
 +      "oldest_resets": test_oldest_resets();
 +      "bcid_behind": test_bcid_behind();
++      "short_latency": test_short_latency();
        default: begin
          model.error($sformatf("unknown test %s", test));
          finish_run();
