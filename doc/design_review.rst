@@ -324,8 +324,10 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        on the RTL is 816, the bound taken is 830, and the binding compare, the matcher's decision
        flags, holds to 1,013 at the latency of 500. No drop is added. Below a latency of about 300
        the same age passes the decision flags' limit, which stays open.
-     - The bench's probe asserts C - D, C - O and O - D at every edge of every run of ``make
-       eco2-sim``; ``greatest_age`` reaches the bound's pattern (doc/verification.rst).
+     - The bench's probe asserts C - D within 830, C - O and O - D within 511 at every edge of every
+       run of ``make eco2-sim``; ``greatest_age`` drives the plan's pattern and reaches 806. The
+       open case below a latency of 317 is the run ``short_latency``, kept out of the run lists
+       (doc/verification.rst).
    * - R13-3
      - Release 1.3's ``make signoff`` holds three sign-offs of a top, and make would start release
        1.2's and release 1.3's beside release 1.1's, the load that the kernel killed in release

@@ -540,19 +540,23 @@ low. It checks three distances in the 10-bit crossing count:
      - Greatest allowed
      - Bench parameter
    * - C - D
-     - 640
+     - 830
      - ``AGE_BOUND``
    * - C - O
      - 511
      - ``CROSSING_LEAD``
    * - O - D
-     - 510
+     - 511
      - ``OLDEST_LEAD``
 
-``AGE_BOUND`` is a parameter of the patched bench alone. Its value of 640 stands in for the matcher's
-greatest age until doc/plan.rst, section Release 1.3, Matcher age bound, gives the derived bound,
-which then replaces it there. A run ends with each quadrant's greatest C - D and prints it as
-``FIGURE greatest_age``.
+``AGE_BOUND`` is the bound on the matcher's greatest age derived in doc/plan.rst, section Release
+1.3, Matcher age bound, where a search on the RTL found 816 at most. ``CROSSING_LEAD`` and
+``OLDEST_LEAD`` are the limits of the interface specification, section Hits, Oldest crossing. O
+stands 511 crossings after D only when a jump at C - D of 510 is followed by a step, and it rests at
+509 or 510, so the runs that need O at rest check for at least 509 (``OLDEST_REST``). Each value is
+set once, as a parameter of the patched bench, and the model's trailer check takes ``AGE_BOUND``
+from there. A run ends with each quadrant's greatest C - D and prints it as ``FIGURE
+greatest_age``.
 
 The probe is compiled only where ``AGE_PROBE`` is defined, and only ``make eco2-sim`` defines it.
 Sign-off's design check refuses a bench that reaches inside the design (its item
@@ -564,8 +568,10 @@ with ``out_ready`` low and the 64 edges of margin that the decision timing check
 prints the greatest age of a crossing at its trailer.
 
 ``make eco2-sim`` builds the patched bench with the probe and runs the design's twelve runs and the
-seventeen extra runs of ``signoff/quadrant_eco.toml``, judged as ``make sim`` judges a run. All 29
-pass, and the greatest age seen is 616 crossings (``greatest_age``).
+seventeen extra runs of ``signoff/quadrant_eco.toml``, judged as ``make sim`` judges a run. After
+``make eco2-source eco2-sim`` all 29 pass, and ``greatest_age`` prints ``FIGURE greatest_age 806``,
+the age that doc/plan.rst gives for its pattern. Its greatest age of a crossing at the trailer is
+808 crossings.
 
 The same bench built on release 1.2's RTL, whose arbiter keeps release 1.1's rule
 (``make eco2-sim ECO2_SIM_RTL_DIR=build/eco/src/rtl ECO2_SIM_DIR=build/eco2/sim_release_1_1``),
@@ -584,7 +590,7 @@ fails six runs at the probe, each with O standing 512 crossings behind C:
    * - ``long_gaps``
      - edge 2269, quadrant 3, oldest crossing 82
    * - ``greatest_age``
-     - edge 3268, quadrant 1, oldest crossing 584
+     - edge 4444, quadrant 0, oldest crossing 148
    * - ``random_overloads``
      - edge 6407, quadrant 3, oldest crossing 106
    * - ``bcid_behind``
@@ -615,7 +621,9 @@ patched bench on ``build/eco/src/rtl``):
      - crossing 112 of quadrant 0 misses its hit with no flag
 
 ``greatest_age`` and ``oldest_resets`` pass there, so ``greatest_age`` fails on release 1.1's rule
-only at the probe.
+only at the probe. ``greatest_age`` with the pattern of 4 crossings in 33 was run again in such a
+build (``build/bench2/n11``) and passes there, with a trailer at an age of 808 crossings. The
+stimulus of the other runs is unchanged.
 
 At rest O stands 509 or 510 crossings after D: 510 when D stood still in the cycle that registered
 the room flag, and 509 otherwise. While the matcher reads two words per crossing, D moves every
@@ -653,9 +661,11 @@ quadrants take it together. Each run of release 1.3 applies the model's age chec
        bound, from 100 crossings after the last hit also on time; each single hit is sent under its
        own crossing
    * - ``+test=greatest_age +seed=26``
-     - 16 hits in every eighth crossing of quadrant 1 for 1,100 crossings, with drops allowed there,
-       and a name every 16th crossing at the latency, one in five of them on a burst. The
-       greatest C - D must reach 600 (616 in ``make eco2-sim``)
+     - the pattern of doc/plan.rst, section Release 1.3, Matcher age bound: 16 hits (every group in
+       both cycles) in each of 4 crossings of every 33, in quadrant 0 for 1,700 crossings, with a
+       name every tenth crossing at the latency and the overflow flags of quadrant 0 allowed. The
+       greatest C - D must reach 800 (806 in ``make eco2-sim``), and at the ports the greatest age
+       of a crossing at its trailer must reach 800 as well (808)
    * - ``+test=random_overloads +seed=27``
      - 6,000 crossings in which each quadrant runs its own random sequence of overloads at three or
        four hits per crossing for 4 to 40 crossings, each followed by a steady stretch of 50 to 600
@@ -688,6 +698,39 @@ by 1 to 64 crossings and is more than latency + 2 crossings behind C at the puls
 runs apply the same stimulus, since the probe draws no random number, but do not check these
 states. ``held_back`` keeps its stimulus too: built without the probe on release 1.2's RTL it fails
 with the line recorded under Open defect of release 1.1.
+
+Open defect at short latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matcher's greatest age does not fall with the latency, but its decision flags read the lag
+C - D - latency - 2 correctly only up to 511 crossings, so below a latency of 317 the bound of 830
+is past their limit (doc/plan.rst, section Release 1.3, Matcher age bound). ``+test=short_latency
++seed=30`` writes the latency of 16, the least that the register ring accepts, into all five nodes
+and then drives the traffic of ``greatest_age`` in quadrant 0, with names every tenth crossing at
+that latency and the bench's usual checks, the age check on every trailer among them. It fails on
+release 1.3 and stays in the patched bench as a miss, outside both run lists, because sign-off's
+mutants check needs every listed run to pass.
+
+Run with the program that ``make eco2-sim`` builds,
+``build/eco2/sim/obj/hit_buffer_tb +verilator+seed+1 +test=short_latency +seed=30 +period_ns=12.5``,
+it prints first::
+
+    ERROR 58606.2 ns, edge 4688: quadrant 0: crossing 783 is 831 crossings after the crossing under decision 976, more than 830
+
+and stops at the bench's error limit with a greatest C - D of 851. Built without the probe, as
+sign-off builds the bench (a Verilator build of the patched bench on ``build/eco2/src/rtl``, in
+``build/bench2/n13``), the same run fails at the ports with 29 errors, every one a late end
+marker, the first being::
+
+    ERROR 64168.8 ns, edge 5134: trailer of crossing 470 (slot 1494) at edge 5134, 1048 crossings after it, past the age bound of 830
+
+The lag passes 511, the matcher stops deciding until C - D wraps at 1,024, and the trailers come
+up to 1,236 crossings after their crossings. No hit was sent under a wrong crossing in this run.
+Release 1.1's arbiter gives the same first error line in both builds
+(``build/eco2/sim_release_1_1/obj/hit_buffer_tb`` with the same arguments, and a build without the
+probe on ``build/eco/src/rtl``), so the case is not new with release 1.3. Only the latency of 16 was
+run. The quadrant needs a rule that keeps the lag within 511 crossings at every latency, and
+release 1.3 has none.
 
 Function group of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
