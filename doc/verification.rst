@@ -766,9 +766,15 @@ build/signoff/quadrant_eco_function`` and then the same for ``signoff/hit_buffer
      - 100% (98.6% by the design's runs alone)
      - 100% (99.1% by the design's runs alone)
 
-``make eco2-function THREADS=4`` took 20 min 15 s on the shared machine, and an earlier run of the
-same two commands 5 min 55 s and 9 min 58 s. No mutant of either draw falls in the arbiter's new step, since the draw follows each expression's
-own text and that of release 1.1 is mostly kept. The survivors:
+The figures are those of the bench with ``AGE_BOUND`` at 830, ``OLDEST_LEAD`` at 511 and
+``greatest_age`` on the plan's pattern, from ``make eco2-source`` and then ``make eco2-function
+THREADS=4``, which took 17 min 41 s on the shared machine. They equal those of the bench before
+it, with the same survivors, and each of the 29 runs of the design's and the extra bench passes
+unmutated in the mutants check of both configurations, ``greatest_age`` with a trailer at an age of
+808 crossings. An earlier run of the same
+two commands took 20 min 15 s, and another 5 min 55 s and 9 min 58 s. No mutant of either draw falls
+in the arbiter's new step, since the draw follows each expression's own text and that of release
+1.1 is mostly kept. The survivors:
 
 .. list-table::
    :header-rows: 1
