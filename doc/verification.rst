@@ -871,7 +871,8 @@ the oldest crossing, and all three are caught. Its survivors are in release 1.1'
        main reset have outcomes that the interface leaves free, and no run has shown a difference;
        open
 
-``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s and,
-at the final bench, in 5 min 20 s: the lock, design and bench checks of both configurations (50 to
-62 s of bench each) and ``make eco2-sim``, whose three minutes go almost wholly into the Verilator
-build.
+``make check-eco2-function THREADS=4``, CI's target, passes on the same sources in 4 min 49 s, at
+the bench before the plan's age pattern in 5 min 20 s, and with that pattern in 6 min 12 s on a
+loaded machine: the lock, design and bench checks of both configurations (63 and 65 s of bench) and
+``make eco2-sim``, whose time goes almost wholly into the Verilator build. All 29 runs pass there,
+with ``FIGURE greatest_age 806``.
