@@ -699,6 +699,30 @@ runs apply the same stimulus, since the probe draws no random number, but do not
 states. ``held_back`` keeps its stimulus too: built without the probe on release 1.2's RTL it fails
 with the line recorded under Open defect of release 1.1.
 
+The new limits and the reach of ``greatest_age`` were each seen to fail on a bad input, in
+Verilator builds with the probe under ``build/bench2`` (``sB`` on the arbiter of
+``build/scratch13_m4``, ``sA`` and ``sC`` with the traffic of ``greatest_age`` cut to 1,000 and 300
+crossings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First error
+   * - O - D at most 511
+     - the step taken without ``oldest_room``, ``held_back``
+     - edge 1327: oldest crossing 102 is 512 crossings after the crossing under decision 614
+   * - C - D at most 830, and every trailer by that age
+     - ``short_latency`` on the release's sources
+     - section Open defect at short latency
+   * - a trailer at an age of 800 or more
+     - 1,000 crossings of traffic
+     - greatest age of a crossing at its trailer 724 (the probe still sees 806)
+   * - C - D of 800 or more
+     - 300 crossings of traffic
+     - greatest matcher age 613
+
 Open defect at short latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
