@@ -41,7 +41,7 @@ top-signoff:
 # with its own sign-off and checks. The quadrant is finished in a make of its own, so that the top's
 # views are written from its routed database. The quadrant's sign-off and checks, then the quadrant
 # ECO with its sign-off and checks, run beside the top's build. The three sign-offs of a top run one
-# at a time, in the order of the releases, because two of them at once overran the machine's memory:
+# at a time, in the order of the releases, because three of them at once overran the machine's memory:
 # each waits for the one before, and each runs beside its own release's checks. Release 1.2's
 # sign-off also waits for the quadrant's chain, since its levels check reads the quadrant's report,
 # and release 1.3's reads the quadrant ECO's from the same chain. The targets read the sign-off

@@ -9,17 +9,19 @@ databases. The build folder was made from copies of the release 1.2 clean run's 
 after its views were written (``build/quadrant_eco``, 52 cells added by the stage). The release 1.1
 route repair output that the quadrant ECO started from has the digest of
 ``eco/release_1_3/start_database.sha256``. No flow stage of release 1.1, 1.2 or the quadrant ECO
-ran in this build.
+ran in this build. The quadrant ECO's sign-off ran at commit 6a697ee, and the top's sign-off and
+the checks at a58131e, which differs from it only in the top's frozen start.
 
 Assembly
 --------
 
 ``make eco2-final`` copied release 1.2's final database, DEF, netlist and three SPEF into
 ``build/hit_buffer_eco2`` and held each to release 1.2's file by digest (``final.odb`` sha256
-``6397a28a…``). The GDS was streamed from that DEF with the patched quadrant's GDS, as release 1.2
-streams its own (336 cells, 18 via cells). The top's netlist synthesized from the release 1.3
-sources equals release 1.2's ``build/hit_buffer_eco/1_synth.v`` byte for byte, since the quadrant is
-a black box in the top's synthesis.
+``6397a28a85e424926f9b2df448b2615838fa7fcde5807bd0afad46f4351c8110``). The GDS was streamed
+from that DEF with the patched quadrant's GDS, as release 1.2 streams its own (336 cells, 18 via
+cells). The top's netlist synthesized from the release 1.3 sources equals release 1.2's
+``build/hit_buffer_eco/1_synth.v`` byte for byte, since the quadrant is a black box in the top's
+synthesis.
 
 The patched quadrant's abstract LEF is release 1.1's byte for byte, so the top's copy with gate
 areas is release 1.1's too. ``make quadrant-eco-lef-check`` compares the two LEF files statement by
@@ -113,3 +115,59 @@ Own checks
        ``u_quadrant_3/u_hit_arbiter.oldest[3]`` to ``hit_data[7]``; func at ff (hold +0.052 ns) and
        shift at both corners pass; every neighbouring pair and quadrant-bank group passes, the least
        hold margin +0.125 ns (control block into quadrant 0)
+   * - scan flush of the top with the patched quadrant's chains (``eco2-scan-flush``)
+     - pass: 23 chains, the top's 906, 891 and 132 flip-flops and each quadrant's five as above
+   * - targets from the quadrant ECO's and release 1.3's sign-off reports (``eco2-targets``)
+     - pass: IR drop VDD 1.869% (partition 0.015%, top 1.854%) and VSS 1.460% (0.014% and 1.446%);
+       hold buffers 0.56% of the quadrant, 0.54% of the assembled block; quadrant utilization
+       47.03% with taps; channels 39.56 um
+   * - the checks of the checks (``quadrant-eco-lef-check-bad``, ``quadrant-eco-tree-report-bad``,
+       ``quadrant-eco-clock-transition-bad``, ``eco2-clock-transition-bad``, ``eco2-flat-timing-bad``)
+     - each fails its check as it must: the three LEF edits, both tree figures, 1,881 and 967 pins
+       over a 0.10 ns limit, the five ring hops on hold with the 48 bank legs passing
+
+The flat timing miss is the quadrant ECO's own path from ``oldest[3]`` into ``hit_data[7]``, which
+its sign-off also misses (-0.015 ns) with the partition's constraints. Flat, the partition's reset
+comes from the top's register over a one-cycle leg, so the paths from ``rst_n`` that fail the
+partition's sign-off against its 6.0 ns port budget meet timing there.
+
+``make views-release-1-2`` and ``make views-release-1-1`` on the same build wrote release 1.2's and
+release 1.1's views, byte for byte the same as those of the release 1.2 clean run (its hand-off
+views and its release 1.1 views). The release 1.3 hand-off views in ``build/views`` differ from
+release 1.2's in the quadrant's files, the flat netlist and the top's Liberty, and nowhere else.
+
+Run time and memory, from GNU ``time`` around each run (the resident memory is that of the largest
+process):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Time
+     - Peak memory
+   * - quadrant ECO sign-off
+     - 4
+     - 951 s
+     - 7.2 GB
+   * - release 1.3 top sign-off
+     - 4
+     - 1,985 s
+     - 11.0 GB
+   * - views, release 1.3
+     - 4
+     - 265 s
+     - 1.06 GB
+   * - flat timing, four sessions
+     - 4
+     - 785 s
+     - 1.49 GB
+   * - scan flush of the top
+     - 1
+     - 595 s
+     - 6.4 GB
+
+Not run: ``make signoff`` as one command (its order was only traced with ``make -n``, which runs
+every step's sub-make in the same mode), ``signoff run --release`` on either configuration, the
+quadrant ECO stage itself, and the bench runs of release 1.3 beyond those of the two sign-offs. The
+sign-off record was written for neither configuration, since both fail.

@@ -332,3 +332,19 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 209,649 (cells)
+   * - quadrant ECO of release 1.3, its sign-off on the stage's folder copied into a build of the release 1.2 clean run's folders, at 6a697ee (hit_buffer_eco2)
+     - SIGNOFF FAIL (28 passed): setup at ss in func, 5 endpoints, from ``rst_n`` into ``oldest`` and from ``oldest[3]`` into ``hit_data[7]``; 52 cells added, 0 moved
+     - -0.622 (sign-off)
+     - -0.821 (sign-off)
+     - +0.053 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 361,982 (cells)
+   * - top, release 1.3: release 1.2's final top with the patched quadrant, at a58131e (hit_buffer_eco2)
+     - SIGNOFF FAIL (30 passed): levels, on the quadrant ECO's report, and the record; frozen 9 of 9 with no change; own checks pass but flat timing, -0.003 ns at ss inside the patched quadrant
+     - +0.572 (sign-off), -0.003 (flat)
+     - 0 (sign-off), -0.012 (flat)
+     - +0.051 (sign-off), +0.052 (flat)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 209,649 (cells)
