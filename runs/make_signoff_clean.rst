@@ -464,9 +464,12 @@ Each step's log in ``build/signoff/logs`` ends with its run time and the peak re
 its largest process (GNU ``time``), and ``build/signoff/logs/memory.txt`` lists every step with its
 result, in the order in which the steps ended. That figure is the largest single process of a step,
 not the sum of the processes that it runs at once (a top's sign-off runs a DRC process of about
-4 GB beside its own), and it is the figure recorded for each sign-off and for the quadrant ECO.
+4 GB beside its own), and it is the figure recorded for each sign-off and for the quadrant ECO. In
+the runs of the record of release 1.3's top, it was 11.0 GB for the top's sign-off and 7.2 GB for
+the quadrant ECO's.
 
-Estimated run time, from the stage times of the release 1.2 clean run above:
+Estimated run time, from the stage times of the release 1.2 clean run above and the release 1.3
+runs in the record of release 1.3's top:
 
 .. list-table::
    :header-rows: 1
@@ -476,28 +479,29 @@ Estimated run time, from the stage times of the release 1.2 clean run above:
      - From
    * - quadrant, synthesis to GDS and views
      - 94
-     - 01:37 to 03:11
+     - release 1.2 run, 01:37 to 03:11
    * - top build, synthesis to SPEF (the quadrant's chain beside it)
      - 107
-     - 03:11 to 04:58
+     - release 1.2 run, 03:11 to 04:58
    * - top sign-off, with release 1.1's checks (18 min) and the ECO stage (7 min) beside it
      - 27
-     - 04:57 to 05:24
-   * - release 1.2 sign-off, with its checks (32 min) beside it
+     - release 1.2 run, 04:57 to 05:24
+   * - release 1.2 sign-off, with its checks (32 min) and release 1.3's top beside it
      - 36
-     - its second run, 05:55 to 06:31
-   * - release 1.3 sign-off, with its checks beside it
-     - 36
-     - taken as release 1.2's, since it signs off the same top
+     - release 1.2 run, its second sign-off, 05:55 to 06:31
+   * - release 1.3 sign-off, with its checks (about 32 min one after another) beside it
+     - 33
+     - release 1.3 top, 1,985 s at four threads
    * - targets of the three releases
      - 2
-     - 05:56 to 05:57 for two releases
+     - release 1.2 run, 05:56 to 05:57 for two releases
    * - total
-     - 302, about 5 h
+     - 299, about 5 h
      -
 
-The quadrant's chain (its sign-off of 14 minutes, 03:11 to 03:25, then the quadrant ECO and its
-sign-off) adds to the total only if it takes longer than the top's build, 107 minutes, since
-release 1.2's sign-off waits for it. The quadrant ECO's stage times are not part of the clean-run
-record, so the estimate leaves them out. This order has not yet been run as one ``make signoff``
-from an empty build folder.
+The quadrant's chain adds to the total only if it takes longer than the top's build, 107 minutes,
+since release 1.2's sign-off waits for it. It holds the quadrant's sign-off (14 minutes in the
+release 1.2 run), the quadrant ECO stage with its fill, GDS and views, whose times are not part of
+these records, the quadrant ECO's sign-off (951 s at four threads) and its checks (about 4 minutes),
+so it fits unless the stage takes more than about an hour. This order has not yet been run as one
+``make signoff`` from an empty build folder.
