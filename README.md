@@ -100,8 +100,9 @@ and the ECO stage `flow/eco/eco.tcl`, which edits release 1.1's routed top after
 
 `make signoff` builds release 1.1's levels and checks as before, then the ECO (`make eco-final
 eco-spef`), its sign-off and every own script on its database, and last the targets of both tops.
-The hand-off views of release 1.2 are written from the ECO's database (`make views` names the
-database that it read), and release 1.1's into `build/checks/release_1_1/views`.
+Release 1.2's views are written from the ECO's database by `make views-release-1-2` into
+`build/checks/release_1_2/views`, and release 1.1's into `build/checks/release_1_1/views`. Since
+release 1.3, `make views` writes the hand-off views from the patched quadrant and release 1.3's top.
 
 Its build is one `make signoff RECORD=1` from a fresh worktree of the release commit c58b133 with an
 empty build folder (4 h 19 min, runs/make_signoff_clean.rst, section Release 1.2, clean run). It
@@ -223,14 +224,15 @@ clock-path limit (worst 0.635 ns), and the trunk routed on met3 and met4 (commit
 ## Hand-off views
 
 `make views` writes the views for chip integration into `build/views`, from the routed databases of
-the quadrant and of release 1.2's top (`build/hit_buffer_eco`) as they stand, and names the top's
-database that it read. `make views-release-1-1` writes the same views of release 1.1's top into
-`build/checks/release_1_1/views`. It never starts the flow, and it stops with the name of any
+release 1.3's patched quadrant (`build/quadrant_eco`) and top (`build/hit_buffer_eco2`) as they
+stand, and names the databases that it read. `make views-release-1-1` and `make views-release-1-2`
+write the same views of releases 1.1 and 1.2 (release 1.1's quadrant with release 1.1's top or
+release 1.2's ECO top) into `build/checks/release_1_1/views` and `build/checks/release_1_2/views`. It never starts the flow, and it stops with the name of any
 input that is missing. The run takes about four minutes and ends with `make views-check`, which
 judges every view and writes its verdicts to `build/views/checks.txt`. It can also be run alone on a
-copied folder (`make views-check VIEWS=folder`). `make eco-flat-timing` times the flat netlist with the
-SPEF of both levels from this folder, `make flat-timing` the same from release 1.1's folder, and
-`make signoff` writes both sets of views.
+copied folder (`make views-check VIEWS=folder`). `make eco2-flat-timing` times the flat netlist with the
+SPEF of both levels from this folder, and `make flat-timing` and `make eco-flat-timing` the same
+from release 1.1's and release 1.2's folders. `make signoff` writes all three sets of views.
 
 | View | Files | Written by | Checked by |
 |---|---|---|---|
@@ -265,9 +267,12 @@ floorplan and scan checks of both placed levels, and the four-state check.
 | `make quadrant-final`, `make quadrant-views`, `make quadrant-signoff` | the quadrant to GDS, its LEF, Liberty and SPEF, and its full sign-off |
 | `make top-cts`, `make top-tap-report`, `make top-tap-report-final` | the top's H-tree and its tap report, on placement estimates and on the extracted top |
 | `make top-final`, `make top-spef`, `make top-signoff` | the top's route, repair, fill, GDS and parasitics, and its full sign-off |
-| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels and every own check, then the release 1.2 ECO on the routed top with its sign-off and the same own checks, and last the targets of both tops; fails after all have run if any failed |
-| `make views` | the hand-off views into `build/views` from the ECO's top (`build/hit_buffer_eco`), each checked (section Hand-off views) |
-| `make views-release-1-1` | the same views from release 1.1's top into `build/checks/release_1_1/views`, which `make flat-timing` reads |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels and every own check, the release 1.2 ECO on the routed top, and the release 1.3 ECO on the routed quadrant with its top, each with its sign-off and own checks, the three sign-offs of a top one at a time, and last the targets of all three tops; fails after all have run if any failed (runs/make_signoff_clean.rst, section Release 1.3, order of make signoff) |
+| `make views` | the hand-off views into `build/views` from release 1.3's quadrant and top, each checked (section Hand-off views) |
+| `make views-release-1-1`, `make views-release-1-2` | the same views of release 1.1 and of release 1.2 into `build/checks/release_1_1/views` and `build/checks/release_1_2/views`, which `make flat-timing` and `make eco-flat-timing` read |
+| `make eco2-final`, `make eco2-signoff` | release 1.3's top: release 1.2's final top copied and held to it by digest, its GDS with the patched quadrant's, the patched quadrant's LEF for the top and the top's synthesis of the release 1.3 sources, and its full sign-off |
+| `make quadrant-eco-lef-check`, `make quadrant-eco-tree-report`, `make quadrant-eco-clock-transition`, `make quadrant-eco-scan-flush` | the patched quadrant's LEF against release 1.1's, its tree on extracted wires against 2.5 ns and 0.45 ns at ss, the clock-path limit inside it and its scan flush, with `-bad` targets of the first three seen to fail |
+| `make eco2-tap-report-final`, `make eco2-clock-transition`, `make eco2-flat-timing`, `make eco2-scan-flush`, `make eco2-xcheck`, `make eco2-targets` | release 1.1's own checks on release 1.3's top with the patched quadrant, outputs in `build/checks/eco2`, and `make eco2-clock-transition-bad`, `make eco2-flat-timing-bad` |
 | `make eco-tap-report-final`, `make eco-clock-transition`, `make eco-flat-timing`, `make eco-scan-flush`, `make eco-xcheck`, `make eco-targets` | release 1.1's own checks on the ECO's finished top, its hand-off views and its patched RTL, with outputs in `build/checks/eco`, and `make eco-clock-transition-bad`, `make eco-flat-timing-bad` for the same checks seen to fail |
 | `make pin-table` | the pin table of the integration notes, generated from the routed top |
 | `make floorplan-table` | the floorplan tables of the plan, generated from the routed top |
