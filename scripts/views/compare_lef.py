@@ -34,7 +34,7 @@ def read_lef(path):
             words = Statement(line)
             if macro is None:
                 if words[0] == "MACRO":
-                    macro = {"outline": [], "pins": {}, "obstructions": [], "end": False}
+                    macro = {"outline": [], "pins": {}, "obstructions": []}
                     macros[words[1]] = macro
                     name = words[1]
                 continue
@@ -58,7 +58,6 @@ def read_lef(path):
             elif words[0] == "OBS":
                 in_obs = True
             elif words == ("END", name):
-                macro["end"] = True
                 macro = None
             else:
                 macro["outline"].append(words)
@@ -68,9 +67,14 @@ def read_lef(path):
 
 
 def only_in(first, second):
-    """Statements of the first list that the second lacks, counted as a multiset."""
+    """Statements of the first list that the second lacks, each counted as often as it is given."""
     extra = collections.Counter(first) - collections.Counter(second)
-    return [words for words in first if extra[words] > 0 and not extra.subtract([words])]
+    missing = []
+    for words in first:
+        if extra[words] > 0:
+            extra[words] -= 1
+            missing.append(words)
+    return missing
 
 
 def show(statements, limit=3):
