@@ -348,3 +348,19 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 361,970 (cells)
+   * - top, release 1.3: release 1.2's final top with the first quadrant ECO (xor gates amid the arbiter), at a58131e (hit_buffer_eco2)
+     - SIGNOFF FAIL (30 passed): levels, on the quadrant ECO's report, and the record; frozen 9 of 9 with no change; own checks pass but flat timing, -0.003 ns at ss inside the patched quadrant
+     - +0.572 (sign-off), -0.003 (flat)
+     - 0 (sign-off), -0.012 (flat)
+     - +0.051 (sign-off), +0.052 (flat)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 209,649 (cells)
+   * - top, release 1.3: release 1.2's final top with the signed-off quadrant ECO of 8c8324e, at 0c1faf8 (hit_buffer_eco2)
+     - signed off (SIGNOFF PASS, 31 passed); frozen 9 of 9 with no change; every own check passes
+     - +0.572 (sign-off), +0.091 (flat)
+     - 0
+     - +0.051 (sign-off), +0.052 (flat)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 209,649 (cells)
