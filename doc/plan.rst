@@ -1418,6 +1418,12 @@ commit c58b133, in which the ECO's sign-off was run a second time after the firs
 want of memory, and ``signoff run --release`` passes at the quadrant, the top and the ECO. The clock
 figures above stand unchanged on the ECO's extracted top.
 
+Release 1.3 (doc/releases.rst, section Release 1.3) changes one rule of the quadrant's arbiter by a
+functional ECO on release 1.1's routed quadrant (section Release 1.3 below). The patch adds 52 logic
+cells and 4 antenna diodes and moves none, keeps the quadrant's LEF, and leaves release 1.2's top as
+it is. The patched quadrant and release 1.3's top give SIGNOFF PASS on a development build, and the
+clock figures above stand unchanged there. Its clean run from an empty folder has not been made.
+
 .. list-table:: Figures from runs
    :header-rows: 1
 
