@@ -501,7 +501,7 @@ runs in the record of release 1.3's top:
 
 The quadrant's chain adds to the total only if it takes longer than the top's build, 107 minutes,
 since release 1.2's sign-off waits for it. It holds the quadrant's sign-off (14 minutes in the
-release 1.2 run), the quadrant ECO stage with its fill, GDS and views, whose times are not part of
-these records, the quadrant ECO's sign-off (951 s at four threads) and its checks (about 4 minutes),
-so it fits unless the stage takes more than about an hour. This order has not yet been run as one
+release 1.2 run) and its checks, the quadrant ECO's synthesis (3 minutes), stage (663 s at six
+threads, runs/quadrant_eco.rst), fill, GDS and views (about 7 minutes), its sign-off (about 14
+minutes at six threads) and its checks (about 4 minutes), about an hour in all, so it fits. This order has not yet been run as one
 ``make signoff`` from an empty build folder.
