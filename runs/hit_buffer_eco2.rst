@@ -5,12 +5,12 @@ Release 1.3's top is release 1.2's finished top, unchanged, with the patched qua
 the patched quadrant's views at sign-off (``mk/release_1_3_top.mk``). This record covers its
 assembly, the sign-off of the quadrant ECO and of the top, and the project's own checks on both
 databases. The build folder was made from copies of the release 1.2 clean run's ``quadrant``,
-``hit_buffer``, ``hit_buffer_eco`` and ``eco`` folders, with the quadrant ECO's folder copied in
-after its views were written (``build/quadrant_eco``, 52 cells added by the stage). The release 1.1
-route repair output that the quadrant ECO started from has the digest of
+``hit_buffer``, ``hit_buffer_eco`` and ``eco`` folders, with the quadrant ECO's finished folder
+copied in as ``build/quadrant_eco`` (``final.odb`` sha256 ``f8f79f3714e2032a8731a000fb675d4e7cf50fadbbd3be7553861e4eb90866eb``, 52 cells added by
+the stage). The release 1.1 route repair output that the quadrant ECO started from has the digest of
 ``eco/release_1_3/start_database.sha256``. No flow stage of release 1.1, 1.2 or the quadrant ECO
-ran in this build. The quadrant ECO's sign-off ran at commit 6a697ee, and the top's sign-off and
-the checks at a58131e, which differs from it only in the top's frozen start.
+ran in this build. The runs below were made at commits e5ffab4 and f9ee564, which differ only in
+the pending list, and whose make rules and scripts are those of this record's commit.
 
 Assembly
 --------
@@ -48,42 +48,37 @@ configuration now reads the start from release 1.2's final DEF, written by its f
 database, and keeps every item. The frozen check then passes 9 of 9, with no cell added, removed,
 resized or moved and no net rerouted.
 
-The top's levels check needs the quadrant ECO's own sign-off, which had not been run. It was run in
-this build with four threads (``signoff run signoff/quadrant_eco.toml -j 4 --out
-build/signoff/quadrant_eco_full``) and fails on setup at ss in functional mode, on paths that the
-quadrant ECO stage added:
+The top's levels check reads the quadrant ECO's own sign-off, which was run in this build with
+three threads and recorded (``signoff run signoff/quadrant_eco.toml -j 3 --record --out
+build/signoff/quadrant_eco_full``):
 
 .. code-block:: text
 
-    FAIL  slack        29 of 30 items passed, 641 s
-          fail setup/func/ss_100C_1v60: -0.62248 ns (at least 0), rst_n to u_hit_arbiter.oldest[7]$_SDFF_PN0_/D; 5 of 15336 endpoints miss, by 0.8206 ns in all
-    ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for quadrant_eco: run once with --record, and commit it
-    SIGNOFF FAIL quadrant_eco (not signed off): 28 passed; failed: slack, record; not applicable: macros, rebuilt, levels, faults
+    figures: ... power_mw=23.327 ... setup_slack_ns=0.038098 hold_slack_ns=0.051562 ...
+    SIGNOFF PASS quadrant_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
 
-The five endpoints are ``oldest[7]`` (-0.622 ns), ``oldest[5]`` (-0.074), ``oldest_plus_one[1]``
-(-0.066) and ``oldest[2]`` (-0.043) from ``rst_n``, whose port budget is 6.0 ns, and
-``hit_data[7]`` from ``oldest[3]`` (-0.015). On the worst, the start cell ``_32898_`` (``nor3_1``)
-drives 23.6 fF with a 1.18 ns edge into the stage's ``xor2_1`` (``eco_oldest_next_7``), which takes
-1.00 ns. Every other check
-passes, equivalence, frozen (52 cells added, none moved) and LVS among them. The hold slack is
-+0.053 ns.
+A start before it had failed the lock check on a row of the project's own that had been added to
+``signoff/pending`` (``1 pending rows are not on the locked list``), since the pending list is
+locked. The row was taken out again.
 
-Release 1.3's top, ``make eco2-signoff`` with nothing else of this build running beside it:
+Release 1.3's top, ``make eco2-signoff THREADS=3 RECORD=1`` with nothing else of this build beside
+it but the end of its flat timing:
 
 .. code-block:: text
 
-    FAIL  levels       0 of 1 items passed, 0 s
-          fail quadrant: build/signoff/quadrant_eco_full/report.json says FAIL
-    ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for hit_buffer_eco2: run once with --record, and commit it
-    figures: ... power_mw=188.03 setup_slack_ns=0.57229 hold_slack_ns=0.050788 ...
-    SIGNOFF FAIL hit_buffer_eco2 (not signed off): 30 passed; failed: levels, record; not applicable: rebuilt, faults
+    PASS  frozen       9 of 9 items passed, 259 s
+    PASS  slack        42 of 42 items passed, 567 s
+    PASS  lvs          11 of 11 items passed, 1099 s
+            note: black boxes, not checked inside: quadrant (passed in build/signoff/quadrant_eco_full/report.json)
+    PASS  drc          3 of 3 items passed, 1884 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=188.02 period_ns=12.5 setup_slack_ns=0.57229 hold_slack_ns=0.050788 ...
+    SIGNOFF PASS hit_buffer_eco2: 31 passed; not applicable: rebuilt, faults, record
 
-Every other check passes, with release 1.2's figures: setup +0.572 ns and hold +0.051 ns with the
-patched quadrant's Liberty, 188.03 mW, DRC 3 of 3 and LVS 11 of 11 (the quadrant as a black box
-that passed in its own report), equivalence 6 of 6 and the goals 4 of 4. The run was not recorded,
-since it fails.
+Setup, hold and power are release 1.2's figures, timed with the patched quadrant's Liberty.
+Equivalence with the top synthesized from the release 1.3 sources passes 6 of 6, and the goals
+hold no cell added or moved. Both runs wrote their figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -94,7 +89,7 @@ Own checks
    * - Check (target)
      - Result
    * - partition tree on the patched quadrant's extracted wires (``quadrant-eco-tree-report``)
-     - pass: latest register 2.415 ns behind the pin at ss, late spread 0.390 ns (earliest 2.025 ns),
+     - pass: latest register 2.414 ns behind the pin at ss, late spread 0.389 ns (earliest 2.025 ns),
        against 2.5 and 0.45 ns; worst clock-pin edge 0.114 ns at tt; a report over both limits
        fails (``quadrant-eco-tree-report-bad``)
    * - clock-path transition inside the partition (``quadrant-eco-clock-transition``)
@@ -107,37 +102,77 @@ Own checks
      - written from ``build/quadrant_eco`` and ``build/hit_buffer_eco2``; 26 view checks pass
    * - tap report on the extracted top with the patched quadrant's insertion (``eco2-tap-report-final``)
      - pass: insertion 5.806, 3.161 and 2.064 ns at ss, tt and ff; taps 44, 24 and 17 ps apart;
-       skew 0.646, 0.346 and 0.225 ns; worst clock-pin edge 0.138 ns at tt over 1,949 pins
+       skew 0.646, 0.346 and 0.224 ns; worst clock-pin edge 0.138 ns at tt over 1,949 pins
    * - clock-path transition of the top (``eco2-clock-transition``)
      - pass: 4,446 pins in each mode at ss, tt and ff, none over 0.55 ns, worst 0.486 ns at ss
-   * - flat timing, both modes at both corners (``eco2-flat-timing``)
-     - FAIL in func at ss: setup -0.003 ns, 4 endpoints, TNS -0.012 ns, worst
-       ``u_quadrant_3/u_hit_arbiter.oldest[3]`` to ``hit_data[7]``; func at ff (hold +0.052 ns) and
-       shift at both corners pass; every neighbouring pair and quadrant-bank group passes, the least
-       hold margin +0.125 ns (control block into quadrant 0)
    * - scan flush of the top with the patched quadrant's chains (``eco2-scan-flush``)
      - pass: 23 chains, the top's 906, 891 and 132 flip-flops and each quadrant's five as above
+   * - flat timing, both modes at both corners (``eco2-flat-timing``)
+     - pass: func setup +0.091 ns at ss and hold +0.052 ns at ff, shift +6.704 and +0.052 ns; the 5
+       neighbouring pairs with a path and the 48 quadrant-bank legs pass in every run, the least hold
+       margin +0.125 ns at ff (control block into quadrant 0)
    * - targets from the quadrant ECO's and release 1.3's sign-off reports (``eco2-targets``)
      - pass: IR drop VDD 1.869% (partition 0.015%, top 1.854%) and VSS 1.460% (0.014% and 1.446%);
        hold buffers 0.56% of the quadrant, 0.54% of the assembled block; quadrant utilization
-       47.03% with taps; channels 39.56 um
+       47.02% with taps; channels 39.56 um
    * - the checks of the checks (``quadrant-eco-lef-check-bad``, ``quadrant-eco-tree-report-bad``,
        ``quadrant-eco-clock-transition-bad``, ``eco2-clock-transition-bad``, ``eco2-flat-timing-bad``)
-     - each fails its check as it must: the three LEF edits, both tree figures, 1,881 and 967 pins
-       over a 0.10 ns limit, the five ring hops on hold with the 48 bank legs passing
-
-The flat timing miss is the quadrant ECO's own path from ``oldest[3]`` into ``hit_data[7]``, which
-its sign-off also misses (-0.015 ns) with the partition's constraints. Flat, the partition's reset
-comes from the top's register over a one-cycle leg, so the paths from ``rst_n`` that fail the
-partition's sign-off against its 6.0 ns port budget meet timing there.
+     - each fails its check as it must, on the earlier quadrant ECO build below: the three LEF
+       edits, both tree figures, 1,881 and 967 pins over a 0.10 ns limit, the five ring hops on
+       hold with the 48 bank legs passing
 
 ``make views-release-1-2`` and ``make views-release-1-1`` on the same build wrote release 1.2's and
 release 1.1's views, byte for byte the same as those of the release 1.2 clean run (its hand-off
 views and its release 1.1 views). The release 1.3 hand-off views in ``build/views`` differ from
-release 1.2's in the quadrant's files, the flat netlist and the top's Liberty, and nowhere else.
+release 1.2's in the quadrant's GDS, Liberty and SPEF, the top's GDS and Liberty and the two flat
+netlists. Both LEF, the top's SPEF, every SDC and the port budgets are the same files.
 
-Run time and memory, from GNU ``time`` around each run (the resident memory is that of the largest
-process):
+Earlier quadrant ECO build
+--------------------------
+
+Every step above first ran on an earlier build of the quadrant ECO (``final.odb`` sha256
+``a7732afe8995ff21ea90bcfd90b0a1efdb5b814a92921c1bef2a1ff14b909ba7``), which the finished one replaced. On it, the quadrant ECO's sign-off failed
+setup at ss in functional mode on paths that the stage had added:
+
+.. code-block:: text
+
+    FAIL  slack        29 of 30 items passed, 641 s
+          fail setup/func/ss_100C_1v60: -0.62248 ns (at least 0), rst_n to u_hit_arbiter.oldest[7]$_SDFF_PN0_/D; 5 of 15336 endpoints miss, by 0.8206 ns in all
+
+On the worst path, the start cell ``_32898_`` (``nor3_1``) drove 23.6 fF with a 1.18 ns edge into
+the stage's ``xor2_1`` (``eco_oldest_next_7``). The top's sign-off then failed its levels check on
+that report, and flat timing failed in func at ss by 3 ps at 4 endpoints, worst
+``u_quadrant_3/u_hit_arbiter.oldest[3]`` into ``hit_data[7]``, a path that the quadrant's own
+sign-off also missed (-0.015 ns). Every other check passed on that build with the figures above. Its
+sign-offs ran with four threads and nothing else of this build beside them: the quadrant ECO's in
+951 s (7.2 GB in its largest process), the top's in 1,985 s (11.0 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier build
+     - Finished build
+   * - quadrant ECO sign-off, setup at ss
+     - -0.622 ns, 5 endpoints
+     - +0.038 ns
+   * - quadrant ECO sign-off, hold
+     - +0.053 ns
+     - +0.052 ns
+   * - flat timing, func setup at ss
+     - -0.003 ns, 4 endpoints
+     - +0.091 ns
+   * - partition tree at ss, latest and late spread
+     - 2.415 and 0.390 ns
+     - 2.414 and 0.389 ns
+   * - tap report at ff, main-domain skew
+     - 0.225 ns
+     - 0.224 ns
+
+Run time and memory
+-------------------
+
+From GNU ``time`` around each run. The resident memory is that of the largest process.
 
 .. list-table::
    :header-rows: 1
@@ -147,27 +182,27 @@ process):
      - Time
      - Peak memory
    * - quadrant ECO sign-off
-     - 4
-     - 951 s
+     - 3
+     - 1,349 s
      - 7.2 GB
    * - release 1.3 top sign-off
-     - 4
-     - 1,985 s
-     - 11.0 GB
+     - 3
+     - 2,221 s
+     - 11.9 GB
    * - views, release 1.3
-     - 4
-     - 265 s
-     - 1.06 GB
+     - 1
+     - 270 s
+     - 1.01 GB
    * - flat timing, four sessions
-     - 4
-     - 785 s
-     - 1.49 GB
+     - 1
+     - 865 s
+     - 1.46 GB
    * - scan flush of the top
      - 1
-     - 595 s
+     - 547 s
      - 6.4 GB
 
 Not run: ``make signoff`` as one command (its order was only traced with ``make -n``, which runs
 every step's sub-make in the same mode), ``signoff run --release`` on either configuration, the
 quadrant ECO stage itself, and the bench runs of release 1.3 beyond those of the two sign-offs. The
-sign-off record was written for neither configuration, since both fail.
+checks of the checks were not run again on the finished quadrant ECO build.

@@ -465,8 +465,8 @@ its largest process (GNU ``time``), and ``build/signoff/logs/memory.txt`` lists 
 result, in the order in which the steps ended. That figure is the largest single process of a step,
 not the sum of the processes that it runs at once (a top's sign-off runs a DRC process of about
 4 GB beside its own), and it is the figure recorded for each sign-off and for the quadrant ECO. In
-the runs of the record of release 1.3's top, it was 11.0 GB for the top's sign-off and 7.2 GB for
-the quadrant ECO's.
+the runs of the record of release 1.3's top, it was 11.0 and 11.9 GB for two runs of the top's
+sign-off and 7.2 GB for each of the quadrant ECO's.
 
 Estimated run time, from the stage times of the release 1.2 clean run above and the release 1.3
 runs in the record of release 1.3's top:
@@ -491,7 +491,7 @@ runs in the record of release 1.3's top:
      - release 1.2 run, its second sign-off, 05:55 to 06:31
    * - release 1.3 sign-off, with its checks (about 32 min one after another) beside it
      - 33
-     - release 1.3 top, 1,985 s at four threads
+     - release 1.3 top, 1,985 s at four threads with nothing beside it
    * - targets of the three releases
      - 2
      - release 1.2 run, 05:56 to 05:57 for two releases
@@ -502,6 +502,6 @@ runs in the record of release 1.3's top:
 The quadrant's chain adds to the total only if it takes longer than the top's build, 107 minutes,
 since release 1.2's sign-off waits for it. It holds the quadrant's sign-off (14 minutes in the
 release 1.2 run), the quadrant ECO stage with its fill, GDS and views, whose times are not part of
-these records, the quadrant ECO's sign-off (951 s at four threads) and its checks (about 4 minutes),
-so it fits unless the stage takes more than about an hour. This order has not yet been run as one
+these records, the quadrant ECO's sign-off (951 s at four threads, 1,349 s at three beside other
+work) and its checks (about 4 minutes), so it fits unless the stage takes more than about an hour. This order has not yet been run as one
 ``make signoff`` from an empty build folder.

@@ -332,18 +332,18 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 209,649 (cells)
-   * - quadrant ECO of release 1.3, its sign-off on the stage's folder copied into a build of the release 1.2 clean run's folders, at 6a697ee (hit_buffer_eco2)
-     - SIGNOFF FAIL (28 passed): setup at ss in func, 5 endpoints, from ``rst_n`` into ``oldest`` and from ``oldest[3]`` into ``hit_data[7]``; 52 cells added, 0 moved
-     - -0.622 (sign-off)
-     - -0.821 (sign-off)
-     - +0.053 (sign-off)
+   * - quadrant ECO of release 1.3, its finished folder copied into a build of the release 1.2 clean run's folders, sign-off at f9ee564 (hit_buffer_eco2)
+     - signed off (SIGNOFF PASS, 29 passed, recorded); 52 cells added, 0 moved; an earlier build of the stage failed setup at ss by 0.622 ns (5 endpoints)
+     - +0.038 (sign-off)
+     - 0
+     - +0.052 (sign-off)
      - 0
      - 0 routing, DRC and LVS clean
-     - 361,982 (cells)
-   * - top, release 1.3: release 1.2's final top with the patched quadrant, at a58131e (hit_buffer_eco2)
-     - SIGNOFF FAIL (30 passed): levels, on the quadrant ECO's report, and the record; frozen 9 of 9 with no change; own checks pass but flat timing, -0.003 ns at ss inside the patched quadrant
-     - +0.572 (sign-off), -0.003 (flat)
-     - 0 (sign-off), -0.012 (flat)
+     - 361,970 (cells)
+   * - top, release 1.3: release 1.2's final top with the patched quadrant, sign-off at f9ee564 (hit_buffer_eco2)
+     - signed off (SIGNOFF PASS, 31 passed, recorded); frozen 9 of 9 against release 1.2's final top with no change; every own check passes (insertion 5.806 ns, taps 44 ps apart, skew 0.646 ns at ss)
+     - +0.572 (sign-off), +0.091 (flat)
+     - 0
      - +0.051 (sign-off), +0.052 (flat)
      - 0
      - 0 routing, DRC and LVS clean
