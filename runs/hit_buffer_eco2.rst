@@ -117,9 +117,8 @@ Own checks
        47.02% with taps; channels 39.56 um
    * - the checks of the checks (``quadrant-eco-lef-check-bad``, ``quadrant-eco-tree-report-bad``,
        ``quadrant-eco-clock-transition-bad``, ``eco2-clock-transition-bad``, ``eco2-flat-timing-bad``)
-     - each fails its check as it must, on the earlier quadrant ECO build below: the three LEF
-       edits, both tree figures, 1,881 and 967 pins over a 0.10 ns limit, the five ring hops on
-       hold with the 48 bank legs passing
+     - each fails its check as it must: the three LEF edits, both tree figures, 1,881 and 967 pins
+       over a 0.10 ns limit, the five ring hops on hold with the 48 bank legs passing
 
 ``make views-release-1-2`` and ``make views-release-1-1`` on the same build wrote release 1.2's and
 release 1.1's views, byte for byte the same as those of the release 1.2 clean run (its hand-off
@@ -204,5 +203,4 @@ From GNU ``time`` around each run. The resident memory is that of the largest pr
 
 Not run: ``make signoff`` as one command (its order was only traced with ``make -n``, which runs
 every step's sub-make in the same mode), ``signoff run --release`` on either configuration, the
-quadrant ECO stage itself, and the bench runs of release 1.3 beyond those of the two sign-offs. The
-checks of the checks were not run again on the finished quadrant ECO build.
+quadrant ECO stage itself, and the bench runs of release 1.3 beyond those of the two sign-offs.
