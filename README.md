@@ -30,7 +30,7 @@ builds and tables are in doc/releases.rst.
 
 Open:
 
-- the clean `make signoff` of release 1.3 (about five and a half hours) and `--release` at the five
+- the clean `make signoff` of release 1.3 (estimated at about five hours) and `--release` at the five
   configurations;
 - at latencies below 317 an overload can take the matcher more than 511 crossings behind its
   decision age, where it stops deciding (doc/plan.rst, section Release 1.3). Releases 1.1 to 1.3
