@@ -1,12 +1,166 @@
 Releases
 ========
 
-The hit buffer has three releases. Release 1.0 passes sign-off at both levels but misses the
+The hit buffer has four releases. Release 1.0 passes sign-off at both levels but misses the
 clock targets at ss. Release 1.1 closes them with the trunk laid on met5 and met4 and the
 partition's clock tree rebuilt, and is signed off. Release 1.2 adds an event number to the header
 by a functional ECO on release 1.1's routed top, and is signed off on the build of its clean run
-with one sign-off run repeated. The figures of every run are in runs/, and the clean runs are
+with one sign-off run repeated. Release 1.3 fixes the arbiter's oldest crossing after an overload
+by a functional ECO on release 1.1's routed quadrant. It passes sign-off at both levels on a
+development build, and its clean run has not been made. The figures of every run are in runs/, and the clean runs are
 recorded in runs/make_signoff_clean.rst.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the quadrant's arbiter: with every FIFO empty and the matcher too
+far behind for the jump to the current crossing, the oldest crossing O still steps by one a cycle
+toward the matcher's limit (doc/interface.rst, section Oldest crossing). Releases 1.1 and 1.2 left
+O standing there, so that after an overload a hit 512 or more crossings after the last was stored
+under the crossing 512 before its own, and every later marker of that quadrant waited for its next
+hit. The change is made as a functional ECO on release 1.1's routed quadrant. Release 1.1's RTL,
+bench, model, constraints and flow and release 1.2's patches are unchanged, so ``make`` still
+rebuilds both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it is
+   * - RTL patch
+     - ``eco/release_1_3/hit_arbiter.patch``, applied after release 1.2's patches by ``make
+       eco2-source`` to a copy under ``build/eco2/src``
+   * - Model
+     - ``eco/release_1_3/oldest.m`` with a 3-bit stamp: release 1.1's rule fails on the age bound,
+       release 1.3's passes (``make model-release-1-3``, doc/models.rst)
+   * - Age bound
+     - derived in doc/plan.rst, section Release 1.3: 816 crossings found on the RTL, 830 taken as
+       the bound, every crossing compare of the quadrant exact to it at the latency of 500
+   * - Netlist patch
+     - 52 cells in front of ``oldest`` and ``oldest_plus_one``: each register's old next state with
+       the stepped bit flipped, one ``xor2`` at each data pin, and 4 antenna diodes; no flip-flop,
+       no start cell removed, no cone copied (runs/quadrant_eco.rst)
+   * - Physical
+     - detailed placement with every start cell locked, wires destroyed on the 86 nets whose pins
+       changed, one ``repair_design`` round on them (no cell added), detailed route, one antenna
+       round, fill, GDS and views at three corners; the abstract LEF is release 1.1's, byte for byte
+   * - Top
+     - release 1.2's final top database unchanged, with the patched quadrant's GDS merged into its
+       GDS and its views for timing (runs/hit_buffer_eco2.rst)
+   * - Sign-off
+     - ``signoff/quadrant_eco.toml``, with a ``[frozen]`` table against release 1.1's route repair
+       output (no exception), and ``signoff/hit_buffer_eco2.toml``, with every item kept against
+       release 1.2's final top; seven new bench runs in both extra benches, ``held_back`` among them
+
+Build
+~~~~~
+
+``make signoff`` builds release 1.1's levels, release 1.2's ECO, then release 1.3's quadrant ECO
+beside the top's build and release 1.3's top, and runs every sign-off and own script on each. The
+three sign-offs of a top run one at a time (runs/make_signoff_clean.rst, section Release 1.3, order
+of make signoff). The hand-off views of release 1.3 come from the patched quadrant and release
+1.3's top (``make views``).
+
+The figures below come from a development build made on a copy of the release 1.2 clean run's
+build folder: the quadrant ECO stage, fill, GDS, views and sign-off at commit 8c8324e, and the top,
+its sign-off and every own check at commit 0c1faf8, with the quadrant's sign-off run again and the
+top's after it on the final bench (b7f2261). The one ``make signoff`` from an empty build
+folder at a release commit, and ``signoff run --release`` at the five configurations, have not
+been run.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Commit, run
+     - State
+   * - Quadrant ECO sign-off
+     - SIGNOFF PASS with equiv and frozen
+     - SIGNOFF PASS (29 passed), setup +0.038 ns, hold +0.052 ns, 23.3 mW; equiv 7,370 registers;
+       frozen 6 of 6
+     - 8c8324e, ``make quadrant-eco-signoff RECORD=1``
+     - met
+   * - ECO size and placement
+     - at most 150 cells added, 0 moved
+     - 52 added, 0 moved, 0 removed, 0 resized, 127 nets rerouted
+     - 8c8324e, quadrant ECO sign-off (frozen)
+     - met
+   * - Release 1.3 top sign-off
+     - SIGNOFF PASS, no cell added or moved
+     - SIGNOFF PASS (31 passed), setup +0.572 ns, hold +0.051 ns, 188.0 mW; frozen 9 of 9, nothing
+       changed
+     - 0c1faf8, ``make eco2-signoff RECORD=1``
+     - met
+   * - Partition tree, clock-path transition, scan flush, four-state check
+     - 2.5 ns and 0.45 ns; 0.55 ns; pass
+     - 2.414 ns and 0.389 ns at ss; worst 0.517 ns in the partition and 0.486 ns in the top; chains
+       of 1,818, 1,817, 1,817, 1,817 and 101 in each quadrant; pass
+     - 0c1faf8, ``make quadrant-eco-tree-report quadrant-eco-clock-transition
+       quadrant-eco-scan-flush eco2-clock-transition eco2-scan-flush eco2-xcheck``
+     - met
+   * - Clock: insertion, taps, skew, edges
+     - 6.0 ns, 100 ps, 0.7 ns, 150 ps at tt
+     - 5.806 ns, 44 ps, 0.646 ns at ss; 138 ps over 1,949 pins at tt
+     - 0c1faf8, ``make eco2-tap-report-final``
+     - met
+   * - Flat timing, both modes and corners
+     - no negative slack
+     - setup +0.091 ns at ss, hold +0.052 ns at ff; every pair and leg passes, least hold +0.125 ns
+     - 0c1faf8, ``make eco2-flat-timing``
+     - met
+   * - Targets
+     - IR drop, utilization, channels, hold buffers
+     - VDD 1.869%, VSS 1.460%; 47.02%; 39.56 um; 0.54%
+     - 0c1faf8, ``make eco2-targets``
+     - met
+   * - Matcher age and oldest crossing at every edge
+     - C - D at most 830, C - O at most 511, O - D at most 511
+     - all 29 runs pass with the probe; ``greatest_age`` reaches 806
+     - 887a6b1, ``make eco2-sim``
+     - met
+   * - Function group of ``quadrant_eco`` and ``hit_buffer_eco2``
+     - 85% of 30 and 70% of 20 mutants, 90% coverage
+     - 28 of 30 and 19 of 20; 30 of 30 and 17 of 20; 100% of lines and branches in both
+     - 887a6b1, ``make eco2-function`` (doc/verification.rst, section Release 1.3)
+     - met
+   * - Hits after an overload (``held_back``, ``long_gaps``, ``quiet_quadrant``)
+     - every hit under its own crossing, every marker by the age bound
+     - pass on release 1.3; six of the runs fail on release 1.1's arbiter
+     - 887a6b1, ``make eco2-sim``
+     - met
+   * - Matcher at short latency (``short_latency``)
+     - every marker by the age bound at any latency
+     - fails at latency 16 on releases 1.1 to 1.3: the lag passes 511 and markers come late
+     - 887a6b1, listed miss outside the run lists
+     - open
+   * - Release 1.3 clean run from an empty build folder
+     - one ``make signoff``, status 0, then ``--release`` at five configurations
+     - not run
+     -
+     - open
+
+Open
+~~~~
+
+- The clean run of release 1.3 and its release runs.
+- At latencies below 317 the age bound passes the matcher's decision limit of latency + 513, and
+  the bench run ``short_latency`` shows the matcher stopping at latency 16. Releases 1.1 and 1.2
+  have the same fault. A fix needs a rule that keeps the matcher's lag within 511 crossings at every
+  latency, in the matcher's decision flags or the arbiter's hold, which release 1.3 does not
+  change (doc/plan.rst, section Release 1.3; doc/verification.rst, section Open defect at short
+  latency).
+- The age bound of 830 rests on a search over input patterns on the RTL, with 816 the greatest age
+  found, not on a proof.
+- The patch lies on the quadrant's worst setup path, from the reset port's budget of 6.0 ns
+  through the reset tree (+0.038 ns against release 1.1's +0.081 ns). Flat timing, where the reset
+  comes from the top's register, does not limit there.
+- The bench's probe of C, D and O runs only in ``make eco2-sim``, since sign-off's design check
+  refuses a bench that reaches inside the design; sign-off's runs keep the checks at the ports.
 
 Release 1.2
 -----------

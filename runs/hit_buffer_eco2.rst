@@ -75,7 +75,9 @@ RECORD=1`` gave:
     SIGNOFF PASS hit_buffer_eco2: 31 passed; not applicable: rebuilt, faults, record
 
 The setup and hold slack are release 1.2's, since the patched quadrant's Liberty changes no arc
-that limits the top. The record was written as the first rows of ``hit_buffer_eco2`` in
+that limits the top. With the final extra bench (commit b7f2261), after the quadrant's sign-off
+had run again on it, ``make eco2-signoff RECORD=1`` passed again with the same figures (31 passed,
+1,981 s, 11.3 GB), and ``make eco2-targets`` after it. The record was written as the first rows of ``hit_buffer_eco2`` in
 ``runs/signoff.csv``.
 
 Own checks

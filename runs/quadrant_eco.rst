@@ -164,8 +164,10 @@ rebuilt, levels, faults and record not applicable, the record written as the fir
 Equivalence proved all 7,370 registers' next states, clocks and resets and all 110 outputs against
 the patched synthesis. The worst setup path of the block is now the patch's, from the reset port's
 budget through the reset tree, the old next-state gate and the xor, 43 ps less than release 1.1's
-worst. That sign-off ran with the design's twelve bench runs only; the runs of release 1.3 are
-added as an extra bench (doc/verification.rst).
+worst. That sign-off ran with the design's twelve bench runs only. With the final extra bench of
+seventeen runs (commit b7f2261, doc/verification.rst, section Release 1.3) it passed again on the
+same build with the same figures (29 passed, 746 s at six threads, 7.2 GB), mutants 28 of 30 and 19
+of 20 and coverage 100% of lines and branches.
 
 Not run yet on this build: the stage in a second folder for a byte-for-byte repeat, and the whole
 release 1.3 ``make signoff`` from an empty folder.
