@@ -173,5 +173,6 @@ that of the largest process):
 In the first build the quadrant ECO's sign-off took 951 s at four threads with 7.2 GB, and the
 top's 1,985 s with 11.0 GB.
 
-Not run: ``make signoff`` as one command from an empty build folder, ``signoff run --release`` on
-either configuration, and a second run of the quadrant ECO stage for a byte-for-byte repeat.
+Not run: ``make signoff`` as one command from an empty build folder, and ``signoff run --release``
+on either configuration. A second run of the quadrant ECO stage gave its database byte for byte
+(runs/quadrant_eco.rst).

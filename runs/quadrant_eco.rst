@@ -169,5 +169,6 @@ seventeen runs (commit b7f2261, doc/verification.rst, section Release 1.3) it pa
 same build with the same figures (29 passed, 746 s at six threads, 7.2 GB), mutants 28 of 30 and 19
 of 20 and coverage 100% of lines and branches.
 
-Not run yet on this build: the stage in a second folder for a byte-for-byte repeat, and the whole
-release 1.3 ``make signoff`` from an empty folder.
+The stage ran a second time at the same commit in another folder of the same build (552 s at six
+threads, 3.5 GB). Its database came out the same, byte for byte (sha256 ``54927e08c882f032…``), with
+the same stage lines. Not run yet: the whole release 1.3 ``make signoff`` from an empty folder.
