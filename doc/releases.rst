@@ -64,9 +64,12 @@ of make signoff). The hand-off views of release 1.3 come from the patched quadra
 The figures below come from a development build made on a copy of the release 1.2 clean run's
 build folder: the quadrant ECO stage, fill, GDS, views and sign-off at commit 8c8324e, and the top,
 its sign-off and every own check at commit 0c1faf8, with the quadrant's sign-off run again and the
-top's after it on the final bench (b7f2261). The one ``make signoff`` from an empty build
-folder at a release commit, and ``signoff run --release`` at the five configurations, have not
-been run.
+top's after it on the final bench (b7f2261). On that build ``signoff run --release`` passes at
+``quadrant_eco`` (SIGNOFF PASS, 30 passed, ``build/signoff/quadrant_eco_release``, 743 s, 7.2 GB)
+and at ``hit_buffer_eco2`` (SIGNOFF PASS, 32 passed, ``build/signoff/hit_buffer_eco2_release``,
+1,732 s, 12.0 GB), at commit 2e123b9. The one ``make signoff`` from an empty build folder
+at a release commit, and ``signoff run --release`` at the five configurations on its build, have
+not been run.
 
 Targets
 ~~~~~~~

@@ -21,7 +21,8 @@ Release 1.3 fixes the arbiter's oldest crossing after an overload, as a function
 1.1's routed quadrant (52 cells added, none moved), in the top of release 1.2. On a build made
 from a copy of the release 1.2 clean build, the patched quadrant (`quadrant_eco`, commit 8c8324e)
 and the top (`hit_buffer_eco2`, commit 0c1faf8) each give SIGNOFF PASS, and every own script passes
-on their databases. Release 1.3 is not yet signed off as a release: its `make signoff` from an empty
+on their databases. `signoff run --release` passes at both on that build (30 and 32 passed).
+Release 1.3 is not yet signed off as a release: its `make signoff` from an empty
 build folder at a release commit and its `signoff run --release` runs have not been made.
 
 Releases 1.1 and 1.2 are signed off, each on one `make signoff` from an empty build folder at its
