@@ -28,26 +28,21 @@ top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
 
 check-early: top-early
 
-# CI: function of every release, the quadrant through placement with its own stage checks, early sign-off of
-# both levels, both placed levels held to their floorplan and scan targets, the four-state check
-test: check-function check-eco-function check-eco2-function quadrant-place check-early check-floorplan xcheck
+# CI: function of both levels, every bench run with the age probe and the power-up sweep, the quadrant
+# through placement with its own stage checks, early sign-off of both levels, both placed levels held to
+# their floorplan and scan targets, the four-state check
+test: check-function sim sim-power-up quadrant-place check-early check-floorplan xcheck
 
 # whole sign-off of the finished top, with the routed quadrant's views
 top-signoff:
 	$(SIGNOFF) run signoff/hit_buffer.toml -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/hit_buffer_full
 
-# Every level to GDS, then sign-off of both levels and the project's own checks, then the ECO of
-# release 1.2 on the routed top and the ECO of release 1.3 on the routed quadrant with its top, each
-# with its own sign-off and checks. The quadrant is finished in a make of its own, so that the top's
-# views are written from its routed database. The quadrant's sign-off and checks, then the quadrant
-# ECO with its sign-off and checks, run beside the top's build. The three sign-offs of a top run one
-# at a time, in the order of the releases, because three of them at once overran the machine's memory:
-# each waits for the one before, and each runs beside its own release's checks. Release 1.2's
-# sign-off also waits for the quadrant's chain, since its levels check reads the quadrant's report,
-# and release 1.3's reads the quadrant ECO's from the same chain. The targets read the sign-off
-# reports, so they run last. Every check runs before the target fails. Each step's log in
-# build/signoff/logs ends with its run time and the peak resident memory of its largest process,
-# and memory.txt collects those lines.
+# Every level to GDS, then sign-off of both levels and the project's own checks. The quadrant is
+# finished in a make of its own, so that the top's views are written from its routed database. Its
+# sign-off and checks run beside the top's build, and the top's sign-off beside the top's checks. The
+# targets read both sign-off reports, so they run last. Every check runs before the target fails.
+# Each step's log in build/signoff/logs ends with its run time and the peak resident memory of its
+# largest process, and memory.txt collects those lines.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff:
@@ -67,21 +62,11 @@ signoff:
 	done; }; \
 	rm -f $(SIGNOFF_LOGS)/failed; \
 	echo "step, result, run time, peak resident memory of its largest process" > $(SIGNOFF_LOGS)/memory.txt; \
-	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant \
-		quadrant-eco-final quadrant-eco-views quadrant-eco-signoff quadrant-eco-lef-check quadrant-eco-tree-report \
-		quadrant-eco-clock-transition quadrant-eco-scan-flush & quadrant=$$!; \
+	run quadrant-signoff scan-flush-quadrant xcheck clock-transition-quadrant quadrant-tree-check & quadrant=$$!; \
 	run top-final top-spef top-tap-report; \
 	run top-signoff & top=$$!; \
-	run top-tap-report-final views-release-1-1 flat-timing scan-flush-top clock-transition; \
-	run eco-final eco-spef; \
+	run top-tap-report-final views flat-timing scan-flush-top clock-transition; \
 	wait $$quadrant $$top; \
-	run eco-signoff & eco=$$!; \
-	run eco-tap-report-final views-release-1-2 eco-flat-timing eco-scan-flush eco-clock-transition eco-xcheck eco-sim eco-report \
-		eco2-final; \
-	wait $$eco; \
-	run eco2-signoff & eco2=$$!; \
-	run eco2-tap-report-final views eco2-flat-timing eco2-scan-flush eco2-clock-transition eco2-xcheck eco2-sim; \
-	wait $$eco2; \
-	run targets eco-targets eco2-targets; \
+	run targets; \
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "signoff: a level or check failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"

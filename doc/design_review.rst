@@ -309,7 +309,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
      - Progress is checked by bounded invariants on an age that cannot wrap: C within the bound of
        D and within one stamp range less one of O, and every marker within the bound. The plan's
        defect text names the wrap.
-     - ``make model-release-1-3``: release 1.1's rule fails on the age bound of D after 40 to 48
+     - ``make model-oldest``: release 1.1's rule fails on the age bound of D after 40 to 48
        edges, the new rule passes (3,111,634 states). Bench run ``long_gaps``, which has no hit for
        1,100 crossings in its last round, and ``quiet_quadrant`` (doc/models.rst, doc/verification.rst).
    * - R13-2
@@ -318,7 +318,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        One burst of 144 hits over 9 crossings peaks near age 565, bursts of 16 every 8 crossings
        near 625.
      - serious
-     - The plan (section Release 1.3, Matcher age bound) derives the age from the arbiter's cost
+     - The plan (section Matcher age bound) derives the age from the arbiter's cost
        per crossing, the FIFO depth, the jump and the hold, and checks it against every crossing
        compare of the quadrant. The jump adds what those figures left out: the greatest age found
        on the RTL is 816, the bound taken is 830, and the binding compare, the matcher's decision
@@ -343,7 +343,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
      - minor
      - The model scales the stamp to 3 bits and derives every constant from its range.
        doc/models.rst says what it leaves out.
-     - ``make model-release-1-3``, both rules within five minutes at two threads.
+     - ``make model-oldest``, both rules within five minutes at two threads.
    * - R13-5
      - A ``trig_bcid_reset`` while O rests 510 after D is always refused, since words are still
        stored, so a test never renumbers there. After the last word is read, a room flag registered

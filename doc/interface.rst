@@ -120,14 +120,14 @@ high. The first ring byte accepted is the one sampled at R1+3.
 
 A main reset alone clears every hit, name, event and bank loan, returns the crossing counter to 0
 and the latency to its default, and zeroes the counters. An event that is being sent when
-``rst_n`` falls is cut off: a word on the pins may still be transferred at the first and second
-edges after ``rst_n`` falls, ``out_valid`` is low from the third edge, and no word is transferred
-from then on. A ring
-frame that passes during a main reset completes. A read of a ``clk`` domain register then returns
+``rst_n`` falls is cut off. Let E0 be the first edge at which ``rst_n`` is sampled low. A word may
+still be transferred at E0 and E0+1, and ``out_valid`` is low from E0+2, and no word is transferred
+from then on. A ring frame that passes during a main reset completes. A read of a ``clk`` domain register then returns
 0, and a write to one is discarded.
 
 A ring reset alone clears the ring's own state: frames in flight are lost, and the ring-side
-copies of the registers return to their defaults. The ``clk`` domain copies of the configuration
+copies of the registers return to their defaults. ``ring_tx_valid`` is low from the third
+``ring_clk`` edge after ``ring_rst_n`` falls until the byte sampled at R1+3 leaves. The ``clk`` domain copies of the configuration
 keep their values, and the hit path, the trigger path and the event output go on undisturbed.
 
 When both resets are applied together, or overlap in any way, each domain behaves as above.
@@ -149,8 +149,9 @@ or a name is accepted. A pulse at the same edge as the first hit or accepted nam
 host must send no hit and no name at edge t+1 after a pulse that is acted on: a hit there would be
 stored under the old numbering, and a name there is refused. Every later pulse is ignored and counted in the register
 ``bcid_resets_ignored``. A pulse of several cycles counts as one pulse at each edge where it is
-high. Hits and names in flight would otherwise be renumbered against crossings already stored, so
-the crossing numbering can change only while nothing is stored.
+high. A pulse sampled at E1+2 or earlier is neither acted on nor counted. Hits and names in flight
+would otherwise be renumbered against crossings already stored, so the crossing numbering can
+change only while nothing is stored.
 
 Hits
 ----
@@ -207,7 +208,7 @@ each edge O takes the first value that applies:
    * - otherwise
      - O
 
-From release 1.3 the following hold at every edge:
+The following hold at every edge:
 
 * O is at most 511 crossings after D, and so is every stored hit. The 511th comes only from a
   jump to C at 510 followed at the next edge by a step, whose ``oldest_room`` was registered before
@@ -215,23 +216,14 @@ From release 1.3 the following hold at every edge:
 * C is at most 511 crossings after O, so that O, and every hit still to be written, stands for one
   crossing however long the quadrant has been quiet.
 * O is never after the crossing of a hit that is in a FIFO or on its way to one.
-* C is at most the matcher's greatest age after D (doc/plan.rst, section Release 1.3, Matcher
-  age bound), so that every name gets its end marker by that age.
+* C is at most the matcher's greatest age after D (doc/plan.rst, section Matcher age
+  bound), so that every name gets its end marker by that age.
 
 When the FIFOs run empty while the matcher is behind, O steps by one a cycle and comes to rest 509
 or 510 crossings after D, because each step reads a flag registered one edge earlier (510 where D
 stood still at the edge that registered it). The matcher then closes the empty crossings at one a cycle, twice as fast as the
 counter moves, and once C is within 509 of D again, O jumps to C. A hit that comes after any gap is
 stored under its own crossing.
-
-Releases 1.1 and 1.2 lack the step with every FIFO empty: in that row O stays where it is. When a
-quadrant's matcher has fallen more than 509 crossings behind, which takes more than two hits per
-crossing for a long stretch, and its FIFOs then run empty, O stands at the last crossing with hits
-and the matcher waits there. The next hit that comes 512 or more crossings after the last is stored
-under the crossing 512 before its own, so the named crossing misses it with no flag, and the
-events of later named crossings wait for that quadrant's next hit. With no hit at all, the wait
-ends when C - D wraps after 1,024 crossings, and the matcher then runs 1,024 crossings late
-(doc/verification.rst, section Open defect of release 1.1).
 
 Triggers
 --------
@@ -251,9 +243,9 @@ all of these hold:
 Any other name is refused and counted in ``names_refused``. A name sampled while the block is in
 reset, up to E1+2, is neither accepted nor counted. A repeated name, a name older than the
 last accepted one, a name older than the latency, and a name for a crossing before the counter was
-last zeroed are therefore all refused. When the queue is full and a trailer is transferred within
-two cycles before the name is sampled, the name may be accepted or refused: the order of the two is
-free.
+last zeroed are therefore all refused. When the queue is full and a trailer is transferred at the
+edge at which the name is sampled or at one of the two edges before it, the name may be accepted or
+refused.
 
 The latency is a register of the ring, 500 crossings by default, and can be set from 16 to 500.
 Each accepted name gives exactly one event, and events leave in the order of their names.
@@ -313,6 +305,11 @@ overflow or truncated flag of its quadrant. Late does not occur while the latenc
 latency is to be changed only while no hits or names are in flight: an event whose crossing is in
 flight during a change can be flagged late or overflowed, but still has its header and trailer.
 
+The trailer of a name is transferred at most 50 cycles after the edge at which the top samples the
+last of the name's four end markers on ``match_*`` (section Matcher), while ``out_ready`` is high,
+and one cycle later for each cycle in which ``out_ready`` is low. The bound follows from the top's
+receive FIFOs, which hold at most 8 words of each quadrant.
+
 The output follows the valid/ready rule: a word is transferred at an edge where ``out_valid`` and
 ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` is low, ``out_valid`` and
 ``out_data`` stay unchanged. ``out_valid`` does not depend on ``out_ready`` in the same cycle.
@@ -354,18 +351,24 @@ any other header with the hop count decreased by one. A write takes the data byt
 replaces the data byte with the register's value. A frame with hop count 5 or 6 executes nowhere.
 Unused register numbers read 0, and writes to them or to read-only registers are ignored. While
 ``ring_tx_valid`` is low, ``ring_tx_data`` carries the byte that was on ``ring_rx_data`` 13 cycles
-earlier with its valid bit low. A dropped header leaves with its hop count rewritten by each node
-and its valid bit low.
+earlier with its valid bit low. A dropped header leaves with its valid bit low and its hop count
+rewritten once, by the top's node.
 
 The configuration in the ``clk`` domain is loaded from the ring by request and acknowledge, all
 fields of a node in one cycle. A write takes effect in the ``clk`` domain within 3 us of its data
 byte passing the node. A read returns a value that the ``clk`` domain held within the last 3 us.
-After a ring reset, every frame accepted at R1+3 or later reads the ``clk`` domain's values.
+Apart from the time around a main reset, a read never returns an older value than the read of the
+same register before it. After a ring reset, every frame accepted at R1+3 or later reads the ``clk``
+domain's values.
 
-Around a main reset the order of the two domains is free for a short time: a read up to three
-``ring_clk`` cycles after ``rst_n`` falls, or within one handshake (600 ns) after the main reset
-ends, can return either 0 or the value before the reset, and a write from two ``ring_clk`` cycles
-before a main reset until one handshake (600 ns) after it ends can be discarded or land after it.
+Around a main reset the order of the two domains is free for a short time. Times are counted from
+the data byte passing the node, in cycles of ``ring_clk``. A read that passes up to 4 cycles after
+``rst_n`` falls can return the value before the reset, and one that passes up to 9 cycles after the
+main reset ends can return 0. A write whose data byte passes before ``rst_n`` falls never takes
+effect after the reset. A frame of a write that passes after ``rst_n`` falls and up to 5 cycles after
+the main reset ends can be discarded, and one that passes later lands. Each frame of a latency
+write is discarded or lands on its own, so a latency written in that time must be written again
+after the reset.
 
 .. list-table:: Registers of the top's node (hop 0)
    :header-rows: 1
@@ -379,13 +382,15 @@ before a main reset until one handshake (600 ns) after it ends can be discarded 
      - ``latency_low``
      - read, write
      - 0xf4
-     - latency bits [7:0]; a write is staged until register 1 is written
+     - latency bits [7:0]; a write is staged until register 1 is written. A main reset leaves the
+       staged byte as it is.
    * - 1
      - ``latency_high``
      - read, write
      - 0x01
      - latency bit 8 in bit 0, bits 7:1 read 0 and are ignored on a write; a write loads both
-       halves, unless the value is outside 16 to 500, in which case both halves are ignored
+       halves, unless the value is outside 16 to 500, in which case both halves are ignored, and
+       the low byte stays staged
    * - 2
      - ``names_refused``
      - read

@@ -429,21 +429,19 @@ Case:
 Oldest crossing model
 ---------------------
 
-Release 1.3 changes the arbiter's rule for the oldest crossing O (interface specification,
-section Hits, Oldest crossing). Its model, ``eco/release_1_3/oldest.m``, is one quadrant's path
+The arbiter keeps the oldest crossing O by the rule of the interface specification, section Hits,
+Oldest crossing. Its model, ``model/oldest.m``, is one quadrant's path
 from the column port registers through the region FIFOs, the arbiter and the ring to the matcher,
 one rule per rising edge of ``clk``, with O as the RTL keeps it. It is a file of its own rather
 than a patch of ``model/pipeline.m``, because that model has no O: its matcher decides a crossing
-once no hit of it is left anywhere, so a patch would replace most of it. ``model/`` stays as release
-1.1 has it.
+once no hit of it is left anywhere, so a patch would replace most of it.
 
-``make model-release-1-3`` (fragment ``mk/model_release_1_3.mk``) writes the two rules into
-``build/model_release_1_3`` with sed, ``oldest_1_3.m`` with ``STEP_WHEN_EMPTY`` true and
-``oldest_1_1.m`` with it false, and runs each on two threads with deadlock detection off and a
-limit of five minutes. The release 1.3 run must end with ``No error found`` and every cover hit.
-The release 1.1 run must stop on the invariant ``crossing within the age bound of D`` and on
-nothing else, and a pass, another error, a crash or a time-out fails the target. ``make model``
-runs it after release 1.1's two models.
+``make model-oldest``, which ``make model`` runs, writes the two rules into ``build/model`` with
+sed, ``oldest_step.m`` with ``STEP_WHEN_EMPTY`` true and ``oldest_no_step.m`` with it false, and
+runs each on two threads with deadlock detection off and a limit of five minutes. The run with the
+step must end with ``No error found`` and every cover hit. The run without it must stop on the
+invariant ``crossing within the age bound of D`` and on nothing else, and a pass, another error, a
+crash or a time-out fails the target.
 
 Contents
 ~~~~~~~~
@@ -497,7 +495,7 @@ The constants are written from ``STAMP_BITS``, and ``STEP_WHEN_EMPTY`` chooses t
      - 502, seven below the jump room
    * - age bound
      - 7, two past the jump room
-     - 830 (plan, section Release 1.3)
+     - 830 (plan, section Matcher age bound)
    * - column groups, FIFO depth
      - 2, 2
      - 8, 16
@@ -543,23 +541,23 @@ Runs
      - Rules fired
      - Time
      - Result
-   * - release 1.3, step with every FIFO empty
+   * - step with every FIFO empty (the design's rule)
      - 3,111,634
      - 30,578,517
      - 122 s
      - no error, all three covers hit
-   * - releases 1.1 and 1.2, O stands with every FIFO empty
+   * - O stands with every FIFO empty (releases 1.1 and 1.2)
      - 2,087,194
      - 20,172,942
      - 76 s
      - ``crossing within the age bound of D`` fails after 48 edges
 
-The figures come from one ``make model-release-1-3`` on a shared machine. The two threads search
-in an order that changes from run to run, so the release 1.1 run stops at a different point each
+The figures come from one run of the two rules on a shared machine. The two threads search in an
+order that changes from run to run, so the run without the step stops at a different point each
 time: in four runs it explored 2.1 to 3.0 million states, and its counterexample took 40 to 48
-edges, each showing the same case. The release 1.3 run gives the same states every time. With
-``MODEL_R13_INVARIANT`` set to another invariant's name, the target fails with ``model oldest_1_1
-did not fail on "crossing within one stamp range of oldest"``.
+edges, each showing the same case. The run with the step gives the same states every time. With
+the expected invariant set to another invariant's name, the target fails with ``model
+oldest_no_step did not fail on "crossing within one stamp range of oldest"``.
 
 Counterexample of the old rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +595,7 @@ the cycle before, so O can jump to C = D + 510 in the cycle after C steps. ``old
 registered in the same way from O - D before the jump (at most 508), then lets O step once more,
 to D + 511. The flags read the new distance from then on, so O goes no further. The invariant is
 therefore checked against 511 for O and for every stored hit. In the model no hit is stored 511
-crossings after D, and none was in the RTL runs of the plan's section Release 1.3. One stored there
+crossings after D, and none was in the RTL runs of the plan's section Matcher age bound. One stored there
 would still have a stamp that differs from every other stamp between D and D + 511, so the
 matcher's compares would not be affected. Simulation of the patched RTL shows O - D of 511, with
 C = O and every FIFO empty. The interface specification's figure of 510 holds except in this case.
@@ -619,5 +617,186 @@ bank lending, the second bank and the run list (the ring is one block of six wor
 flags, the match queue, the trigger path (a name enters at the latency directly) and latency
 changes. The model has two groups and at most four hits per crossing, and one name outstanding.
 The decision age lies one crossing below the jump room instead of seven, and its lag limit of one
-stamp range is never reached, so the short-latency case of the plan (section Release 1.3) is not in
+stamp range is never reached, so the short-latency case of the plan (section Matcher age bound) is not in
 the model.
+
+Ring node reset model
+---------------------
+
+The ring node loads the ``clk`` copy of the latency from its ring side by a four-phase request and
+acknowledge, and tells the ring side about a main reset with ``main_reset`` through a two-flop
+synchroniser (interface specification, section Register ring). Since the mend of the node,
+``main_reset`` clears only when the ring side's copy ``main_reset_seen`` has come back to the
+``clk`` side through a second synchroniser (``main_reset_returned``) and one more register
+(``main_reset_confirmed``), and ``request_seen`` is low.
+``model/ring_reset.m`` checks that, from any state of the node at power-up, a main reset leaves the
+``clk`` side with the default latency, whatever the two clocks do and however the two resets fall
+and rise. Unlike the models above it has two clocks. One rule is a rising edge of ``clk``, one a
+rising edge of ``ring_clk``, and five move the reset pins.
+
+``make model`` runs it with the other models. ``make model-ring-reset-premend``, which ``make
+model`` also runs, writes ``build/model/ring_reset_premend.m`` with ``PREMEND`` set, the rule before
+the mend, and passes only when that model stops on the latency invariant and on nothing else. A
+pass, another error, a crash or a time-out fails the target.
+
+Contents
+~~~~~~~~
+
+One node, with every register on the way from the reset pins to the handshake:
+
+.. list-table:: Registers in the ring node reset model
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+   * - ``clk``
+     - ``reset_sync`` (two stages), the block reset register, ``acknowledge``, ``main_reset``,
+       ``latency``, the request synchroniser (``request_seen``), the return synchroniser
+       (``main_reset_returned``) and ``main_reset_confirmed``
+   * - ``ring_clk``
+     - ``reset_sync`` (two stages), the block reset register, the frame executing at power-up,
+       ``load_pending``, ``pending_latency``, ``request``, ``request_load``, ``request_latency``,
+       the acknowledge synchroniser (``acknowledge_seen``) and the main reset synchroniser
+       (``main_reset_seen``)
+
+An edge computes its own domain's registers from their values before it, as the RTL does, and
+reads the other domain's registers as they stand. The ``clk`` side reads ``request_load`` and
+``request_latency`` in this way. A pin falls or rises between edges. Its fall clears ``reset_sync``
+at once, and the release passes both stages and the block reset register, so the node is in reset
+up to and including E1+2 (interface specification, section Resets). Each pin is held low for at
+least four edges of its own clock, and the number of resets is not bounded.
+
+The clocks have no frequency relation, so the checker tries every order of their edges. A
+synchroniser stage takes its input at its own clock's edge, and an input that changes at the same
+instant is captured as the old value in one order and as the new value in the other. This stands
+for a metastable stage that settles either way.
+
+Every register starts at any value, which gives 11,059,200 start states. A pin that starts low is
+held for the full minimum from the start.
+
+Abstractions
+~~~~~~~~~~~~
+
+.. list-table:: Sizes in the ring node reset model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - latency
+     - the default and one other value
+     - 9 bits, 16 to 500, default 500
+   * - ring input
+     - idle
+     - frames of two bytes
+   * - clocks
+     - edges in any order
+     - 80 MHz and about 10 MHz
+   * - reset low time
+     - 4 edges of its own clock or more
+     - 4 cycles or more
+   * - resets
+     - any number, in any order
+     - any number, in any order
+
+On its way from a frame to ``latency`` the latency value is only copied, and the range check is
+made where the frame is decoded. With the ring input idle, a latency other than the default can
+only come from the state at power-up. Two values therefore stand for all of them.
+
+With ``ring_in_valid`` low no header is decoded, so ``execute`` is low from the first ``ring_clk``
+edge on. The frame executing at power-up is kept as one bit, set when it is a write of
+``latency_high`` with a value in range, and that value. A write of ``latency_low`` changes only
+``staged_low``, which only a later frame would read, so it is left out with ``in_data``,
+``execute_write`` and ``execute_register``. The ring's input registers serve only the decoding,
+which the idle input rules out, and its output register, ``snapshot``, ``copy`` and ``copy_valid``
+feed only reads. They are left out.
+
+``latency`` is kept only from the node's first reset edge, because no register of the model reads
+it and it is checked only after a main reset. A latency value whose valid bit is low and the low
+time of a pin that is high are undefined.
+
+Checks
+~~~~~~
+
+* ``latency holds the default after a main reset``: once ``rst_n`` has been held low for at least
+  four ``clk`` edges and released, ``latency`` is the default in every later state. No write
+  arrives, so nothing may change it.
+* ``no load left for the clk side once main_reset has cleared``: after such a reset, while
+  ``main_reset`` is low, a pending load or a power-up frame is left on the ring side only while
+  ``main_reset_seen`` is high, so that the next ``ring_clk`` edge drops it. No request with
+  ``request_load`` high is at the ring side or in the request synchroniser. This is the step on
+  which the latency check rests. It is checked on the mended rule only, so that the pre-mend run
+  stops on the latency itself.
+* Covers: ``main_reset`` cleared after a main reset alone, after both resets falling together, and
+  after overlapping resets with ``rst_n`` first and with ``ring_rst_n`` first. A pending load from
+  power-up still held after the main reset is released, ``main_reset`` cleared while the ring side
+  still holds such a load, and a request taken after the main reset.
+
+The mend holds for this reason. ``main_reset_confirmed`` at a ``clk`` edge shows
+``main_reset_seen`` as it stood three edges before, and ``request_seen`` shows ``request`` as it stood
+two edges before, so a request that rose at the ``ring_clk`` edge that raised ``main_reset_seen`` is
+seen first, even when its synchroniser settles one edge later than the return synchroniser. ``main_reset_seen`` changes only at ``ring_clk`` edges, so the next ``ring_clk`` edge after
+that instant acts on it: it drops ``load_pending`` and the request, and starts none. A request can
+rise again only after that edge, and then with ``request_load`` low. This also holds when the value
+that came back is a power-up value of the ring side's synchroniser, so ``main_reset_confirmed`` needs
+no qualification by the reset. While ``ring_clk`` is stopped, ``main_reset`` stays high and the
+node takes no request.
+
+Runs
+~~~~
+
+.. list-table:: Ring node reset model, two threads
+   :header-rows: 1
+
+   * - Rule
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - mended, ``main_reset`` clears on ``main_reset_confirmed`` and ``request_seen`` low
+     - 13,651,866
+     - 53,856,340
+     - 97 s
+     - no error, all seven covers hit
+   * - before the mend, ``main_reset`` clears on ``request_seen`` low
+     - 1,977,713 to 2,059,172
+     - 7,441,110 to 7,741,083
+     - 16 to 34 s
+     - ``latency holds the default after a main reset`` fails after 9 ``clk`` edges and one
+       ``ring_clk`` edge
+
+The figures come from ``make`` on a shared machine. The mended run gives the same states every
+time. The pre-mend run stopped at a different point in each of four runs, each time with a trace
+of the same length.
+
+Counterexample of the rule before the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The node powers up with ``load_pending`` high and a latency other than the default in
+``pending_latency``, ``request`` low, and both stages of the ``main_reset_seen`` synchroniser low.
+In the design's terms:
+
+#. Hold ``rst_n`` low for four ``clk`` edges and release it. The node is in reset up to and
+   including E1+2, and ``main_reset`` is high.
+#. Let one ``ring_clk`` edge fall between E1+1 and E1+2. ``main_reset_seen`` is still low there,
+   so the ring side starts a request with ``request_load`` high and the pending latency.
+#. At E1+3 the request is still in its synchroniser, so ``request_seen`` is low and the old rule
+   clears ``main_reset``.
+#. At E1+4 the ``clk`` side takes the request and loads the latency that nobody wrote.
+
+In the trace ``ring_rst_n`` is low as well, but it has not yet reached the node at that
+``ring_clk`` edge, so the same steps fail with a main reset alone. With the mend ``main_reset``
+stays high at E1+3, because ``main_reset_confirmed`` is low. The ring side sees ``main_reset_seen``
+high at its third edge and drops the request, and the request after that carries no load.
+
+Left out
+~~~~~~~~
+
+Latency writes over the ring are not modelled, so the outcome of a write near a main reset, which
+the interface specification leaves free, is not checked here. That a write still loads after the
+reset is shown only by the cover of a request taken. A ring that has never been reset can carry
+random bytes in the registers before the node, which reach it as a frame at a later ``ring_clk``
+edge. Only a frame that is executing in the node at power-up is in the model. Reads and the
+ring-side copy are left out, as are the other four nodes, which share nothing with this one while
+the ring is idle. The model does not show that ``main_reset`` clears, because the checker may stop
+``ring_clk`` for good. The covers show that it clears and that a request is then taken.

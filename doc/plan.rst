@@ -53,7 +53,7 @@ instantiate kit cells or SRAMs.
    * - Unit
      - Function
    * - ``region_fifo`` (8)
-     - ``REGION_DEPTH`` (32) entries of 29 bits in clock-gated flip-flops, one per column group. A hit
+     - ``REGION_DEPTH`` (16) entries of 29 bits in clock-gated flip-flops, one per column group. A hit
        that finds its FIFO full is dropped and its crossing flagged.
    * - ``hit_arbiter``
      - Pops the head with the oldest crossing, one per cycle whenever a FIFO holds a hit, and
@@ -1450,13 +1450,13 @@ clock figures above stand unchanged there. Its clean run from an empty folder ha
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)
 
-Release 1.3
------------
+Oldest crossing and matcher age
+-------------------------------
 
-Release 1.3 changes how the arbiter moves the oldest crossing O when every FIFO is empty and the
-matcher is behind (interface specification, section Hits, Oldest crossing). It is a functional ECO
-on release 1.1's routed quadrant. This section derives the greatest age that the matcher can reach,
-on which that rule and the timing of the end markers rest.
+The arbiter moves the oldest crossing O by the rule of the interface specification, section Hits,
+Oldest crossing, also when every FIFO is empty and the matcher is behind. This section derives the
+greatest age that the matcher can reach, on which that rule, the crossing compares and the timing
+of the end markers rest.
 
 Matcher age bound
 ~~~~~~~~~~~~~~~~~
@@ -1492,7 +1492,7 @@ Three limits set the greatest age:
   about 630. They add about 85 crossings.
 
 These limits are not summed in closed form, so the greatest age is found by search. The ages below
-come from simulation of release 1.3's patched sources, quadrant 0 at latency 500 from an idle start,
+come from simulation of the RTL, quadrant 0 at latency 500 from an idle start,
 where 16 hits in a crossing means every group in both cycles. A local search of 1,500 steps that
 moved, added and removed bursts of the pattern of 4 crossings in 33, each step judged by a
 simulation, raised the greatest age from 806 to 816, and 2,500 more steps from that pattern found
@@ -1528,7 +1528,8 @@ the bench. Estimates from a single burst or from the sustained 16 in 8 give abou
 leave out the jump, which repays the arbiter's lag at one cycle per crossing and makes up the rest.
 
 Every compare of crossing numbers in the quadrant is listed below with the largest C - D at which it
-is still exact at the latency of 500. Distances are taken in the 10-bit count.
+is still exact. None of these limits depends on the latency. Distances are taken in the 10-bit
+count.
 
 .. list-table:: Crossing compares in the quadrant
    :header-rows: 1
@@ -1553,11 +1554,11 @@ is still exact at the latency of 500. Distances are taken in the 10-bit count.
      - C - D below 1,024
      - 1,023
      - 193
-   * - decision flags: C - latency - 2 - D, bit 9 read as sign
+   * - decision flags: C - D unsigned, against latency + 2 and latency + 4
      - ``matcher``
-     - the lag C - D - latency - 2 at most 511
-     - latency + 513, so 1,013
-     - 183
+     - C - D below 1,024
+     - 1,023
+     - 193
    * - clear flags: O - D, bit 9 read as sign
      - ``matcher``
      - O - D at most 511
@@ -1589,41 +1590,23 @@ is still exact at the latency of 500. Distances are taken in the 10-bit count.
      - 1,023
      - 193
 
-The decision flags bind. The names are compared in 10 bits, so the lag of 255 crossings once given
-for them (doc/design_review.rst, DR-19) does not limit the age. O can stand 511 crossings after D,
-when a jump at C - D of 510 is followed by a step on the ``oldest_room`` registered before the jump
+The names are compared in 10 bits, so the lag of 255 crossings once given for them
+(doc/design_review.rst, DR-19) does not limit the age. O can stand 511 crossings after D, when a
+jump at C - D of 510 is followed by a step on the ``oldest_room`` registered before the jump
 (interface specification, section Oldest crossing; doc/models.rst, section Oldest crossing model).
 A hit stored there still has a stamp that differs from every other stamp in the ring, so no compare
 is affected.
 
-No drop at the column ports is needed at the latency of 500, since every compare holds there with at
-least 183 crossings of margin. The decision flags limit the age to latency + 513, however, and the
-greatest age does not fall with the latency, because the hold is set by the stamp range. Below a
-latency of 317 the bound of 830 is past that limit. In simulation the pattern of 4 crossings in 33
-takes the lag past 511 at latencies of 16, 250 and 280, the matcher stops deciding, and C - D wraps
-at 1,024, so hits are sent under wrong crossings. At 300 the lag reaches 497. Release 1.1's arbiter
-gives the same at 16 and 280, so the case is not new with release 1.3. It is open: the quadrant
-needs a rule that keeps the matcher's lag within 511 crossings at every latency, and release 1.3
-does not have one.
+Every compare holds with at least 193 crossings of margin at every latency, so no drop at the
+column ports is needed. The greatest age does not fall with the latency, because the hold is set by
+the stamp range. With the pattern of 4 crossings in 33 for 1,800 crossings, C - D reaches 763, 801
+and 804 at latencies of 16, 250 and 280 (bench run ``short_latency``), within the bound of 830. The
+searched pattern, found at the latency of 500, reaches 332, 566 and 596 there. No search was run
+at the shorter latencies.
 
 End markers follow from the bound. The matcher sends a name's end marker in the cycle in which D
 passes its crossing, so every marker leaves the matcher at most 830 crossings after its crossing at
-the latency of 500, and its event is held in the event builder by at most the slowest quadrant.
-
-Partition ECO
-~~~~~~~~~~~~~
-
-The fix is a patch of ``hit_arbiter`` (``eco/release_1_3/hit_arbiter.patch``). In the one case that
-it changes, every FIFO empty and no jump room, release 1.1's logic holds ``oldest`` and
-``oldest_plus_one``. The ECO stage therefore keeps each of the 19 registers' old next state and flips
-the bit that the step changes, one ``xor2`` at each data pin, fed by the carries of ``oldest`` and a
-step condition built from five nets of the start. It adds 52 logic cells and 4 antenna diodes, no
-flip-flop, and moves no start cell, so the scan chains, the clock tree and the abstract LEF stay as
-they are (runs/quadrant_eco.rst). The patched quadrant serves all four instances. Release 1.2's
-routed top is used unchanged, with the patched quadrant's GDS merged into its GDS and its views for
-timing, and the flat netlist and SPEF come from both levels' final databases.
-
-The patch lies on the quadrant's slowest path. The reset port has the budget of 6.0 ns (section
-Port budgets) and reaches every register through the reset tree, and the xor comes after the old
-next state, so the block's worst setup falls from +0.081 to +0.038 ns at ss in sign-off.
+every latency, and its event is held in the event builder by at most the slowest quadrant. The
+trailer follows the last end marker at the top's match port within the time given in the interface
+specification, section Events.
 

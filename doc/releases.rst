@@ -34,7 +34,7 @@ rebuilds both releases.
      - ``eco/release_1_3/oldest.m`` with a 3-bit stamp: release 1.1's rule fails on the age bound,
        release 1.3's passes (``make model-release-1-3``, doc/models.rst)
    * - Age bound
-     - derived in doc/plan.rst, section Release 1.3: 816 crossings found on the RTL, 830 taken as
+     - derived in doc/plan.rst, section Matcher age bound: 816 crossings found on the RTL, 830 taken as
        the bound, every crossing compare of the quadrant exact to it at the latency of 500
    * - Netlist patch
      - 52 cells in front of ``oldest`` and ``oldest_plus_one``: each register's old next state with
@@ -155,7 +155,7 @@ Open
   the bench run ``short_latency`` shows the matcher stopping at latency 16. Releases 1.1 and 1.2
   have the same fault. A fix needs a rule that keeps the matcher's lag within 511 crossings at every
   latency, in the matcher's decision flags or the arbiter's hold, which release 1.3 does not
-  change (doc/plan.rst, section Release 1.3; doc/verification.rst, section Open defect at short
+  change (doc/plan.rst, section Matcher age bound; doc/verification.rst, section Open defect at short
   latency).
 - The age bound of 830 rests on a search over input patterns on the RTL, with 816 the greatest age
   found, not on a proof.

@@ -558,7 +558,8 @@ set once, as a parameter of the patched bench, and the model's trailer check tak
 from there. A run ends with each quadrant's greatest C - D and prints it as ``FIGURE
 greatest_age``.
 
-The probe is compiled only where ``AGE_PROBE`` is defined, and only ``make eco2-sim`` defines it.
+The probe is compiled only where ``AGE_PROBE`` is defined, and only ``make sim`` (``make eco2-sim``
+in release 1.3) defines it.
 Sign-off's design check refuses a bench that reaches inside the design (its item
 ``bench/inside``), and a gate-level netlist need not keep these names, the top's least of all, where
 the quadrant is a hardened block. Sign-off's bench, coverage, mutants and gate-level runs of
@@ -661,7 +662,7 @@ quadrants take it together. Each run of release 1.3 applies the model's age chec
        bound, from 100 crossings after the last hit also on time; each single hit is sent under its
        own crossing
    * - ``+test=greatest_age +seed=26``
-     - the pattern of doc/plan.rst, section Release 1.3, Matcher age bound: 16 hits (every group in
+     - the pattern of doc/plan.rst, section Matcher age bound: 16 hits (every group in
        both cycles) in each of 4 crossings of every 33, in quadrant 0 for 1,700 crossings, with a
        name every tenth crossing at the latency and the overflow flags of quadrant 0 allowed. The
        greatest C - D must reach 800 (806 in ``make eco2-sim``), and at the ports the greatest age
@@ -715,7 +716,7 @@ crossings):
      - edge 1327: oldest crossing 102 is 512 crossings after the crossing under decision 614
    * - C - D at most 830, and every trailer by that age
      - ``short_latency`` on the release's sources
-     - section Open defect at short latency
+     - section Short-latency defect of release 1.3
    * - a trailer at an age of 800 or more
      - 1,000 crossings of traffic
      - greatest age of a crossing at its trailer 724 (the probe still sees 806)
@@ -723,17 +724,17 @@ crossings):
      - 300 crossings of traffic
      - greatest matcher age 613
 
-Open defect at short latency
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Short-latency defect of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The matcher's greatest age does not fall with the latency, but its decision flags read the lag
 C - D - latency - 2 correctly only up to 511 crossings, so below a latency of 317 the bound of 830
-is past their limit (doc/plan.rst, section Release 1.3, Matcher age bound). ``+test=short_latency
+is past their limit (doc/plan.rst, section Matcher age bound). ``+test=short_latency
 +seed=30`` writes the latency of 16, the least that the register ring accepts, into all five nodes
 and then drives the traffic of ``greatest_age`` in quadrant 0, with names every tenth crossing at
-that latency and the bench's usual checks, the age check on every trailer among them. It fails on
-release 1.3 and stays in the patched bench as a miss, outside both run lists, because sign-off's
-mutants check needs every listed run to pass.
+that latency and the bench's usual checks, the age check on every trailer among them. It failed on
+release 1.3 and was kept out of both run lists as a miss, because sign-off's mutants check needs
+every listed run to pass.
 
 Run with the program that ``make eco2-sim`` builds,
 ``build/eco2/sim/obj/hit_buffer_tb +verilator+seed+1 +test=short_latency +seed=30 +period_ns=12.5``,
@@ -754,7 +755,9 @@ Release 1.1's arbiter gives the same first error line in both builds
 (``build/eco2/sim_release_1_1/obj/hit_buffer_tb`` with the same arguments, and a build without the
 probe on ``build/eco/src/rtl``), so the case is not new with release 1.3. Only the latency of 16 was
 run. The quadrant needs a rule that keeps the lag within 511 crossings at every latency, and
-release 1.3 has none.
+release 1.3 has none. The defect is now mended in the matcher. The run, now 1,800 crossings long
+and with hits in the other quadrants, stands in both run lists at three latencies (section Power-up
+latency and short latency).
 
 Function group of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -900,3 +903,187 @@ the bench before the plan's age pattern in 5 min 20 s, and with that pattern in 
 loaded machine: the lock, design and bench checks of both configurations (63 and 65 s of bench) and
 ``make eco2-sim``, whose time goes almost wholly into the Verilator build. All 29 runs pass there,
 with ``FIGURE greatest_age 806``.
+
+Power-up latency and short latency
+----------------------------------
+
+Two defects are mended in the RTL. After both resets at power-up a ring node could
+read back a latency that no frame had written, because the ``clk`` side's main reset flag could
+clear before the ring side had seen it. After an overload at a latency below 317 a quadrant's
+matcher stopped deciding until C - D wrapped at 1,024 (section Short-latency defect of release
+1.3). Seven runs in the extra bench of both configurations cover the two, and ``make sim`` runs them
+with the probe beside every other run of the design's and the extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=short_latency +latency=16 +seed=30``
+     - bursts of 16 hits in 4 crossings of every 33 in quadrant 0 at latency 16
+   * - ``+test=short_latency +latency=280 +quadrant=3 +seed=31``
+     - the same in quadrant 3 at latency 280
+   * - ``+test=short_latency +latency=250 +quadrant=1 +seed=32``
+     - the same in quadrant 1 at latency 250
+   * - ``+test=power_up +order=main +seed=33 +verilator+rand+reset+2 +verilator+seed+33``
+     - from a random start, a ring reset and then a main reset alone
+   * - ``+test=power_up +order=together +seed=34 +verilator+rand+reset+2 +verilator+seed+34``
+     - both resets falling together
+   * - ``+test=power_up +order=main_first +seed=36 +verilator+rand+reset+2 +verilator+seed+36``
+     - ``ring_rst_n`` falling while ``rst_n`` is low
+   * - ``+test=power_up +order=ring_first +seed=185 +verilator+rand+reset+2 +verilator+seed+185``
+     - ``rst_n`` falling while ``ring_rst_n`` is low
+
+The seven runs add about 3 s of simulation to the extra bench, which takes 21 to 23 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make sim``
+     - builds the bench once with ``AGE_PROBE`` in ``build/sim`` and runs the design's 12 runs and
+       the extra bench's 24, read from ``designs/hit_buffer.json`` and ``signoff/quadrant.toml``.
+       Fails when a run fails or gives no verdict, and prints the greatest ``greatest_age``,
+       ``marker_age`` and ``marker_to_trailer``
+   * - ``make sim-power-up``
+     - ``power_up`` from 200 start states (``SIM_POWER_UP_STARTS``) in each of the four orders, the
+       seed giving the start state, in ``build/sim_power_up``. Fails when a start state reads a
+       wrong latency, fails otherwise or gives no verdict
+   * - ``SIM_RTL_DIR=DIR SIM_DIR=build/sim_premend``
+     - either target on another copy of the RTL, built in its own folder
+
+Matcher at short latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``short_latency`` writes its latency into all five nodes after the resets and holds ``out_ready``
+high. One quadrant (``+quadrant``, 0 by default) then takes a hit on each of its eight groups at
+both edges of four consecutive crossings, every 33 crossings, for 1,800 crossings. Every group of
+the other three quadrants has a hit with a chance of 1% at each edge. A name comes every tenth
+crossing in phase 1 at the latency, wherever the trigger queue will accept it, so no name is
+refused.
+
+The model compares every event, so every hit must go out under its own crossing, and every trailer
+must leave before its crossing is 830 crossings old (``AGE_BOUND``, with the check's margin). With
+the probe, C - D must be at most 830 at every edge, and each quadrant's end markers must leave its
+matcher in the order of the names, each within 830 crossings of its crossing. The run also fails
+unless some crossing reaches its trailer more than 511 crossings after its decision age, which is
+the case that the decision flags of release 1.3 misread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency, quadrant
+     - Mended: greatest C - D, marker age, trailer age
+     - Pre-mend, with the probe
+     - Pre-mend, without the probe
+   * - 16, quadrant 0
+     - 763, 747, 752
+     - edge 4688: C - D of 831, 851 at the error limit
+     - 32 late trailers, up to 1,266 crossings
+   * - 250, quadrant 1
+     - 801, 799, 803
+     - edge 4691: C - D of 831, 851 at the error limit
+     - 22 late trailers, up to 1,328 crossings, and 2 crossings with hits missing and no flag
+   * - 280, quadrant 3
+     - 804, 804, 807
+     - edge 4749: C - D of 831, 851 at the error limit
+     - 20 late trailers, up to 1,335 crossings, and 4 crossings with hits missing and no flag
+
+The pre-mend RTL has the matcher and ring node from before the mend, and every other file as now.
+Built without the probe, the latency of 280 fails first with::
+
+    ERROR 71756.2 ns, edge 5741: crossing 496 quadrant 3: 13 of 16 hits missing with no overflow or truncated flag
+
+``greatest_age`` takes ``+latency`` and ``+pattern=tests/cases/matcher_age/searched_bursts.txt``,
+the searched pattern of doc/plan.rst, section Matcher age bound. Its reach of 800 is
+asserted only for the plan's pattern of 4 crossings in 33 at the default latency. The searched
+pattern gives these ages on the mended RTL, and the same on the pre-mend RTL, whose runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Greatest C - D
+     - Greatest age of a crossing at its trailer
+   * - 16
+     - 332
+     - 337
+   * - 250
+     - 566
+     - 569
+   * - 280
+     - 596
+     - 599
+   * - 500
+     - 816
+     - 819
+
+The searched pattern was found at latency 500. At the shorter latencies its lag stays below 511
+(314 at latency 280), so only the pattern of 4 crossings in 33 takes the short-latency runs past the
+limit of the old flags.
+
+The probe also measures the cycles from the last of a name's four end markers at the matchers to
+its trailer at ``out_*``, over the events with ``out_ready`` high at every edge in between
+(``FIGURE marker_to_trailer``). Over the 36 runs of ``make sim`` the greatest is 223 cycles, in
+``number_refused``, where a trailer waits behind the words of the events before it once the output
+is free again. The short-latency runs give 9 to 12 cycles, and the runs with the model's age check
+57 at most (``oldest_resets``), inside the check's 64 edges of margin. Runs with a backlog of events
+reach 140 to 223 cycles (``overflow``, ``ring_full``, ``late_markers``, ``number_wrap``,
+``random``, ``number_refused``), so the margin would not hold for an age check there.
+
+Latency at power-up
+~~~~~~~~~~~~~~~~~~~
+
+``power_up`` starts from the random values that Verilator gives every register and memory with
+``+verilator+rand+reset+2`` and the seed, with both resets high. The bench judges nothing before it
+applies the main reset, and it turns the design's assertions off until both resets have ended,
+since they would judge the random start. The first reset falls at 7.5 ns:
+
+* ``together``: both fall at 7.5 ns.
+* ``main_first``: ``ring_rst_n`` falls 1 to 49 ns after ``rst_n``.
+* ``ring_first``: ``rst_n`` falls 1 to 399 ns after ``ring_rst_n``.
+* ``main``: the ring reset ends first, and the main reset falls 3 to 20 ``ring_clk`` cycles later.
+  A ring that has never been reset carries random bytes, which its nodes can take as frames.
+
+Each reset is held for its minimum length (4 cycles of ``clk``, 4 of ``ring_clk``) and released at
+a falling edge. One handshake after the main reset and 3 us later, when no read may still return a
+value from before the reset, ``latency_low`` and ``latency_high`` of all five nodes are read over
+the ring and must be 0xf4 and 0x01. The bench's other checks hold from the reset on, among them
+``out_valid`` low from the third edge and ``ring_tx_valid`` low during the ring reset.
+
+.. list-table:: ``make sim-power-up``, 200 start states per order
+   :header-rows: 1
+
+   * - Order
+     - Pre-mend RTL, start states failing
+     - Mended RTL, start states failing
+   * - ``main``
+     - 0
+     - 0
+   * - ``together``
+     - 12
+     - 0
+   * - ``main_first``
+     - 12
+     - 0
+   * - ``ring_first``
+     - 1
+     - 0
+
+Every pre-mend failure is a wrong latency, the first of seed 36 in ``main_first`` being::
+
+    ERROR 5126.3 ns, edge 409: ring frame 00 00 returned data 55, expected one of f4
+
+The same counts come from a build without the probe. With 1,000 start states per order the mended
+RTL fails none. The ``main`` order does not fail on the pre-mend RTL either, because the defect needs
+random ring state that is still running when the main reset ends. The seeds of the listed runs are
+start states that fail on the pre-mend RTL in both of these builds. Verilator draws the random values
+in the order of the model's variables, so another build, sign-off's among them, can give the same
+seed another start state, and the sweep is what shows the defect.
+
+``make sim`` passes all 36 runs on the mended RTL. On the pre-mend RTL, built with
+``SIM_DIR=build/sim_premend``, the three ``short_latency`` runs and the ``power_up`` runs in the
+``together``, ``main_first`` and ``ring_first`` orders fail, and the other 30 pass. A build without
+the probe gives the same verdicts. Sign-off's function group was not run with the new runs, so their
+coverage and mutant figures are not known.

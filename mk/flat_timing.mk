@@ -2,10 +2,8 @@
 
 # Both levels flat, from the views: the netlist in which the quadrant module serves all four
 # instances, the top's SPEF, and the quadrant's SPEF at each instance. The views are read as they
-# stand, so this target starts neither the flow nor make views. Release 1.1's are those of make
-# views-release-1-1, release 1.2's those of make views-release-1-2, and FLAT_VIEWS=build/views times
-# the hand-off views of release 1.3.
-FLAT_VIEWS ?= build/checks/release_1_1/views
+# stand, so this target starts neither the flow nor make views.
+FLAT_VIEWS ?= build/views
 FLAT_NETLIST ?= $(FLAT_VIEWS)/hit_buffer.v
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_VIEWS)/hit_buffer_slow.spef
 FLAT_TOP_SPEF_FAST ?= $(FLAT_VIEWS)/hit_buffer_fast.spef
@@ -26,7 +24,7 @@ missing=0; \
 for file in $(1); do \
 	if [ ! -f $$file ]; then echo "$@: missing input $$file"; missing=1; fi; \
 done; \
-if [ $$missing -ne 0 ]; then echo "$@: make views writes release 1.3's netlist and SPEF, and make views-release-1-1 and views-release-1-2 those of releases 1.1 and 1.2"; exit 1; fi
+if [ $$missing -ne 0 ]; then echo "$@: make views writes the netlist and SPEF"; exit 1; fi
 endef
 
 # One session of mode $$mode at corner $$corner with the SDC $(1), summary, group rows and log in $(2).

@@ -1,6 +1,6 @@
-# Every quadrant stage runs at six threads, whatever THREADS says, so that a build started from any
+# Every quadrant stage runs at eight threads, whatever THREADS says, so that a build started from any
 # target gives the same keys and the same databases.
-QUADRANT_THREADS := 6
+QUADRANT_THREADS := 8
 QUADRANT := build/quadrant
 QUADRANT_ORFS_RESULTS := $(QUADRANT)/orfs/results/sky130hd/quadrant/base
 ifndef QUADRANT_RTL

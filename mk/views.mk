@@ -1,13 +1,11 @@
-.PHONY: views views-check views-release-1-1 views-release-1-2
+.PHONY: views views-check
 
 # Hand-off views of both levels, written from the routed databases as they stand. The quadrant's
-# LEF, Liberty and SPEF are those that its abstract stage wrote from its routed database. They are
-# release 1.3's: the patched quadrant and release 1.3's top. VIEWS_QUADRANT and VIEWS_TOP select
-# another release's databases, as views-release-1-1 and views-release-1-2 do.
-VIEWS_QUADRANT ?= build/quadrant_eco
-VIEWS_TOP ?= build/hit_buffer_eco2
+# LEF, Liberty and SPEF are those that its abstract stage wrote from its routed database.
+VIEWS_QUADRANT ?= $(QUADRANT)
+VIEWS_TOP ?= $(TOP)
 VIEWS ?= build/views
-VIEWS_WORK ?= build/checks/eco2/views_work
+VIEWS_WORK ?= build/checks/views_work
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -54,17 +52,16 @@ views:
 	if [ $$missing -ne 0 ]; then echo "views: the flow's results are read as they stand, and make views never builds them"; exit 1; fi
 	@mkdir -p $(VIEWS_WORK)
 
-# Release 1.1's SPEF of each corner comes from its own rule. Its database is taken as it stands, so
-# that this make extracts again only where the database is newer than the SPEF. An ECO top's SPEF is
-# written by make eco-spef, or copied with its date by make eco2-top, and read as it stands, so it must
-# be newer than its database.
+# The top's SPEF of each corner comes from its own rule. Its database is taken as it stands, so that
+# this make extracts again only where the database is newer than the SPEF. Another top's SPEF is
+# read as it stands, so it must be newer than its database.
 ifeq ($(VIEWS_TOP),$(TOP))
 	@$(call views_step,top_spef,$(MAKE) --no-print-directory -o $(TOP)/final.key $(foreach corner,$(VIEWS_CORNERS),$(TOP)/final_$(corner).spef))
 else
 	@for corner in $(VIEWS_CORNERS); do \
 		spef=$(VIEWS_TOP)/final_$$corner.spef; \
 		if [ ! -f $$spef ] || [ $$spef -ot $(VIEWS_TOP)/final.odb ]; then \
-			echo "views: $$spef is missing or older than $(VIEWS_TOP)/final.odb, and make eco-spef or eco2-top writes it"; exit 1; \
+			echo "views: $$spef is missing or older than $(VIEWS_TOP)/final.odb"; exit 1; \
 		fi; \
 	done
 endif
@@ -107,20 +104,6 @@ endif
 	done
 
 	@$(MAKE) --no-print-directory views-check
-
-# Release 1.1's views, for its own flat timing. They are written from build/hit_buffer beside the
-# hand-off views, which are release 1.3's. Release 1.2's are written in the same way from its ECO
-# top and release 1.1's quadrant, for its own flat timing.
-VIEWS_RELEASE_1_1 := build/checks/release_1_1/views
-VIEWS_RELEASE_1_2 := build/checks/release_1_2/views
-
-views-release-1-1:
-	@$(MAKE) --no-print-directory views VIEWS_QUADRANT=$(QUADRANT) VIEWS_TOP=$(TOP) VIEWS=$(VIEWS_RELEASE_1_1) \
-		VIEWS_WORK=build/checks/release_1_1/views_work
-
-views-release-1-2:
-	@$(MAKE) --no-print-directory views VIEWS_QUADRANT=$(QUADRANT) VIEWS_TOP=build/hit_buffer_eco VIEWS=$(VIEWS_RELEASE_1_2) \
-		VIEWS_WORK=build/checks/release_1_2/views_work
 
 # A check passes only with exit status 0, a PASS line and no FAIL line. One that stops without a
 # verdict gets a FAIL line here, and the next check runs regardless.

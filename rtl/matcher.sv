@@ -58,8 +58,10 @@ module matcher
   localparam logic [2:0] FULL_COUNT = 3'(PREFETCH_DEPTH);
 
   logic [CROSSING_BITS-1:0]   following;
-  logic [CROSSING_BITS-1:0]   limit;
-  logic [CROSSING_BITS-1:0]   limit_distance;
+  logic [CROSSING_BITS-1:0]   crossing_held;
+  logic [CROSSING_BITS-1:0]   age;
+  logic [CROSSING_BITS-1:0]   bound_same;
+  logic [CROSSING_BITS-1:0]   bound_after;
   logic [CROSSING_BITS-1:0]   oldest_distance;
   logic                       moved;
   logic                       restart_delay;
@@ -101,17 +103,23 @@ module matcher
   logic                       truncate;
   logic                       marker_close;
 
-  // Decision limits. Registered flags look one crossing ahead so that they stay
-  // valid in the cycle after the crossing under decision moves on.
-  assign limit_distance = limit - deciding;
+  // Decision limits. The age C - D is never negative and stays below 1,024, so it is
+  // compared unsigned with latency + 2 and exact at every latency. Registered flags look
+  // one crossing ahead so that they stay valid in the cycle after the crossing under
+  // decision moves on.
+  assign age = crossing_held - deciding;
   assign oldest_distance = oldest - deciding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      limit <= '0;
+      crossing_held <= '0;
+      bound_same <= CROSSING_BITS'(LATENCY_DEFAULT + 2);
+      bound_after <= CROSSING_BITS'(LATENCY_DEFAULT + 4);
       restart_delay <= 1'b0;
     end else begin
-      limit <= crossing - {1'b0, latency} - CROSSING_BITS'(2);
+      crossing_held <= crossing;
+      bound_same <= {1'b0, latency} + CROSSING_BITS'(2);
+      bound_after <= {1'b0, latency} + CROSSING_BITS'(4);
       restart_delay <= restart;
     end
   end
@@ -125,9 +133,9 @@ module matcher
       clear_same <= 1'b0;
       clear_next <= 1'b0;
     end else begin
-      limit_same <= !limit_distance[BCID_BITS];
-      limit_next <= !limit_distance[BCID_BITS] && limit_distance != '0;
-      limit_after <= !limit_distance[BCID_BITS] && limit_distance[BCID_BITS-1:1] != '0;
+      limit_same <= age >= bound_same;
+      limit_next <= age > bound_same;
+      limit_after <= age >= bound_after;
       clear_same <= !oldest_distance[BCID_BITS] && oldest_distance != '0;
       clear_next <= !oldest_distance[BCID_BITS] && oldest_distance[BCID_BITS-1:1] != '0;
     end

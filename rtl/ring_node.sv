@@ -222,11 +222,29 @@ module ring_node
     .out (request_seen)
   );
 
+  // the ring side's copy of main_reset, returned to this side
+  logic                 main_reset_returned;
+  logic                 main_reset_confirmed;
+
+  sync_2ff u_main_reset_return (
+    .clk (clk),
+    .in  (main_reset_seen),
+    .out (main_reset_returned)
+  );
+
+  // One edge behind the synchronizer, so that a request which rose at the ring edge that raised
+  // main_reset_seen is seen here first, even when its synchronizer resolves a cycle later.
+  always_ff @(posedge clk) begin
+    main_reset_confirmed <= main_reset_returned;
+  end
+
   logic                 take;
   logic [BCID_BITS-1:0] latency_next;
 
-  // main_reset stays high after the reset until the request is seen low, so the ring side
-  // always sees it and drops a request that was open across the reset
+  // main_reset stays high after the reset until the ring side's copy of it has come back and the
+  // request is seen low. The ring side therefore acts on it at one of its edges after the reset
+  // began, whatever the two clocks and the order of the two resets, and drops a pending write and
+  // a request that was open across the reset before any new request can be taken.
   assign take = request_seen && !acknowledge && !main_reset;
   assign latency_next = (take && request_load) ? request_latency : latency;
 
@@ -241,7 +259,7 @@ module ring_node
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
-      if (!request_seen) begin
+      if (!request_seen && main_reset_confirmed) begin
         main_reset <= 1'b0;
       end
       latency <= latency_next;

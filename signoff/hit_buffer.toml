@@ -120,10 +120,26 @@ reason = "each trunk and first-split stage is two clkbuf_16 in parallel on one i
 # clock-domain crossings of the ring master's node
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_master.u_node.request", "u_ring_master.u_node.acknowledge", "u_ring_master.u_node.main_reset"]
-reason = "four-phase request and acknowledge between ring_clk and clk, and the main reset flag toward ring_clk, each through sync_2ff"
+from = ["u_ring_master.u_node.request", "u_ring_master.u_node.acknowledge", "u_ring_master.u_node.main_reset", "u_ring_master.u_node.u_main_reset_sync.stage2"]
+reason = "four-phase request and acknowledge between ring_clk and clk, the main reset flag toward ring_clk and its copy back toward clk, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.u_node.request_latency", "u_ring_master.u_node.request_load", "u_ring_master.u_node.snapshot"]
 reason = "held steady while the request or acknowledge that enables their capture passes its synchroniser"
+
+# Sign-off takes twelve runs in the design's bench, so the further runs are an extra bench of the
+# same top
+[[extra_bench]]
+top = "hit_buffer_tb"
+files = ["tb/hb_reference.sv", "tb/hit_buffer_tb.sv"]
+plusargs = ["+test=number_wrap +seed=13", "+test=number_main_reset +seed=14", "+test=number_other_resets +seed=15", "+test=number_refused +seed=16",
+            "+test=ring_full +seed=17", "+test=trigger_depth +seed=18", "+test=run_replace +seed=19", "+test=home_bank_lent +seed=20",
+            "+test=late_markers +seed=21", "+test=held_back +seed=22", "+test=held_wait +seed=23", "+test=quiet_quadrant +seed=24",
+            "+test=long_gaps +seed=25", "+test=greatest_age +seed=26", "+test=random_overloads +seed=27", "+test=oldest_resets +seed=28",
+            "+test=bcid_behind +seed=29", "+test=short_latency +latency=16 +seed=30", "+test=short_latency +latency=280 +quadrant=3 +seed=31",
+            "+test=short_latency +latency=250 +quadrant=1 +seed=32",
+            "+test=power_up +order=main +seed=33 +verilator+rand+reset+2 +verilator+seed+33",
+            "+test=power_up +order=together +seed=34 +verilator+rand+reset+2 +verilator+seed+34",
+            "+test=power_up +order=main_first +seed=36 +verilator+rand+reset+2 +verilator+seed+36",
+            "+test=power_up +order=ring_first +seed=185 +verilator+rand+reset+2 +verilator+seed+185"]

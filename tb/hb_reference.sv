@@ -9,6 +9,7 @@ package hb_reference_pkg;
   localparam realtime TRANSFER_TIME_NS = 3000.0;
   localparam realtime HANDSHAKE_NS = 600.0;
   localparam realtime FRAME_PASS_NS = 1500.0;
+  localparam int EVENT_NUMBERS = 4096;
 
   typedef enum int {
     WORD_HIT = 0,
@@ -112,6 +113,12 @@ package hb_reference_pkg;
     history_t ignored_history[$];
     history_t sent_history[$];
 
+    // event number of the next header, and that of the last one
+    int event_number;
+    int last_number;
+    longint headers_checked;
+    longint number_wraps;
+
     // stored hits by slot
     logic [24:0] hits[longint][$];
     bit [3:0] overflow_slots[longint];
@@ -123,6 +130,11 @@ package hb_reference_pkg;
     bit allow_late;
     bit timing_check;
     int timing_margin;
+
+    // every trailer before its crossing is age_bound crossings old, where age_check is set
+    bit age_check;
+    int age_bound;
+    longint greatest_event_age;
 
     // event being received
     bit in_event;
@@ -167,11 +179,18 @@ package hb_reference_pkg;
       names_refused = 0;
       bcid_resets_ignored = 0;
       events_sent = 0;
+      event_number = 0;
+      last_number = -1;
+      headers_checked = 0;
+      number_wraps = 0;
       allow_overflow = '0;
       allow_truncation = 0;
       allow_late = 0;
       timing_check = 0;
       timing_margin = 64;
+      age_check = 0;
+      age_bound = 0;
+      greatest_event_age = 0;
       in_event = 0;
       last_quadrant = 0;
       previous_stall = 0;
@@ -299,6 +318,7 @@ package hb_reference_pkg;
       names_refused = 0;
       bcid_resets_ignored = 0;
       events_sent = 0;
+      event_number = 0;
       push_history(refused_history, now, 0);
       push_history(ignored_history, now, 0);
       push_history(sent_history, now, 0);
@@ -417,9 +437,20 @@ package hb_reference_pkg;
         return;
       end
       current = outstanding[0];
-      if (word[29:9] != 0) begin
+      if (word[29:21] != 0) begin
         error($sformatf("header %08x has reserved bits set", word));
       end
+
+      // each header transferred takes the next number, a refused name takes none
+      if (int'(word[20:9]) != event_number) begin
+        error($sformatf("header of crossing %0d carries event number %0d, expected %0d", word[8:0], word[20:9], event_number));
+      end
+      last_number = int'(word[20:9]);
+      headers_checked++;
+      if (event_number == EVENT_NUMBERS - 1) begin
+        number_wraps++;
+      end
+      event_number = (event_number + 1) % EVENT_NUMBERS;
       if (int'(word[8:0]) != current.crossing) begin
         error($sformatf("header names crossing %0d, the next accepted name is %0d", word[8:0], current.crossing));
       end
@@ -513,6 +544,13 @@ package hb_reference_pkg;
             missing_overflow[q] += missing;
           end
         end
+      end
+      if ((current_edge - edge_of_slot(current.slot)) / 2 > greatest_event_age) begin
+        greatest_event_age = (current_edge - edge_of_slot(current.slot)) / 2;
+      end
+      if (age_check && current_edge > edge_of_slot(current.slot + age_bound) + current.ready_low_edges + timing_margin) begin
+        error($sformatf("trailer of crossing %0d (slot %0d) at edge %0d, %0d crossings after it, past the age bound of %0d",
+                        current.crossing, current.slot, current_edge, (current_edge - edge_of_slot(current.slot)) / 2, age_bound));
       end
       if (!current.late_allowed && current_edge < decided) begin
         error($sformatf("trailer of crossing %0d at edge %0d, before the crossing is %0d crossings old (edge %0d)",

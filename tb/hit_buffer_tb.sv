@@ -20,6 +20,46 @@ module hit_buffer_tb;
   localparam int WORKLOAD_NAMES = 250;
   localparam int SWEEP_STEP = 4;
   localparam int RECOVERY_CROSSINGS = 400;
+  localparam int WRAP_EVENTS = EVENT_NUMBERS + 8;
+  localparam int REPLACE_LATENCY = 300;
+  localparam int LATE_LATENCY = 100;
+  localparam int LATE_AGE = 150;
+  localparam int CATCH_UP_OFFSET = 26;
+  localparam int HELD_DENSE = 32;
+  localparam int HELD_STEADY = 560;
+  localparam int HELD_LAG = 534;
+  localparam int HELD_PROBE = 8;
+  localparam int WAIT_DENSE = 7;
+  localparam int WAIT_PROBE = 510;
+  localparam int WAIT_EDGE = 3;
+
+  // The matcher's greatest age C - D is derived in the plan (section Release 1.3, Matcher age
+  // bound), and O - D reaches 511 only after a jump (interface specification, section Oldest
+  // crossing). Both stand here alone.
+  localparam int AGE_BOUND = 830;
+  localparam int OLDEST_LEAD = 511;
+  localparam int OLDEST_REST = 509;
+  localparam int JUMP_ROOM = 509;
+  localparam int CROSSING_LEAD = 511;
+  localparam int OVERLOAD_BURST = 8;
+  localparam int OVERLOAD_TAIL = 540;
+  localparam int NAME_AGE = 400;
+  localparam int NAME_STEP = 8;
+  localparam int QUIET_CROSSINGS = 1100;
+  localparam int RECOVERED = 100;
+  localparam int AGE_BURSTS = 4;
+  localparam int AGE_PERIOD = 33;
+  localparam int AGE_CROSSINGS = 1700;
+  localparam int AGE_NAME_STEP = 10;
+  localparam int AGE_REACHED = 800;
+  localparam int SHORT_LATENCY = 16;
+  localparam int SHORT_CROSSINGS = 1800;
+  localparam int LAG_LIMIT = 511;
+  localparam int BACKGROUND_PER_MILLE = 10;
+  localparam realtime POWER_UP_FALL_NS = 7.5;
+  localparam int RANDOM_CROSSINGS = 6000;
+  localparam int REST_OFFSET = 8;
+  localparam int BEHIND_OFFSET = 540;
 
   // design ports
   logic                             clk;
@@ -88,6 +128,8 @@ module hit_buffer_tb;
   bit traffic_on;
   int rate[NUM_QUADRANTS];
   logic [NUM_COLUMNS-1:0] burst_groups;
+  logic [NUM_COLUMNS-1:0] background_groups;
+  int background_per_mille;
   logic [15:0] plan[NUM_QUADRANTS];
   int pattern[NUM_QUADRANTS][$];
   hit_request_t hit_requests[longint][$];
@@ -106,6 +148,7 @@ module hit_buffer_tb;
   int name_period;
   int name_jitter;
   int name_per_100k;
+  int name_age;
   bit pending_late_name;
   longint sweep_first;
   int sweep_named;
@@ -117,6 +160,7 @@ module hit_buffer_tb;
   bit ready_level;
 
   // resets, released by the drivers at a falling edge
+  bit main_applied;
   bit main_release_pending;
   realtime main_release_ns;
   bit ring_release_pending;
@@ -135,16 +179,34 @@ module hit_buffer_tb;
 
   // figures
   longint dropped_total;
+  int greatest_age[NUM_QUADRANTS];
+  longint greatest_marker_age;
+  longint greatest_trailer_wait;
   bit quarter_seen;
   logic quarter_valid;
 
   // quiet inputs and both resets from time zero, then the clocks
   initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+
+    // A power-up run starts with both resets high, so that every register keeps its random start
+    // value until the run applies them. Nothing is judged before then, the design's own assertions
+    // included, which are turned on once both resets have ended.
     clk = 0;
     ring_clk = 0;
     started = 0;
-    rst_n = 0;
-    ring_rst_n = 0;
+    if (test == "power_up") begin
+      $assertoff;
+      rst_n = 1;
+      ring_rst_n = 1;
+      main_applied = 0;
+    end else begin
+      rst_n = 0;
+      ring_rst_n = 0;
+      main_applied = 1;
+    end
     col_valid = '0;
     col_data = '0;
     trig_valid = 0;
@@ -158,14 +220,20 @@ module hit_buffer_tb;
     scan_in = '0;
     traffic_on = 0;
     burst_groups = '0;
+    background_groups = '0;
+    background_per_mille = 0;
     for (int q = 0; q < NUM_QUADRANTS; q++) begin
       rate[q] = 0;
       plan[q] = '0;
+      greatest_age[q] = 0;
     end
+    greatest_marker_age = 0;
+    greatest_trailer_wait = 0;
     name_mode = 0;
     name_period = 4;
     name_jitter = 0;
     name_per_100k = 0;
+    name_age = 0;
     pending_late_name = 0;
     ready_mode = 0;
     ready_per_mille = 1000;
@@ -186,15 +254,14 @@ module hit_buffer_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
     random = new(longint'(seed));
     model = new();
     ring = new(model);
     model.trace = $test$plusargs("trace");
-    model.reset_fall(0);
-    ring.reset_fall();
+    if (main_applied) begin
+      model.reset_fall(0);
+      ring.reset_fall();
+    end
 
     // the ring clock drifts against clk by 0.05% to 0.4% of its period
     ring_period = 100.0 * (1.0 + (random.range(50, 400) / 100000.0) * (random.chance(500) ? 1.0 : -1.0));
@@ -217,7 +284,7 @@ module hit_buffer_tb;
 
   // clk domain: sample at the rising edge
   always @(posedge clk) begin
-    if (started && model != null) begin
+    if (started && model != null && main_applied) begin
       if (quarter_seen && model.accepts(model.current_edge + 1) && model.accepts(model.current_edge) && out_valid !== quarter_valid) begin
         model.error($sformatf("out_valid changed from %0d to %0d after the first quarter of the cycle", quarter_valid, out_valid));
       end
@@ -423,6 +490,24 @@ module hit_buffer_tb;
         return 1;
       end
 
+      // every crossing at one age in phase 1, skipped where the queue would refuse the name
+      5: begin
+        if (model.phase_of(k) != 1 || name_age > newest_age_limit(k)) begin
+          return 0;
+        end
+        bcid = bcid_of_age(k, name_age);
+        return model.predict_name(bcid, trailer_next) == 1;
+      end
+
+      // one name every name_period crossings at the latency in phase 1, only where it is accepted
+      6: begin
+        if (model.phase_of(k) != 1 || model.slot_of(k) % name_period != 0 || model.latency > newest_age_limit(k)) begin
+          return 0;
+        end
+        bcid = bcid_of_age(k, model.latency);
+        return model.predict_name(bcid, trailer_next) == 1;
+      end
+
       default: begin
         return 0;
       end
@@ -476,6 +561,11 @@ module hit_buffer_tb;
         end
       end
       valid = valid | burst_groups;
+      for (int g = 0; g < NUM_COLUMNS; g++) begin
+        if (background_groups[g] && random.chance(background_per_mille)) begin
+          valid[g] = 1;
+        end
+      end
     end
     if (hit_requests.exists(k)) begin
       hit_request_t requests[$] = hit_requests[k];
@@ -593,6 +683,7 @@ module hit_buffer_tb;
   task automatic stop_stimulus();
     traffic_on = 0;
     burst_groups = '0;
+    background_groups = '0;
     name_mode = 0;
     name_requests.delete();
     pending_late_name = 0;
@@ -602,6 +693,7 @@ module hit_buffer_tb;
 
   task automatic main_reset_assert();
     rst_n = 0;
+    main_applied = 1;
     model.reset_fall($realtime);
     ring.main_reset($realtime);
     name_requests.delete();
@@ -907,7 +999,18 @@ module hit_buffer_tb;
     if (test == "workload") begin
       $display("FIGURE lost_hits %0d", lost);
     end
+    $display("event numbers: %0d headers checked, %0d wraps past %0d", model.headers_checked, model.number_wraps, EVENT_NUMBERS - 1);
     $display("FIGURE cycles %0d", model.current_edge);
+`ifdef AGE_PROBE
+    $display("FIGURE greatest_age %0d", greatest_age_seen());
+    $display("greatest matcher age by quadrant: %0d, %0d, %0d and %0d crossings", greatest_age[0], greatest_age[1],
+             greatest_age[2], greatest_age[3]);
+    $display("FIGURE marker_age %0d", greatest_marker_age);
+    $display("FIGURE marker_to_trailer %0d", greatest_trailer_wait);
+`endif
+    if (model.age_check) begin
+      $display("greatest age of a crossing at its trailer: %0d crossings", model.greatest_event_age);
+    end
     if (model.errors > 0) begin
       $display("%0d errors", model.errors);
       $display("BENCH FAIL");
@@ -1953,6 +2056,1266 @@ module hit_buffer_tb;
     end_run();
   endtask
 
+  // event number in the header
+
+  task automatic wait_headers(int count);
+    longint target = model.headers_checked + count;
+    while (model.headers_checked < target) begin
+      step_clk();
+    end
+  endtask
+
+  // kind 2 header, 0 hit, 3 trailer
+  task automatic wait_word_on_pins(logic [1:0] kind);
+    while (!(out_valid && out_data[31:30] == kind)) begin
+      step_clk();
+    end
+  endtask
+
+  task automatic expect_first_number(string when);
+    longint seen = model.headers_checked;
+    while (model.headers_checked == seen) begin
+      step_clk();
+    end
+    if (model.last_number != 0) begin
+      model.error($sformatf("%s: the first header carries event number %0d, expected 0", when, model.last_number));
+    end
+  endtask
+
+  task automatic test_number_wrap();
+    int latency = 16;
+    start_up();
+    set_latency(latency);
+    model.timing_check = 1;
+
+    // names at successive crossings with no hits, past event number 4095
+    name_age = 2;
+    name_mode = 5;
+    while (model.headers_checked < EVENT_NUMBERS - 24) begin
+      cycles(32);
+    end
+
+    // the wrap under back-pressure
+    ready_mode = 2;
+    ready_per_mille = 500;
+    while (model.headers_checked < EVENT_NUMBERS + 2) begin
+      step_clk();
+    end
+    ready_mode = 0;
+    while (model.headers_checked < WRAP_EVENTS) begin
+      step_clk();
+    end
+    name_mode = 0;
+    drain(2000);
+    if (model.number_wraps != 1 || model.event_number != model.headers_checked % EVENT_NUMBERS || model.names_refused_total != 0) begin
+      model.error($sformatf("bench: %0d headers with %0d wraps, next number %0d, %0d names refused",
+                            model.headers_checked, model.number_wraps, model.event_number, model.names_refused_total));
+    end
+    expect_counter(REG_EVENTS_SENT, "events_sent after the wrap");
+    expect_counter(REG_NAMES_REFUSED, "names_refused after the wrap");
+    end_run();
+  endtask
+
+  // a main reset with a header, a hit and a trailer on the pins, and the first header after each
+  task automatic test_number_main_reset();
+    start_up();
+    access_after_main_reset();
+    traffic_with_names();
+    expect_first_number("after power-up");
+    for (int round = 0; round < 3; round++) begin
+      wait_headers(24 + random.below(16));
+      case (round)
+        0: begin
+          wait_word_on_pins(2'b10);
+          ready_mode = 1;
+          cycles(random.range(1, 4));
+        end
+        1: begin
+          while (!(model.in_event && out_valid && out_data[31:30] == 2'b00)) begin
+            step_clk();
+          end
+        end
+        default: begin
+          wait_word_on_pins(2'b11);
+        end
+      endcase
+      if (model.event_number < 24) begin
+        model.error($sformatf("bench: event number %0d before the main reset", model.event_number));
+      end
+      main_reset(4, random.range(0, int'(clk_period * 1000.0) - 1) / 1000.0);
+      if (model.event_number != 0) begin
+        model.error($sformatf("reference keeps event number %0d after a main reset", model.event_number));
+      end
+      access_after_main_reset();
+      traffic_with_names();
+      expect_first_number($sformatf("main reset %0d", round + 1));
+    end
+    wait_headers(8);
+    expect_counter(REG_EVENTS_SENT, "events_sent after the main resets");
+    end_run();
+  endtask
+
+  // ring resets and trig_bcid_reset pulses in traffic leave the number counting
+  task automatic test_number_other_resets();
+    int latency = 30;
+    int ignored = 0;
+    longint pulse;
+    start_up();
+    set_latency(latency);
+
+    // a pulse acted on while idle, before the first name
+    pulse = model.current_edge + 2;
+    bcid_reset_at_edge[pulse] = 1;
+    while (model.current_edge < pulse + 2) begin
+      step_clk();
+    end
+    traffic_with_names();
+    expect_first_number("after a trig_bcid_reset while idle");
+
+    // ring resets, the first while a header waits for out_ready
+    for (int round = 0; round < 3; round++) begin
+      wait_headers(16 + random.below(16));
+      if (round == 0) begin
+        wait_word_on_pins(2'b10);
+        ready_mode = 1;
+      end
+      ring_reset(4, random.range(0, 99000) / 1000.0);
+      ready_mode = 3;
+    end
+    expect_counter(REG_EVENTS_SENT, "events_sent after ring resets");
+
+    // pulses of one to four cycles, each with a different word on the pins
+    for (int round = 0; round < 4; round++) begin
+      wait_headers(16 + random.below(16));
+      wait_word_on_pins(round % 2 == 0 ? 2'b10 : 2'b11);
+      for (int i = 0; i <= round; i++) begin
+        bcid_reset_at_edge[model.current_edge + 1 + i] = 1;
+      end
+      ignored += round + 1;
+    end
+
+    // both at once
+    wait_headers(16);
+    bcid_reset_at_edge[model.current_edge + 2] = 1;
+    ignored++;
+    ring_reset(4, random.range(0, 99000) / 1000.0);
+    wait_headers(16);
+    if (model.bcid_resets_ignored != ignored) begin
+      model.error($sformatf("reference counts %0d ignored pulses, expected %0d", model.bcid_resets_ignored, ignored));
+    end
+    expect_counter(REG_RESETS_IGNORED, "bcid_resets_ignored in traffic");
+    expect_counter(REG_EVENTS_SENT, "events_sent after both");
+    end_run();
+  endtask
+
+  // names refused while out_ready is held low take no number
+  task automatic test_number_refused();
+    int latency = 40;
+    int named;
+    int refused;
+    start_up();
+    set_latency(latency);
+    traffic_on = 1;
+    rate = '{1, 0, 0, 1};
+    model.allow_truncation = 1;
+    crossings(latency + 8);
+    name_mode = 2;
+    name_period = 1;
+    name_jitter = 0;
+    for (int round = 0; round < 3; round++) begin
+      wait_headers(8 + random.below(8));
+
+      // out_ready low until the queue is full and more names are refused
+      ready_mode = 1;
+      while (model.outstanding.size() < TRIGGER_DEPTH) begin
+        step_clk();
+      end
+      refused = model.names_refused_total;
+      while (model.names_refused_total < refused + 4 + 4 * round) begin
+        step_clk();
+      end
+      cycles(int'((TRANSFER_TIME_NS + 100.0) / clk_period));
+      expect_counter(REG_NAMES_REFUSED, "names_refused with the queue full");
+      ready_mode = round == 1 ? 3 : 0;
+      wait_headers(TRIGGER_DEPTH + 4);
+      ready_mode = 0;
+
+      // repeated, older and too old names between accepted ones
+      name_mode = 0;
+      named = int'((model.last_named - model.slot_base) % BANK_WORDS);
+      name_now(0, named, -1);
+      name_now(0, (named + 512 - 3) % 512, -1);
+      name_now(1, latency + 1, 1);
+      name_now(1, 2, -1);
+      name_now(0, (named + 512 - 1) % 512, -1);
+      name_mode = 2;
+    end
+    name_mode = 0;
+    drain(4000);
+    expect_counter(REG_NAMES_REFUSED, "names_refused at the end");
+    expect_counter(REG_EVENTS_SENT, "events_sent at the end");
+    if (model.names_refused_total < 30) begin
+      model.error($sformatf("bench: only %0d names refused", model.names_refused_total));
+    end
+    end_run();
+  endtask
+
+  // a refused quadrant fills its home bank and drops hits at the ring
+
+  function automatic int overflow_events_since(int first_index, longint first, longint last);
+    int count = 0;
+    for (int i = first_index; i < model.overflow_events.size(); i++) begin
+      if (model.overflow_events[i] >= first && model.overflow_events[i] < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The two borrowers take both spare banks, as in the overflow run for quadrant 1, and the
+  // crossings at the start of the full window are named while the borrowers are quiet.
+  task automatic ring_full_window(int quadrant, int borrow_rate[NUM_QUADRANTS]);
+    longint zero = model.slot_of(model.first_edge);
+    longint full = zero + BANK_WORDS + 176;
+    int first_index = model.overflow_events.size();
+    longint missing_before = model.missing_overflow[quadrant];
+    int dropped;
+    traffic_on = 1;
+    rate = borrow_rate;
+    until_slot(full - BANK_WORDS / 2);
+    model.allow_overflow[quadrant] = 1;
+    rate[quadrant] = 2;
+    until_slot(full - 10);
+    rate = '{0, 0, 0, 0};
+    rate[quadrant] = 1;
+    until_slot(full + 40);
+    expect_register(quadrant + 1, REG_BANKS_HELD, int'(home_banks(quadrant)), "a refused quadrant on its home bank");
+    rate = borrow_rate;
+    rate[quadrant] = 1;
+    until_slot(full + LATENCY_DEFAULT - 2);
+    for (int i = 0; i < TRIGGER_DEPTH; i++) begin
+      name_requests.push_back('{by_age: 0, value: int'((full + i) % BANK_WORDS), phase: -1});
+    end
+    until_slot(full + LATENCY_DEFAULT + 40);
+    rate[quadrant] = 0;
+    drain(4000);
+    model.allow_overflow[quadrant] = 0;
+    read_dropped(quadrant, dropped);
+    if (dropped == 0 || dropped < model.missing_overflow[quadrant] - missing_before) begin
+      model.error($sformatf("quadrant %0d hits_dropped %0d with a full ring, %0d hits missing under overflow flags",
+                            quadrant, dropped, model.missing_overflow[quadrant] - missing_before));
+    end
+    if (overflow_events_since(first_index, full, full + TRIGGER_DEPTH) < TRIGGER_DEPTH / 2) begin
+      model.error($sformatf("quadrant %0d: %0d of the crossings named after its ring filled showed a drop under an overflow flag",
+                            quadrant, overflow_events_since(first_index, full, full + TRIGGER_DEPTH)));
+    end
+  endtask
+
+  task automatic test_ring_full();
+    start_up();
+    ring_full_window(0, '{0, 2, 0, 2});
+    stop_stimulus();
+    main_reset(4, 0.0);
+    ring_full_window(2, '{2, 0, 0, 2});
+    stop_stimulus();
+    main_reset(4, 0.0);
+    ring_full_window(3, '{2, 0, 2, 0});
+    end_run();
+  endtask
+
+  // 32 names inside every quadrant's trigger_fifo at once with the output free
+  task automatic test_trigger_depth();
+    int latency = 140;
+    int refused;
+    start_up();
+    set_latency(latency);
+    traffic_on = 1;
+    rate = '{1, 1, 1, 1};
+    model.timing_check = 1;
+    crossings(latency + 8);
+
+    // One name every fourth crossing, so that the last is in before the first is decided. The
+    // event builder takes about ten cycles for each of these events, so closer names would
+    // fill the match queues and truncate events with the output free.
+    for (int round = 0; round < 2; round++) begin
+      refused = model.names_refused_total;
+      for (int i = 0; i < TRIGGER_DEPTH; i++) begin
+        name_now(1, 1, 1);
+        crossings(3);
+      end
+      if (model.outstanding.size() != TRIGGER_DEPTH || model.names_refused_total != refused) begin
+        model.error($sformatf("bench: %0d names outstanding and %0d refused, expected %0d and none",
+                              model.outstanding.size(), model.names_refused_total - refused, TRIGGER_DEPTH));
+      end
+      name_now(1, 1, 1);
+      if (model.names_refused_total != refused + 1) begin
+        model.error("bench: the name after 32 outstanding ones was not refused");
+      end
+      drain(4000);
+      crossings(latency / 2);
+    end
+    expect_counter(REG_NAMES_REFUSED, "names_refused after full trigger queues");
+    end_run();
+  endtask
+
+  // The head of the run list is replaced when a quadrant on one bank is lent a second one and
+  // writes nothing until its only run has been fetched. Quadrants q and q + 2 go through this in
+  // step, once with the head at each of the four entries. Between the rounds a bank lent with
+  // hits behind it moves the head on by one.
+
+  task automatic pair_hits(int low, int count, output longint last);
+    longint first = model.current_edge + 8;
+    for (int i = 0; i < count; i++) begin
+      for (int q = low; q < NUM_QUADRANTS; q += 2) begin
+        hit_requests[first + i].push_back('{group: NUM_GROUPS * q + (i + q) % NUM_GROUPS, data: DATA_BITS'(random.next())});
+      end
+    end
+    last = first + count - 1;
+    until_slot(model.slot_of(last) + 4);
+  endtask
+
+  task automatic pair_banks(int low, int count, string what);
+    for (int q = low; q < NUM_QUADRANTS; q += 2) begin
+      wait_banks_held(q, count, 200, what);
+    end
+  endtask
+
+  task automatic replace_rounds(int low);
+    longint last;
+    longint checked = model.hits_checked;
+    for (int head = 0; head < 4; head++) begin
+
+      // exactly ASK_THRESHOLD words into an empty ring, so the ask comes with the last write
+      pair_hits(low, ASK_THRESHOLD, last);
+      name_now(0, model.crossing_of(last), -1);
+      pair_banks(low, 2, "at the ask threshold");
+
+      // quiet until the old bank has drained and gone back, then one hit
+      until_slot(model.slot_of(last) + model.latency + 8);
+      pair_banks(low, 1, "the old bank drains");
+      pair_hits(low, 1, last);
+      name_now(0, model.crossing_of(last), -1);
+
+      // head moved on
+      if (head < 3) begin
+        pair_hits(low, ASK_THRESHOLD + 16, last);
+        name_now(0, model.crossing_of(last), -1);
+        until_slot(model.slot_of(last) + model.latency + 8);
+        pair_banks(low, 1, "after a bank lent with hits behind it");
+      end else begin
+        drain(2 * model.latency + 400);
+      end
+      for (int q = low; q < NUM_QUADRANTS; q += 2) begin
+        expect_occupancy(q, 0, 0);
+      end
+    end
+    if (model.hits_checked < checked + 22) begin
+      model.error($sformatf("bench: %0d hit words checked for quadrants %0d and %0d", model.hits_checked - checked, low, low + 2));
+    end
+  endtask
+
+  task automatic test_run_replace();
+    start_up();
+    for (int low = 0; low < 2; low++) begin
+      if (low > 0) begin
+        stop_stimulus();
+        main_reset(4, 0.0);
+      end
+      set_latency(REPLACE_LATENCY);
+      replace_rounds(low);
+    end
+    end_run();
+  endtask
+
+  // Quadrant 2 is lent bank 2 and moves on to it, so its home bank drains and goes back. Quadrant 1
+  // then finds banks 1, 2 and 0 held and is lent bank 3, where the words of its named crossings are
+  // read.
+
+  task automatic quadrant_hits(int quadrant, int count, output longint last);
+    longint first = model.current_edge + 8;
+    for (int i = 0; i < count; i++) begin
+      hit_requests[first + i].push_back('{group: NUM_GROUPS * quadrant + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
+    end
+    last = first + count - 1;
+    until_slot(model.slot_of(last) + 4);
+  endtask
+
+  task automatic test_home_bank_lent();
+    longint last;
+    longint checked;
+    start_up();
+    set_latency(REPLACE_LATENCY);
+
+    // quadrant 2 fills bank 3 and writes on into bank 2
+    quadrant_hits(2, ASK_THRESHOLD + 16, last);
+    wait_banks_held(2, 2, 200, "quadrant 2 at the ask threshold");
+    expect_register(3, REG_BANKS_HELD, 8'h0c, "quadrant 2 on banks 3 and 2");
+    not_before_slot(model.slot_of(last) + model.latency + 8);
+    wait_banks_held(2, 1, 400, "quadrant 2 hands back bank 3");
+    expect_banks(8'h01, 8'h02, 8'h04, 8'h20, 8'h18, "quadrant 2 on bank 2 alone");
+
+    // quadrant 1 writes 128 words past its ask, most of them into bank 3, and every fourth
+    // crossing of them is named, which the event builder keeps up with
+    checked = model.hits_checked;
+    quadrant_hits(1, ASK_THRESHOLD + 128, last);
+    for (longint slot = model.slot_of(last) - 59; slot <= model.slot_of(last); slot += 4) begin
+      name_now(0, int'(slot % BANK_WORDS), -1);
+    end
+    expect_register(2, REG_BANKS_HELD, 8'h0a, "quadrant 1 on banks 1 and 3");
+    drain(2 * model.latency + 400);
+    if (model.hits_checked != checked + 30) begin
+      model.error($sformatf("bench: %0d hit words checked in the named crossings of quadrant 1, expected 30", model.hits_checked - checked));
+    end
+
+    // quadrant 1 keeps bank 3 and hands back its home bank
+    wait_banks_held(1, 1, 400, "quadrant 1 hands back bank 1");
+    expect_banks(8'h01, 8'h08, 8'h04, 8'h20, 8'h12, "quadrant 1 on bank 3 alone");
+    end_run();
+  endtask
+
+  // late flags in the trailers, by quadrant
+  longint late_trailers[NUM_QUADRANTS];
+
+  initial begin
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      late_trailers[q] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started && rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1 && out_data[31:30] === 2'b11) begin
+      for (int q = 0; q < NUM_QUADRANTS; q++) begin
+        late_trailers[q] += longint'(out_data[26 + q]);
+      end
+    end
+  end
+
+  task automatic set_node_latency(int node, int value);
+    wait_ring_sees_main();
+    ring_write(node, REG_LATENCY_LOW, 8'(value % 256));
+    ring_write(node, REG_LATENCY_HIGH, {7'(random.next()), 1'(value / 256)});
+    ring_settle();
+    #(TRANSFER_TIME_NS + 4.0 * clk_period);
+  endtask
+
+  // Quadrant 1 runs at latency 16 with two hits in every crossing, so its matcher is always inside
+  // a crossing whose first hit it has freed, and is put back to 500. It stops there, and the name
+  // of that crossing, which then arrives in time for 500, must still give a late marker. The 32
+  // crossings named cover the stop for the ring's delay to quadrant 1, and the bench checks that
+  // they do.
+  task automatic catch_up_round();
+    longint first;
+    longint late_before = late_trailers[1];
+    int refused = model.names_refused_total;
+    set_node_latency(2, LATENCY_MIN);
+    crossings(LATENCY_DEFAULT);
+    rate = '{0, 2, 0, 0};
+    traffic_on = 1;
+    crossings(20);
+    first = model.current_slot() + CATCH_UP_OFFSET;
+    ring_write(2, REG_LATENCY_LOW, 8'(LATENCY_DEFAULT % 256));
+    ring_write(2, REG_LATENCY_HIGH, {7'(random.next()), 1'(LATENCY_DEFAULT / 256)});
+    ring_settle();
+    #(TRANSFER_TIME_NS + 4.0 * clk_period);
+    traffic_on = 0;
+    for (int i = 0; i < TRIGGER_DEPTH; i++) begin
+      name_now(0, int'((first + i) % BANK_WORDS), -1);
+    end
+    if (model.names_refused_total != refused) begin
+      model.error($sformatf("bench: %0d names of stored crossings refused", model.names_refused_total - refused));
+    end
+    drain(2 * LATENCY_DEFAULT + 1000);
+    if (late_trailers[1] == late_before || late_trailers[1] >= late_before + TRIGGER_DEPTH) begin
+      model.error($sformatf("bench: %0d of %0d named crossings of quadrant 1 late, expected some but not all",
+                            late_trailers[1] - late_before, TRIGGER_DEPTH));
+    end
+  endtask
+
+  task automatic test_late_markers();
+    start_up();
+    model.allow_late = 1;
+
+    // quadrant 3 at latency 100 sends late markers while the others send hits
+    set_node_latency(NUM_QUADRANTS, LATE_LATENCY);
+    traffic_on = 1;
+    rate = '{1, 0, 1, 1};
+    crossings(LATE_AGE + 8);
+    for (int i = 0; i < 8; i++) begin
+      name_now(1, LATE_AGE, -1);
+      crossings(6);
+    end
+    traffic_on = 0;
+    drain(2 * LATENCY_DEFAULT + 400);
+    if (late_trailers[3] != 8 || late_trailers[0] + late_trailers[1] + late_trailers[2] != 0) begin
+      model.error($sformatf("bench: late flags %0d, %0d, %0d and %0d in quadrants 0 to 3, expected 8 in quadrant 3 alone",
+                            late_trailers[0], late_trailers[1], late_trailers[2], late_trailers[3]));
+    end
+    set_node_latency(NUM_QUADRANTS, LATENCY_DEFAULT);
+
+    // a stop inside a partly freed crossing, three times
+    model.allow_truncation = 1;
+    for (int round = 0; round < 3; round++) begin
+      catch_up_round();
+    end
+    end_run();
+  endtask
+
+  // Quadrant 0 takes four hits per crossing for a dense stretch and then two per crossing for 560
+  // crossings. The dense stretch leaves twice its length in hits in the FIFOs, where they stay at
+  // two hits per crossing, and puts the matcher that many crossings further behind, so its FIFOs
+  // run empty while it is more than 509 crossings behind. The last crossing with hits is named.
+  task automatic lag_hits(int dense, output longint last);
+    lag_traffic(dense, 4'b0001, last);
+    until_slot(last + 8);
+    name_now(0, int'(last % BANK_WORDS), -1);
+  endtask
+
+  // the same traffic in each quadrant given; each needs a second bank, so two at most at once
+  task automatic lag_traffic(int dense, logic [NUM_QUADRANTS-1:0] quadrants, output longint last);
+    longint first = model.edge_of_slot(model.current_slot() + 4);
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      if (quadrants[q]) begin
+        for (int i = 0; i < 2 * dense; i++) begin
+          for (int g = 0; g < 2; g++) begin
+            hit_requests[first + i].push_back('{group: NUM_GROUPS * q + (2 * i + g) % NUM_GROUPS, data: DATA_BITS'(random.next())});
+          end
+        end
+        for (int i = 2 * dense; i < 2 * (dense + HELD_STEADY); i++) begin
+          hit_requests[first + i].push_back('{group: NUM_GROUPS * q + i % NUM_GROUPS, data: DATA_BITS'(random.next())});
+        end
+      end
+    end
+    last = model.slot_of(first) + dense + HELD_STEADY - 1;
+  endtask
+
+  // After 32 dense crossings the matcher is 534 crossings behind, and the next hit comes 542
+  // crossings after the last one, so the writer must hold it until the matcher is within 511
+  // crossings of it (interface specification, section Hits). That hit is named.
+  task automatic test_held_back();
+    longint last;
+    longint probe;
+    start_up();
+    lag_hits(HELD_DENSE, last);
+    probe = last + HELD_LAG + HELD_PROBE;
+    until_slot(probe - 4);
+    hit_requests[model.edge_of_slot(probe)].push_back('{group: 5, data: DATA_BITS'(random.next())});
+    until_slot(probe + 4);
+    name_now(0, int'(probe % BANK_WORDS), -1);
+    drain(6000);
+    end_run();
+  endtask
+
+  // The same lag one crossing short of that: after 7 dense crossings the matcher takes its last
+  // word 511 crossings behind, with the FIFOs empty, and must wait there. The next hit comes 511
+  // crossings after the last one, three cycles into the wait, and is named. A hit one edge later
+  // would be 512 crossings after the last, which release 1.1 stores under the wrong crossing.
+  task automatic test_held_wait();
+    longint last;
+    longint probe;
+    start_up();
+    lag_hits(WAIT_DENSE, last);
+    probe = model.edge_of_slot(last + WAIT_PROBE) + WAIT_EDGE;
+    until_slot(model.slot_of(probe) - 4);
+    hit_requests[probe].push_back('{group: 5, data: DATA_BITS'(random.next())});
+    until_slot(model.slot_of(probe) + 4);
+    name_now(0, model.crossing_of(probe), -1);
+    drain(2 * LATENCY_DEFAULT + 400);
+    end_run();
+  endtask
+
+  // Matcher age and oldest crossing in every quadrant, checked at every edge from the crossing
+  // register C, the crossing under decision D and the arbiter's oldest crossing O, as 10-bit
+  // distances. Sign-off does not let the bench reach into the design, so the probe is built
+  // only where AGE_PROBE is defined (make sim), never in sign-off's or netlist builds.
+  function automatic int greatest_age_seen();
+    int greatest = 0;
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      if (greatest_age[q] > greatest) begin
+        greatest = greatest_age[q];
+      end
+    end
+    return greatest;
+  endfunction
+
+`ifdef AGE_PROBE
+  logic [BCID_BITS:0] probe_crossing[NUM_QUADRANTS];
+  logic [BCID_BITS:0] probe_deciding[NUM_QUADRANTS];
+  logic [BCID_BITS:0] probe_oldest[NUM_QUADRANTS];
+  logic               probe_reset_n[NUM_QUADRANTS];
+  bit                 probe_armed[NUM_QUADRANTS];
+  logic               probe_marker_valid[NUM_QUADRANTS];
+  logic [BCID_BITS:0] probe_marker_crossing[NUM_QUADRANTS];
+
+  assign probe_crossing[0] = dut.u_quadrant_0.crossing;
+  assign probe_crossing[1] = dut.u_quadrant_1.crossing;
+  assign probe_crossing[2] = dut.u_quadrant_2.crossing;
+  assign probe_crossing[3] = dut.u_quadrant_3.crossing;
+  assign probe_deciding[0] = dut.u_quadrant_0.u_matcher.deciding;
+  assign probe_deciding[1] = dut.u_quadrant_1.u_matcher.deciding;
+  assign probe_deciding[2] = dut.u_quadrant_2.u_matcher.deciding;
+  assign probe_deciding[3] = dut.u_quadrant_3.u_matcher.deciding;
+  assign probe_oldest[0] = dut.u_quadrant_0.u_hit_arbiter.oldest;
+  assign probe_oldest[1] = dut.u_quadrant_1.u_hit_arbiter.oldest;
+  assign probe_oldest[2] = dut.u_quadrant_2.u_hit_arbiter.oldest;
+  assign probe_oldest[3] = dut.u_quadrant_3.u_hit_arbiter.oldest;
+  assign probe_reset_n[0] = dut.u_quadrant_0.rst_n;
+  assign probe_reset_n[1] = dut.u_quadrant_1.rst_n;
+  assign probe_reset_n[2] = dut.u_quadrant_2.rst_n;
+  assign probe_reset_n[3] = dut.u_quadrant_3.rst_n;
+  assign probe_marker_valid[0] = dut.u_quadrant_0.u_matcher.marker_valid;
+  assign probe_marker_valid[1] = dut.u_quadrant_1.u_matcher.marker_valid;
+  assign probe_marker_valid[2] = dut.u_quadrant_2.u_matcher.marker_valid;
+  assign probe_marker_valid[3] = dut.u_quadrant_3.u_matcher.marker_valid;
+  assign probe_marker_crossing[0] = dut.u_quadrant_0.u_matcher.marker_crossing;
+  assign probe_marker_crossing[1] = dut.u_quadrant_1.u_matcher.marker_crossing;
+  assign probe_marker_crossing[2] = dut.u_quadrant_2.u_matcher.marker_crossing;
+  assign probe_marker_crossing[3] = dut.u_quadrant_3.u_matcher.marker_crossing;
+
+  initial begin
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      probe_armed[q] = 0;
+    end
+  end
+
+  function automatic int probe_age(int quadrant);
+    return int'(10'(probe_crossing[quadrant] - probe_deciding[quadrant]));
+  endfunction
+
+  function automatic int probe_oldest_lead(int quadrant);
+    return int'(10'(probe_oldest[quadrant] - probe_deciding[quadrant]));
+  endfunction
+
+  function automatic int probe_crossing_lead(int quadrant);
+    return int'(10'(probe_crossing[quadrant] - probe_oldest[quadrant]));
+  endfunction
+
+  // the registers hold their reset values from the edge after the first one with the reset low
+  always @(posedge clk) begin
+    if (started && model != null) begin
+      for (int q = 0; q < NUM_QUADRANTS; q++) begin
+        if (model.trace) begin
+          $display("trace %0d: quadrant %0d crossing %0d, deciding %0d, oldest %0d", model.current_edge, q, probe_crossing[q],
+                   probe_deciding[q], probe_oldest[q]);
+        end
+        if (probe_armed[q]) begin
+          if (probe_age(q) > greatest_age[q]) begin
+            greatest_age[q] = probe_age(q);
+          end
+          if (probe_age(q) > AGE_BOUND) begin
+            model.error($sformatf("quadrant %0d: crossing %0d is %0d crossings after the crossing under decision %0d, more than %0d",
+                                  q, probe_crossing[q], probe_age(q), probe_deciding[q], AGE_BOUND));
+          end
+          if (probe_crossing_lead(q) > CROSSING_LEAD) begin
+            model.error($sformatf("quadrant %0d: crossing %0d is %0d crossings after the oldest crossing %0d, more than %0d",
+                                  q, probe_crossing[q], probe_crossing_lead(q), probe_oldest[q], CROSSING_LEAD));
+          end
+          if (probe_oldest_lead(q) > OLDEST_LEAD) begin
+            model.error($sformatf("quadrant %0d: oldest crossing %0d is %0d crossings after the crossing under decision %0d, more than %0d",
+                                  q, probe_oldest[q], probe_oldest_lead(q), probe_deciding[q], OLDEST_LEAD));
+          end
+        end
+        if (probe_reset_n[q] === 1'b0 && main_applied) begin
+          probe_armed[q] = 1;
+        end
+      end
+      watch_markers();
+    end
+  end
+
+  // names whose end marker each quadrant still owes, oldest first, and by slot the markers sent
+  name_t  markers_due[NUM_QUADRANTS][$];
+  int     markers_sent[longint];
+  longint last_marker_edge[longint];
+  longint ready_low_at_marker[longint];
+  int     names_tracked;
+  longint events_tracked;
+  longint ready_low_edges;
+
+  initial begin
+    names_tracked = 0;
+    events_tracked = 0;
+    ready_low_edges = 0;
+  end
+
+  // Every end marker leaves its matcher in name order and before its crossing is AGE_BOUND
+  // crossings old. The time from a name's last marker to its trailer at out_* is taken over the
+  // events with out_ready high at every edge in between.
+  function automatic void watch_markers();
+    longint now = model.current_edge;
+    if (!model.accepts(now)) begin
+      for (int q = 0; q < NUM_QUADRANTS; q++) begin
+        markers_due[q].delete();
+      end
+      markers_sent.delete();
+      last_marker_edge.delete();
+      ready_low_at_marker.delete();
+      names_tracked = model.names_accepted;
+      events_tracked = model.events_checked;
+      return;
+    end
+    if (!out_ready) begin
+      ready_low_edges++;
+    end
+
+    // names accepted since the last edge
+    while (names_tracked < model.names_accepted) begin
+      int index = model.outstanding.size() - (model.names_accepted - names_tracked);
+      if (index >= 0) begin
+        for (int q = 0; q < NUM_QUADRANTS; q++) begin
+          markers_due[q].push_back(model.outstanding[index]);
+        end
+      end
+      names_tracked++;
+    end
+
+    // markers
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      if (probe_marker_valid[q] === 1'b1) begin
+        if (markers_due[q].size() == 0) begin
+          model.error($sformatf("quadrant %0d: end marker of crossing %0d with no name outstanding", q,
+                                probe_marker_crossing[q][BCID_BITS-1:0]));
+        end else begin
+          name_t name = markers_due[q].pop_front();
+          longint slot = name.slot;
+          longint age = model.slot_of(now) - slot;
+          if (int'(probe_marker_crossing[q][BCID_BITS-1:0]) != name.crossing) begin
+            model.error($sformatf("quadrant %0d: end marker of crossing %0d, the next name is crossing %0d", q,
+                                  probe_marker_crossing[q][BCID_BITS-1:0], name.crossing));
+          end
+          if (age > greatest_marker_age) begin
+            greatest_marker_age = age;
+          end
+          if (age > AGE_BOUND) begin
+            model.error($sformatf("quadrant %0d: end marker of crossing %0d (slot %0d) leaves %0d crossings after it, more than %0d",
+                                  q, name.crossing, slot, age, AGE_BOUND));
+          end
+          markers_sent[slot] = markers_sent.exists(slot) ? markers_sent[slot] + 1 : 1;
+          last_marker_edge[slot] = now;
+          ready_low_at_marker[slot] = ready_low_edges;
+        end
+      end
+    end
+
+    // the trailer of the event just closed
+    if (events_tracked < model.events_checked) begin
+      longint slot = model.current.slot;
+      events_tracked = model.events_checked;
+      if (!markers_sent.exists(slot) || markers_sent[slot] != NUM_QUADRANTS) begin
+        model.error($sformatf("trailer of crossing %0d after %0d of %0d end markers", model.current.crossing,
+                              markers_sent.exists(slot) ? markers_sent[slot] : 0, NUM_QUADRANTS));
+      end else if (ready_low_edges == ready_low_at_marker[slot] && now - last_marker_edge[slot] > greatest_trailer_wait) begin
+        greatest_trailer_wait = now - last_marker_edge[slot];
+      end
+      markers_sent.delete(slot);
+      last_marker_edge.delete(slot);
+      ready_low_at_marker.delete(slot);
+    end
+  endfunction
+`endif
+
+  // the state that a run is built to reach, where the probe can see it
+  task automatic expect_oldest_at_rest(int quadrant, string when);
+`ifdef AGE_PROBE
+    if (probe_oldest_lead(quadrant) < OLDEST_REST || probe_age(quadrant) <= JUMP_ROOM) begin
+      model.error($sformatf("bench: %s, quadrant %0d has its oldest crossing %0d crossings after the crossing under decision, which is %0d old",
+                            when, quadrant, probe_oldest_lead(quadrant), probe_age(quadrant)));
+    end
+`endif
+  endtask
+
+  task automatic expect_behind_after(int quadrant, longint last, string when);
+`ifdef AGE_PROBE
+    int passed = int'(9'(probe_deciding[quadrant][BCID_BITS-1:0] - 9'(last)));
+    if (passed < 1 || passed > 64 || probe_age(quadrant) <= model.latency + 2) begin
+      model.error($sformatf("bench: %s, quadrant %0d decides crossing %0d at age %0d, %0d after the last with hits",
+                            when, quadrant, probe_deciding[quadrant], probe_age(quadrant), passed));
+    end
+`endif
+  endtask
+
+  function automatic void age_checked();
+    model.age_check = 1;
+    model.age_bound = AGE_BOUND;
+  endfunction
+
+  // Names in crossing order, each at NAME_AGE or at once if that has passed, none refused. Names
+  // of crossings from recovered on are also held to the decision timing.
+  task automatic name_slots(longint slots[$], longint recovered);
+    int refused = model.names_refused_total;
+    slots.sort();
+    foreach (slots[i]) begin
+      if (i > 0 && slots[i] == slots[i - 1]) begin
+        continue;
+      end
+      not_before_slot(slots[i] + NAME_AGE);
+      model.timing_check = slots[i] >= recovered;
+      name_now(0, int'(slots[i] % BANK_WORDS), -1);
+    end
+    model.timing_check = 0;
+    if (model.names_refused_total != refused) begin
+      model.error($sformatf("bench: %0d of %0d names refused", model.names_refused_total - refused, slots.size()));
+    end
+  endtask
+
+  // Sixteen hits in each of eight crossings, then one hit every fourth crossing up to the last.
+  // The matcher reaches the burst at its decision age and takes 64 crossings to read it, so the
+  // FIFOs run empty after the last hit while it is still in the burst, more than 509 crossings
+  // behind. Each quadrant holds about 270 words, so all four can do this at once on their home
+  // banks.
+  task automatic overload(logic [NUM_QUADRANTS-1:0] quadrants, output longint first, output longint last);
+    longint edge0 = model.edge_of_slot(model.current_slot() + 4);
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      if (quadrants[q]) begin
+        for (int i = 0; i < 2 * OVERLOAD_BURST; i++) begin
+          for (int g = 0; g < NUM_GROUPS; g++) begin
+            hit_requests[edge0 + i].push_back('{group: NUM_GROUPS * q + g, data: DATA_BITS'(random.next())});
+          end
+        end
+        for (int c = OVERLOAD_BURST; c <= OVERLOAD_TAIL; c += 4) begin
+          hit_requests[edge0 + 2 * c + random.below(2)].push_back('{group: NUM_GROUPS * q + random.below(NUM_GROUPS),
+                                                                  data: DATA_BITS'(random.next())});
+        end
+      end
+    end
+    first = model.slot_of(edge0);
+    last = first + OVERLOAD_TAIL;
+  endtask
+
+  function automatic void hit_at_slot(int quadrant, longint slot);
+    hit_requests[model.edge_of_slot(slot) + random.below(2)].push_back('{group: NUM_GROUPS * quadrant + random.below(NUM_GROUPS),
+                                                                        data: DATA_BITS'(random.next())});
+  endfunction
+
+  // After the overload of one quadrant its FIFOs run empty behind schedule, and it stays quiet
+  // while the others keep 1, 1 and 2 hits per crossing with a name every eighth crossing. Every
+  // event must come by the age bound, and on time from shortly after the quiet quadrant's last hit.
+  task automatic test_quiet_quadrant();
+    longint last;
+    start_up();
+    age_checked();
+    traffic_on = 1;
+    rate = '{0, 1, 1, 2};
+    name_mode = 2;
+    name_period = 8;
+    name_jitter = 0;
+    model.timing_check = 1;
+    crossings(20);
+    lag_traffic(HELD_DENSE, 4'b0001, last);
+    until_slot(last - HELD_STEADY - HELD_DENSE + model.latency - 2);
+    model.timing_check = 0;
+    until_slot(last + RECOVERED + model.latency);
+    model.timing_check = 1;
+    until_slot(last + RECOVERED + model.latency + 300);
+    name_mode = 0;
+    drain(4000);
+    traffic_on = 0;
+    crossings(LATENCY_DEFAULT + 20);
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      expect_dropped(q, 0, 0);
+    end
+    expect_quiet_registers("after the quiet quadrant");
+    end_run();
+  endtask
+
+  // Quadrants 0 and 3, then 1 and 2, fall more than 509 crossings behind and run empty, and a
+  // single hit follows 511 and 512 crossings after the last in the first round, 513 and 1,023 in
+  // the second and 1,024 in quadrant 0 in the third. In the fourth no hit comes for 1,100
+  // crossings. Every eighth crossing after the last hit is named, and each hit's own crossing.
+  task automatic test_long_gaps();
+    longint last;
+    longint slots[$];
+    start_up();
+    age_checked();
+    for (int round = 0; round < 4; round++) begin
+      logic [NUM_QUADRANTS-1:0] quadrants = round % 2 == 0 ? 4'b1001 : 4'b0110;
+      lag_traffic(HELD_DENSE, quadrants, last);
+      slots.delete();
+      slots.push_back(last - HELD_STEADY - HELD_DENSE + 1);
+      slots.push_back(last);
+      for (longint slot = last + NAME_STEP; slot <= last + QUIET_CROSSINGS; slot += NAME_STEP) begin
+        slots.push_back(slot);
+      end
+      case (round)
+        0: begin
+          hit_at_slot(0, last + 511);
+          hit_at_slot(3, last + 512);
+          slots.push_back(last + 511);
+          slots.push_back(last + 512);
+        end
+        1: begin
+          hit_at_slot(1, last + 513);
+          hit_at_slot(2, last + 1023);
+          slots.push_back(last + 513);
+          slots.push_back(last + 1023);
+        end
+        2: begin
+          hit_at_slot(0, last + 1024);
+          slots.push_back(last + 1024);
+        end
+        default: begin
+        end
+      endcase
+      name_slots(slots, last + RECOVERED);
+      drain(4000);
+      crossings(LATENCY_DEFAULT + 20);
+      expect_quiet_registers($sformatf("after round %0d of long gaps", round + 1));
+    end
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      expect_dropped(q, 0, 0);
+    end
+    end_run();
+  endtask
+
+  // Sixteen hits, every group in both cycles, in each of four crossings out of every 33, in one
+  // quadrant, with a name every tenth crossing at the latency. The FIFOs drop hits during the
+  // bursts, so that quadrant's overflow flags are allowed.
+  task automatic age_traffic(int quadrant, int length, int names);
+    model.allow_overflow[quadrant] = 1;
+    pattern[quadrant].delete();
+    for (int c = 0; c < AGE_PERIOD; c++) begin
+      pattern[quadrant].push_back(c < AGE_BURSTS ? 16 : 0);
+    end
+    rate = '{0, 0, 0, 0};
+    traffic_on = 1;
+    name_mode = names;
+    name_period = AGE_NAME_STEP;
+    name_jitter = 0;
+    crossings(length);
+    traffic_on = 0;
+    name_mode = 0;
+    pattern[quadrant].delete();
+    rate[quadrant] = 0;
+  endtask
+
+  // The searched pattern of the plan's age search, one line per crossing with its number of hits.
+  // The hits go to the groups in turn, continuing from the crossing before, the first eight at the
+  // crossing's first edge.
+  task automatic searched_traffic(int quadrant, string file);
+    int handle;
+    int count;
+    int group = 0;
+    int length = 0;
+    longint edge0 = model.edge_of_slot(model.current_slot() + 4);
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      model.error($sformatf("bench: cannot read the pattern %s", file));
+      return;
+    end
+    while ($fscanf(handle, "%d", count) == 1) begin
+      for (int i = 0; i < count; i++) begin
+        hit_requests[edge0 + 2 * length + (i < NUM_GROUPS ? 0 : 1)].push_back('{group: NUM_GROUPS * quadrant + group,
+                                                                                 data: DATA_BITS'(random.next())});
+        group = (group + 1) % NUM_GROUPS;
+      end
+      length++;
+    end
+    $fclose(handle);
+    $display("pattern %s: %0d crossings from crossing %0d", file, length, model.slot_of(edge0));
+    model.allow_overflow[quadrant] = 1;
+    name_mode = 2;
+    name_period = AGE_NAME_STEP;
+    name_jitter = 0;
+    until_slot(model.slot_of(edge0) + length);
+    name_mode = 0;
+  endtask
+
+  // The pattern of the plan's age search in quadrant 0. The arbiter jumps over the empty crossings
+  // that the matcher must still close one a cycle, so the matcher falls behind until the writer
+  // holds, and C - D peaks about 1,630 crossings after the first burst. +latency and +pattern (a
+  // file of the searched pattern) measure the same at other latencies and inputs.
+  task automatic test_greatest_age();
+    int latency;
+    string file;
+    bit measured = 0;
+    start_up();
+    if ($value$plusargs("latency=%d", latency)) begin
+      set_latency(latency);
+      measured = 1;
+    end
+    age_checked();
+    if ($value$plusargs("pattern=%s", file)) begin
+      searched_traffic(0, file);
+      measured = 1;
+    end else begin
+      age_traffic(0, AGE_CROSSINGS, 2);
+    end
+    drain(4000);
+    crossings(LATENCY_DEFAULT + 20);
+    model.allow_overflow[0] = 0;
+
+    // the reach is asserted for the plan's pattern at the default latency alone
+    if (!measured && model.greatest_event_age < AGE_REACHED) begin
+      model.error($sformatf("bench: greatest age of a crossing at its trailer %0d, expected at least %0d", model.greatest_event_age,
+                            AGE_REACHED));
+    end
+`ifdef AGE_PROBE
+    if (!measured && greatest_age_seen() < AGE_REACHED) begin
+      model.error($sformatf("bench: greatest matcher age %0d, expected at least %0d", greatest_age_seen(), AGE_REACHED));
+    end
+`endif
+    expect_quiet_registers("after the bursts");
+    end_run();
+  endtask
+
+  // The same bursts at a short latency (+latency, default 16) in one quadrant (+quadrant, default
+  // 0) for 1,800 crossings, with a hit at each edge on every other group with a chance of 1% and
+  // a name every tenth crossing at the latency wherever the queue takes it. The greatest age does
+  // not fall with the latency, so the matcher's lag behind its decision age passes 511 below a
+  // latency of 317. Every end marker must still leave by the age bound, and every hit go out under
+  // its own crossing.
+  task automatic test_short_latency();
+    int latency = SHORT_LATENCY;
+    int quadrant = 0;
+    void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("quadrant=%d", quadrant));
+    start_up();
+    set_latency(latency);
+    age_checked();
+    background_groups = '1;
+    background_groups[NUM_GROUPS*quadrant +: NUM_GROUPS] = '0;
+    background_per_mille = BACKGROUND_PER_MILLE;
+    $display("short latency: latency %0d, bursts in quadrant %0d", latency, quadrant);
+    age_traffic(quadrant, SHORT_CROSSINGS, 6);
+    background_groups = '0;
+    drain(4000);
+    crossings(latency + 20);
+    model.allow_overflow[quadrant] = 0;
+    expect_quiet_registers("after the bursts at a short latency");
+
+    // the run must take the lag past what a 9-bit sign can hold
+    if (model.greatest_event_age - latency - 2 <= LAG_LIMIT) begin
+      model.error($sformatf("bench: greatest age of a crossing at its trailer %0d, a lag of %0d, not past %0d",
+                            model.greatest_event_age, model.greatest_event_age - latency - 2, LAG_LIMIT));
+    end
+`ifdef AGE_PROBE
+    if (greatest_age[quadrant] - latency - 2 <= LAG_LIMIT) begin
+      model.error($sformatf("bench: greatest matcher age %0d, a lag of %0d, not past %0d", greatest_age[quadrant],
+                            greatest_age[quadrant] - latency - 2, LAG_LIMIT));
+    end
+`endif
+    end_run();
+  endtask
+
+  // Both resets at their minimum lengths from the random start state that +verilator+rand+reset+2
+  // gives, in the order of +order: main (a ring reset, then a main reset alone once the ring reset
+  // has ended), together, main_first or ring_first (the second falling while the first is low).
+  // Then the latency of every node is read over the ring and must be the default. The ring reset
+  // comes first in the main order because a ring that has never been reset carries random bytes,
+  // which can be taken as frames.
+  task automatic test_power_up();
+    string order = "main_first";
+    realtime main_fall_ns = POWER_UP_FALL_NS;
+    realtime ring_fall_ns = POWER_UP_FALL_NS;
+    void'($value$plusargs("order=%s", order));
+    if (order == "main_first") begin
+      ring_fall_ns += random.range(1000, 4 * int'(clk_period * 1000.0) - 1000) / 1000.0;
+    end else if (order == "ring_first") begin
+      main_fall_ns += random.range(1000, 4 * int'(ring_period * 1000.0) - 1000) / 1000.0;
+    end else if (order != "main" && order != "together") begin
+      model.error($sformatf("bench: unknown order %s", order));
+      finish_run();
+    end
+
+    if (order == "main") begin
+      power_up_ring_reset(ring_fall_ns);
+      ring_cycles(random.range(3, 20));
+      main_fall_ns = $realtime + random.range(0, int'(ring_period * 1000.0)) / 1000.0;
+      power_up_main_reset(main_fall_ns);
+    end else begin
+      fork
+        power_up_main_reset(main_fall_ns);
+        power_up_ring_reset(ring_fall_ns);
+      join
+    end
+    $display("power-up: order %s, rst_n falls at %0.3f ns and ring_rst_n at %0.3f ns", order, main_fall_ns, ring_fall_ns);
+    $asserton;
+
+    // reads that could still return a value from before the main reset are past
+    wait_ring_sees_main();
+    cycles(int'(TRANSFER_TIME_NS / clk_period));
+    expect_latency_everywhere(LATENCY_DEFAULT, "latency after power-up");
+    end_run();
+  endtask
+
+  task automatic power_up_main_reset(realtime fall_ns);
+    #(fall_ns - $realtime);
+    main_reset_assert();
+    main_release_ns = $realtime + 4 * clk_period;
+    main_release_pending = 1;
+    wait_main_release();
+  endtask
+
+  task automatic power_up_ring_reset(realtime fall_ns);
+    #(fall_ns - $realtime);
+    ring_reset_assert();
+    ring_release_ns = $realtime + 4 * ring_period;
+    ring_release_pending = 1;
+    wait_ring_release();
+    ring_bytes.delete();
+    ring_gap(2);
+  endtask
+
+  // Each quadrant runs its own random sequence of overloads at three or four hits per crossing,
+  // steady stretches and pauses. Rings fill and hits are dropped anywhere, so overflow flags are
+  // allowed throughout, and every event is compared with the model.
+  task automatic test_random_overloads();
+    int left[NUM_QUADRANTS] = '{0, 0, 0, 0};
+    int after_dense[NUM_QUADRANTS] = '{0, 0, 0, 0};
+    start_up();
+    age_checked();
+    model.allow_overflow = 4'hf;
+    traffic_on = 1;
+    rate = '{0, 0, 0, 0};
+    name_mode = 3;
+    name_per_100k = 1200;
+    for (int c = 0; c < RANDOM_CROSSINGS; c++) begin
+      for (int q = 0; q < NUM_QUADRANTS; q++) begin
+        if (left[q] == 0) begin
+          if (after_dense[q] == 1) begin
+            rate[q] = random.chance(600) ? 2 : 1;
+            left[q] = random.range(50, 600);
+            after_dense[q] = 0;
+          end else begin
+            case (random.below(3))
+              0: begin
+                rate[q] = random.range(3, 4);
+                left[q] = random.range(4, 40);
+                after_dense[q] = 1;
+              end
+              1: begin
+                rate[q] = random.range(0, 2);
+                left[q] = random.range(20, 400);
+              end
+              default: begin
+                rate[q] = 0;
+                left[q] = random.range(10, 1200);
+              end
+            endcase
+          end
+        end
+        left[q]--;
+      end
+      crossings(1);
+    end
+    traffic_on = 0;
+    name_mode = 0;
+    drain(8000);
+    crossings(LATENCY_DEFAULT + 20);
+    model.allow_overflow = 4'h0;
+    expect_counter(REG_NAMES_REFUSED, "names_refused at the end");
+    expect_counter(REG_EVENTS_SENT, "events_sent at the end");
+    expect_quiet_registers("after random overloads");
+    end_run();
+  endtask
+
+  // A main reset and a ring reset while the oldest crossing of every quadrant rests 509 or 510
+  // crossings after the crossing under decision, with the matcher in the burst of an overload, each
+  // followed by a hit in the first cycle that takes one. Then a trig_bcid_reset acted on after a
+  // main reset, with a hit in the first cycle of crossing 0.
+  task automatic test_oldest_resets();
+    longint first;
+    longint last;
+    longint hit_edge;
+    start_up();
+    age_checked();
+
+    // main reset
+    overload(4'hf, first, last);
+    until_slot(last + REST_OFFSET);
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      expect_oldest_at_rest(q, "at the main reset");
+    end
+    main_reset(4, random.range(0, int'(clk_period * 1000.0) - 1) / 1000.0);
+    access_after_main_reset();
+    traffic_on = 1;
+    rate = '{1, 1, 1, 2};
+    name_mode = 2;
+    name_period = 4;
+    name_jitter = 0;
+    model.timing_check = 1;
+    crossings(LATENCY_DEFAULT + 40);
+    stop_stimulus();
+    drain(4000);
+    model.timing_check = 0;
+    crossings(LATENCY_DEFAULT + 20);
+
+    // ring reset, then a hit at the next clk edge and a read at R1 + 3
+    overload(4'hf, first, last);
+    until_slot(first + NAME_AGE);
+    name_now(0, int'(first % BANK_WORDS), -1);
+    until_slot(last + 1);
+    name_now(0, int'(last % BANK_WORDS), -1);
+    until_slot(last + REST_OFFSET);
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      expect_oldest_at_rest(q, "at the ring reset");
+    end
+    ring_reset(4, random.range(0, 99000) / 1000.0);
+    hit_edge = model.current_edge + 1;
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      hit_requests[hit_edge].push_back('{group: NUM_GROUPS * q + random.below(NUM_GROUPS), data: DATA_BITS'(random.next())});
+    end
+    expect_register(2, REG_BANKS_HELD, 8'h02, "quadrant 1 banks_held right after a ring reset");
+    name_now(0, model.crossing_of(hit_edge), -1);
+    drain(4000);
+    crossings(LATENCY_DEFAULT + 20);
+    expect_quiet_registers("after the ring reset");
+
+    // trig_bcid_reset acted on after a main reset, and a hit of crossing 0 in its first cycle
+    main_reset(4, 0.0);
+    wait_main_release();
+    bcid_reset_at_edge[model.first_edge] = 1;
+    hit_edge = model.first_edge + 2;
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      hit_requests[hit_edge].push_back('{group: NUM_GROUPS * q + random.below(NUM_GROUPS), data: DATA_BITS'(random.next())});
+    end
+    while (model.current_edge < hit_edge) begin
+      step_clk();
+    end
+    if (model.crossing_of(hit_edge) != 0 || model.phase_of(hit_edge) != 0 || model.bcid_resets_ignored != 0) begin
+      model.error("bench: the trig_bcid_reset at E1+3 was not acted on in the reference");
+    end
+    crossings(2);
+    name_now(0, 0, -1);
+    drain(4000);
+    expect_counter(REG_RESETS_IGNORED, "bcid_resets_ignored after a pulse acted on");
+    end_run();
+  endtask
+
+  // Quadrant 0's matcher reads its last word while still behind schedule, with every quadrant
+  // empty. A trig_bcid_reset then comes in phase 1 and is ignored, because the block is no longer
+  // idle after a main reset, and a hit in every quadrant at the next edge, the first of the
+  // following crossing, must be sent under that crossing.
+  task automatic test_bcid_behind();
+    longint last;
+    longint pulse;
+    start_up();
+    age_checked();
+    lag_hits(HELD_DENSE, last);
+    until_slot(last + BEHIND_OFFSET);
+    while (model.phase_of(model.current_edge + 2) != 1) begin
+      step_clk();
+    end
+    pulse = model.current_edge + 2;
+    bcid_reset_at_edge[pulse] = 1;
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      hit_requests[pulse + 1].push_back('{group: NUM_GROUPS * q + random.below(NUM_GROUPS), data: DATA_BITS'(random.next())});
+    end
+    step_clk();
+    expect_behind_after(0, last, "at the trig_bcid_reset");
+    step_clk();
+    step_clk();
+    if (model.bcid_resets_ignored != 1 || model.crossing_of(pulse + 1) != int'((model.slot_of(pulse) + 1) % BANK_WORDS)) begin
+      model.error($sformatf("bench: the reference counts %0d ignored pulses, expected 1", model.bcid_resets_ignored));
+    end
+    crossings(4);
+    name_now(0, model.crossing_of(pulse + 1), -1);
+    drain(4000);
+    expect_counter(REG_RESETS_IGNORED, "bcid_resets_ignored after a pulse behind schedule");
+    crossings(LATENCY_DEFAULT + 20);
+    expect_quiet_registers("after the pulse behind schedule");
+    end_run();
+  endtask
+
   // random mixes
 
   task automatic test_random();
@@ -2017,6 +3380,7 @@ module hit_buffer_tb;
     case (test)
       "workload": watchdog_us = 900.0;
       "reset_sweep": watchdog_us = 1200.0;
+      "number_wrap": watchdog_us = 900.0;
       default: watchdog_us = 600.0;
     endcase
     $display("run: test %s seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns", test, seed, clk_period, ring_period, ring_phase);
@@ -2039,6 +3403,25 @@ module hit_buffer_tb;
       "bcid": test_bcid();
       "random": test_random();
       "flags": test_flags();
+      "number_wrap": test_number_wrap();
+      "number_main_reset": test_number_main_reset();
+      "number_other_resets": test_number_other_resets();
+      "number_refused": test_number_refused();
+      "ring_full": test_ring_full();
+      "trigger_depth": test_trigger_depth();
+      "run_replace": test_run_replace();
+      "home_bank_lent": test_home_bank_lent();
+      "late_markers": test_late_markers();
+      "held_back": test_held_back();
+      "held_wait": test_held_wait();
+      "quiet_quadrant": test_quiet_quadrant();
+      "long_gaps": test_long_gaps();
+      "greatest_age": test_greatest_age();
+      "random_overloads": test_random_overloads();
+      "oldest_resets": test_oldest_resets();
+      "bcid_behind": test_bcid_behind();
+      "short_latency": test_short_latency();
+      "power_up": test_power_up();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run();

@@ -54,9 +54,9 @@ set scan_chains {clk clk ring_clk}
 
 # routing
 set signal_layers met1-met5
-# The global router routes every clock net first within this range. Held to met4 and met5, the
-# eighth attempt's 1,002 clock nets overflowed there and the router was still removing overflow
-# after 33 extra iterations, so the range keeps met3, and the trunk is routed on met3 and met4.
+# The global router routes every clock net first within this range. About 1,000 clock nets
+# overflow met4 and met5 alone, so the range keeps met3. The trunk and its splits are not routed
+# here, since trunk_wires.tcl lays them on met5 across and met4 up and down.
 set clock_layers met3-met5
 set met1_adjustment 0.5
 set upper_adjustment 0.2
