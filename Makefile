@@ -28,10 +28,10 @@ top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
 
 check-early: top-early
 
-# CI: function of both levels, every bench run with the age probe and the power-up sweep, the quadrant
-# through placement with its own stage checks, early sign-off of both levels, both placed levels held to
-# their floorplan and scan targets, the four-state check
-test: check-function sim sim-power-up quadrant-place check-early check-floorplan xcheck
+# CI: function of both levels, every bench run with the age probe, the power-up sweep and the ring
+# node's reset bench, the quadrant through placement with its own stage checks, early sign-off of
+# both levels, both placed levels held to their floorplan and scan targets, the four-state check
+test: check-function sim sim-power-up sim-ring-reset quadrant-place check-early check-floorplan xcheck
 
 # whole sign-off of the finished top, with the routed quadrant's views
 top-signoff:

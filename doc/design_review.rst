@@ -8,7 +8,8 @@ rows DR-18 to DR-22 from a second review of the plan, DR-23 from the review of t
 band heights after the first top placement, DR-24 to DR-26 from the review of the clock
 revision after release 1.0, read against the requirements with the measured figures of that
 release, ECO-1 to ECO-4 from the review of the release 1.2 ECO, read against the released RTL,
-flow and sign-off, and R13-1 to R13-6 from the review of the release 1.3 partition ECO. The bench runs named here are listed in the
+flow and sign-off, R13-1 to R13-6 from the review of the release 1.3 partition ECO, and R14-1 and
+R14-2 from two defects found in the laid-out design after release 1.3. The bench runs named here are listed in the
 verification notes: the workload run covers DR-1, DR-4 and DR-17; the lending run DR-2, DR-3 and
 DR-18; the names run DR-5, DR-7 and DR-21; the matcher run DR-6, DR-19 and DR-22; the bcid run
 DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of every crossing number.
@@ -323,11 +324,10 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        compare of the quadrant. The jump adds what those figures left out: the greatest age found
        on the RTL is 816, the bound taken is 830, and the binding compare, the matcher's decision
        flags, holds to 1,013 at the latency of 500. No drop is added. Below a latency of about 300
-       the same age passes the decision flags' limit, which stays open.
+       the same age passed the decision flags' limit, which R14-2 mends.
      - The bench's probe asserts C - D within 830, C - O and O - D within 511 at every edge of every
-       run of ``make eco2-sim``; ``greatest_age`` drives the plan's pattern and reaches 806. The
-       open case below a latency of 317 is the run ``short_latency``, kept out of the run lists
-       (doc/verification.rst).
+       run of ``make sim``; ``greatest_age`` drives the plan's pattern and reaches 816. The case
+       below a latency of 317 is covered by the runs ``short_latency`` (R14-2).
    * - R13-3
      - Release 1.3's ``make signoff`` holds three sign-offs of a top, and make would start release
        1.2's and release 1.3's beside release 1.1's, the load that the kernel killed in release
@@ -363,4 +363,29 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
      - No flip-flop is added (runs/quadrant_eco.rst). The frozen table has no exception.
      - Quadrant ECO sign-off, frozen: clock tree and placement unchanged, 52 cells added. Scan
        flush of the patched quadrant and of the top with it.
+   * - R14-1
+     - After both resets at their minimum lengths from a random start state, a ring node could keep
+       a latency that nobody wrote (7 of 200 start states, every node seen). ``main_reset`` was high
+       for about six ``clk`` cycles, less than a ``ring_clk`` period, so the ring side could miss it
+       and start a load of its power-up state.
+     - serious
+     - ``main_reset`` clears only once the ring side's ``main_reset_seen`` has come back through a
+       second synchronizer and one more register, and ``request_seen`` is low. The times around a
+       main reset are restated in ``ring_clk`` cycles from the data byte passing the node
+       (interface specification, section Register ring). The minimum reset lengths and the free
+       order of the two resets are unchanged.
+     - ``make sim-power-up`` (0 of 800 start states wrong, 25 before the mend), bench run
+       ``power_up`` in four orders, ``make model`` (``model/ring_reset.m``, the rule before the mend
+       fails), ``make sim-ring-reset``.
+   * - R14-2
+     - After an overload at a latency below 317 the matcher stopped deciding. Its decision flags read
+       bit 9 of C - latency - 2 - D as a sign, exact only while C - D is at most latency + 513,
+       and the writer's hold lets C - D reach about 830 at any latency.
+     - serious
+     - The flags compare C - D unsigned with latency + 2 and latency + 4, exact up to 1,023 at
+       every latency. No other compare of the quadrant depends on the latency (plan, section
+       Matcher age bound).
+     - Bench runs ``short_latency`` at 16, 250 and 280 with the probe: C - D at most 763, 801 and
+       804, every end marker within 830 crossings, every event as the model gives it. Before the
+       mend each passed 830.
 

@@ -56,7 +56,9 @@ overflow or truncated flag.
 Sign-off's function group
 -------------------------
 
-Figures from ``signoff run --only lock,design,bench,coverage,mutants`` at each level:
+Figures from ``make check-function`` (``signoff run --only lock,design,bench,coverage,mutants`` at
+each level, with the design's twelve runs and the extra bench's 24) at commit c203dd8, in the CI
+check of that commit:
 
 .. list-table::
    :header-rows: 1
@@ -67,15 +69,20 @@ Figures from ``signoff run --only lock,design,bench,coverage,mutants`` at each l
      - Mutants, control
      - Coverage
    * - ``quadrant``
-     - 12 runs pass, ``lost_hits`` 0
+     - 36 runs pass, ``lost_hits`` 0
      - 28 of 30
      - 19 of 20
-     - 99.4% of lines, 98.7% of branches
+     - 100% of lines (510), 100% of branches (222)
    * - ``hit_buffer``
-     - 12 runs pass, ``lost_hits`` 0
-     - 28 of 30
-     - 16 of 20
-     - 99.6% of lines, 99.1% of branches
+     - 36 runs pass, ``lost_hits`` 0
+     - 30 of 30
+     - 18 of 20
+     - 100% of lines (778), 100% of branches (325)
+
+The survivors are ``room_other`` of ``ring_writer`` and ``!fetch_valid`` in the matcher's
+``nothing_left`` (all), ``send_hit`` as the condition of the ``match_data`` load (quadrant
+control), and ``run_open`` of quadrant 3's ``ring_writer`` and ``request`` in the capture of
+quadrant 2's ``ring_node`` (top control). Each is argued below.
 
 Surviving mutants
 -----------------

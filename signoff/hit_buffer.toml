@@ -120,7 +120,7 @@ reason = "each trunk and first-split stage is two clkbuf_16 in parallel on one i
 # clock-domain crossings of the ring master's node
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_master.u_node.request", "u_ring_master.u_node.acknowledge", "u_ring_master.u_node.main_reset", "u_ring_master.u_node.u_main_reset_sync.stage2"]
+from = ["u_ring_master.u_node.request", "u_ring_master.u_node.acknowledge", "u_ring_master.u_node.main_reset", "u_ring_master.u_node.u_main_reset_sync.out"]
 reason = "four-phase request and acknowledge between ring_clk and clk, the main reset flag toward ring_clk and its copy back toward clk, each through sync_2ff"
 
 [[crossing]]

@@ -101,7 +101,7 @@ reason = "the scan mode pin is wired to every partition for the test controller,
 # clock-domain crossings of the ring node
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.main_reset", "u_ring_node.u_main_reset_sync.stage2"]
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.main_reset", "u_ring_node.u_main_reset_sync.out"]
 reason = "four-phase request and acknowledge between ring_clk and clk, the main reset flag toward ring_clk and its copy back toward clk, each through sync_2ff"
 
 [[crossing]]
