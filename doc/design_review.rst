@@ -326,7 +326,7 @@ DR-8 and DR-20; the ring run DR-11 and DR-12; the flags run the boundary of ever
        flags, holds to 1,013 at the latency of 500. No drop is added. Below a latency of about 300
        the same age passed the decision flags' limit, which R14-2 mends.
      - The bench's probe asserts C - D within 830, C - O and O - D within 511 at every edge of every
-       run of ``make sim``; ``greatest_age`` drives the plan's pattern and reaches 816. The case
+       run of ``make sim``; ``greatest_age`` drives the plan's pattern and reaches 806. The case
        below a latency of 317 is covered by the runs ``short_latency`` (R14-2).
    * - R13-3
      - Release 1.3's ``make signoff`` holds three sign-offs of a top, and make would start release

@@ -1391,12 +1391,13 @@ the quadrant pin below it, within the 0.6 ns allowed.
 Status
 ------
 
-The RTL is frozen at commit 6e21625, the last RTL change: the crossbar reads a registered copy of
-the owner table, and the event builder adds the marker counts from registers. Both answered setup
-misses of the first routed tops, and the top routed with them met setup by 0.59 ns on its extracted
-wires. Later RTL changes need a reason from a report, a review or a failing test. The outline
-set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,728.88 x
-1,379.04 um.
+The RTL was frozen at commit 6e21625, where the crossbar reads a registered copy of the owner table
+and the event builder adds the marker counts from registers. Both answered setup misses of the
+first routed tops. Later RTL changes need a reason from a report, a review or a failing test. The
+outline set from that synthesis is a quadrant of 1,632.54 x 516.80 um and a strip of 6,728.88 x
+1,379.04 um. Release 1.4 changes the RTL at commit c203dd8 (the ring node's reset handshake, the
+matcher's decision flags, and the changes of releases 1.2 and 1.3), and the quadrant's outline,
+which follows its synthesized cell area, is 1,643.12 x 519.52 um there.
 
 Release 1.0 (doc/releases.rst, section Release 1.0) gives SIGNOFF PASS at both levels: the top of one
 ``make signoff`` from an empty build folder at commit 790eb78, with the route repair of commit
@@ -1419,10 +1420,15 @@ want of memory, and ``signoff run --release`` passes at the quadrant, the top an
 figures above stand unchanged on the ECO's extracted top.
 
 Release 1.3 (doc/releases.rst, section Release 1.3) changes one rule of the quadrant's arbiter by a
-functional ECO on release 1.1's routed quadrant (section Release 1.3 below). The patch adds 52 logic
+functional ECO on release 1.1's routed quadrant (section Oldest crossing and matcher age). The patch adds 52 logic
 cells and 4 antenna diodes and moves none, keeps the quadrant's LEF, and leaves release 1.2's top as
 it is. The patched quadrant and release 1.3's top give SIGNOFF PASS on a development build, and the
 clock figures above stand unchanged there. Its clean run from an empty folder has not been made.
+
+Release 1.4 (doc/releases.rst, section Release 1.4) mends the ring node's reset handshake and the
+matcher's decision flags in the RTL and lays out both levels again from it. Its quadrant gives
+SIGNOFF PASS with setup +0.241 ns and hold +0.048 ns, and meets the partition's tree and clock-path
+transition figures. The top of release 1.4 has not been signed off yet.
 
 .. list-table:: Figures from runs
    :header-rows: 1

@@ -1,14 +1,104 @@
 Releases
 ========
 
-The hit buffer has four releases. Release 1.0 passes sign-off at both levels but misses the
+The hit buffer has five releases. Release 1.0 passes sign-off at both levels but misses the
 clock targets at ss. Release 1.1 closes them with the trunk laid on met5 and met4 and the
 partition's clock tree rebuilt, and is signed off. Release 1.2 adds an event number to the header
 by a functional ECO on release 1.1's routed top, and is signed off on the build of its clean run
 with one sign-off run repeated. Release 1.3 fixes the arbiter's oldest crossing after an overload
 by a functional ECO on release 1.1's routed quadrant. It passes sign-off at both levels on a
-development build, and its clean run has not been made. The figures of every run are in runs/, and the clean runs are
-recorded in runs/make_signoff_clean.rst.
+development build, and its clean run has not been made. Release 1.4 mends the ring node's reset
+handshake and the matcher's decision flags in the RTL, with the changes of releases 1.2 and 1.3
+folded in, and lays out both levels again. The figures of every run are in runs/, and the clean
+runs are recorded in runs/make_signoff_clean.rst.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two defects that the laid-out design of release 1.3 still had, and lays out both
+levels again from ``rtl/``.
+
+* A ring node could leave the power-up resets with a latency that nobody wrote, because its
+  ``main_reset`` flag could clear before the ring side had seen it. The flag now clears only once
+  the ring side's copy has come back to the ``clk`` side (doc/design_review.rst, R14-1).
+* After an overload at a latency below 317 the matcher stopped deciding, because its decision
+  flags read the sign of C - latency - 2 - D. They now compare C - D unsigned with latency + 2,
+  exact at every latency (R14-2).
+
+Release 1.2's header number and release 1.3's step of the oldest crossing are part of the RTL, so
+the ECO stages of those releases are not used. They stay in the tree, outside the build, and run
+at commit 7608623. The minimum reset lengths, the free order of the two resets and the ports are
+unchanged. The quadrant's outline follows its synthesized cell area and grew by about 0.6% in width and
+0.5% in height. The interface specification restates the times around a main reset in
+``ring_clk`` cycles (section Register ring) and bounds the trailer after the last end marker
+(section Events).
+
+The figures below come from a development build: one ``make signoff THREADS=10 RECORD=1`` from an
+empty build folder on the working tree of commit c203dd8 with the crossing names of commit 44c87a9,
+and the quadrant's sign-off run again at 44c87a9 after the first failed on those names
+(runs/release_1_4.rst). The clean run at a release commit has not been made.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Commit, run
+     - State
+   * - Quadrant sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (28 passed), setup +0.241 ns, hold +0.048 ns, 23.8 mW; outline 1,643.12 x
+       519.52 um from the new synthesis (27,325 cells)
+     - 44c87a9, ``make quadrant-signoff RECORD=1``
+     - met
+   * - Partition tree, clock-path transition, scan flush, four-state check
+     - 2.5 ns and 0.45 ns; 0.55 ns; pass
+     - 2.420 ns and 0.383 ns at ss; worst 0.539 ns at ss; pass; pass
+     - c203dd8, ``make signoff``
+     - met
+   * - Top sign-off, flat timing, clock targets, own checks of the top, targets
+     - SIGNOFF PASS and the limits of release 1.1
+     - not measured, the top's layout was running
+     -
+     - open
+   * - Latency after the power-up resets
+     - the default at every node from any start state, each reset at its minimum length
+     - 0 of 800 random start states wrong in four orders (25 before the mend); the model passes
+       from every start state
+     - c203dd8, ``make sim-power-up model``
+     - met in RTL
+   * - Matcher at short latency
+     - C - D and every end marker within 830 crossings at latencies 16 to 500
+     - 763, 801 and 804 at 16, 250 and 280
+     - c203dd8, ``make sim``
+     - met in RTL
+   * - Function group
+     - 85% of 30 and 70% of 20 mutants, 90% coverage
+     - 28 of 30 and 19 of 20; 30 of 30 and 18 of 20; 100% of lines and branches at both levels
+     - c203dd8, ``make check-function``
+     - met
+   * - Clean run from an empty build folder at a release commit
+     - one ``make signoff``, status 0
+     - not run
+     -
+     - open
+
+Open
+~~~~
+
+- The top's layout and sign-off, flat timing across both levels, and the top's own checks and
+  targets on release 1.4's layout. Until they pass, ``short_latency`` and ``power_up_latency``
+  stay on the pending list.
+- The quadrant's outline follows its synthesized cell area, so it grew from 1,632.54 x 516.80 um
+  to 1,643.12 x 519.52 um, and the strip with it. The pin table of the integration notes was
+  generated from release 1.0's top and has not been generated again.
+- The clean run of release 1.4 at a release commit.
+- The age bound of 830 rests on a search over input patterns at the latency of 500 and on the
+  short-latency runs, not on a proof.
 
 Release 1.3
 -----------
@@ -31,8 +121,8 @@ rebuilds both releases.
      - ``eco/release_1_3/hit_arbiter.patch``, applied after release 1.2's patches by ``make
        eco2-source`` to a copy under ``build/eco2/src``
    * - Model
-     - ``eco/release_1_3/oldest.m`` with a 3-bit stamp: release 1.1's rule fails on the age bound,
-       release 1.3's passes (``make model-release-1-3``, doc/models.rst)
+     - ``model/oldest.m`` (then ``eco/release_1_3/oldest.m``) with a 3-bit stamp: release 1.1's rule
+       fails on the age bound, release 1.3's passes (``make model-oldest``, doc/models.rst)
    * - Age bound
      - derived in doc/plan.rst, section Matcher age bound: 816 crossings found on the RTL, 830 taken as
        the bound, every crossing compare of the quadrant exact to it at the latency of 500

@@ -364,3 +364,19 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 209,649 (cells)
+   * - quadrant, release 1.4: laid out again from ``rtl/`` with the ring node and matcher mended, in ``make signoff`` on the working tree of c203dd8, sign-off at 44c87a9 (release_1_4)
+     - signed off (SIGNOFF PASS, 28 passed); tree, clock-path transition, scan flush and four-state check pass
+     - +0.241 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 routing, DRC and LVS clean
+     - 369,184 (cells)
+   * - top, release 1.4, same ``make signoff``
+     - clock tree (hold-back stage still running when recorded)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not recorded

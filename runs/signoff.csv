@@ -46,19 +46,19 @@ hit_buffer_eco2,timed_endpoints,10530
 hit_buffer_eco2,wire_length_um,3.70737e+06
 quadrant,bench_cycles,31905
 quadrant,bench_lost_hits,0
-quadrant,cell_area_um2,361564
-quadrant,core_area_um2,798153
-quadrant,die_area_um2,843697
-quadrant,excepted_endpoints,252
+quadrant,cell_area_um2,369184
+quadrant,core_area_um2,807805
+quadrant,die_area_um2,853634
+quadrant,excepted_endpoints,256
 quadrant,exceptions,6
-quadrant,hold_slack_ns,0.052582
+quadrant,hold_slack_ns,0.048264
 quadrant,max_delays_ns,12.5
 quadrant,period_ns,12.5
-quadrant,power_mw,23.3179
-quadrant,setup_slack_ns,0.080609
-quadrant,synth_cells,26632
-quadrant,timed_endpoints,30902
-quadrant,wire_length_um,1.69608e+06
+quadrant,power_mw,23.8429
+quadrant,setup_slack_ns,0.241174
+quadrant,synth_cells,27325
+quadrant,timed_endpoints,31004
+quadrant,wire_length_um,1.84022e+06
 quadrant_eco,bench_cycles,31905
 quadrant_eco,bench_lost_hits,0
 quadrant_eco,cell_area_um2,361975

@@ -1,0 +1,117 @@
+Release 1.4: ring node and matcher mended, both levels laid out again
+======================================================================
+
+Two defects needed RTL changes in the laid-out design. The ring node sits in every quadrant and in
+the top's ring master, and the matcher in the quadrant, so both levels were laid out again from
+``rtl/`` by the committed flow, with release 1.2's header number and release 1.3's arbiter rule
+folded into the RTL. The ECO stages of releases 1.2 and 1.3 are not used.
+
+Power-up latency
+----------------
+
+After a main reset of minimum length the node's ``main_reset`` flag was high for about six ``clk``
+cycles, less than one ``ring_clk`` period. A ring side that had not yet seen it, holding a pending
+load from power-up, started that load, and the ``clk`` side took it once the flag had cleared. The
+node then kept a latency that nobody wrote. ``main_reset`` now clears only when the ring side's
+``main_reset_seen`` has come back through a second synchronizer and one more register
+(``main_reset_confirmed``), and ``request_seen`` is low. The extra register makes a request that
+rose at the ring edge that raised ``main_reset_seen`` visible first, even if its synchronizer
+settles a cycle later.
+
+Short latency
+-------------
+
+The matcher's decision flags read bit 9 of C - latency - 2 - D as a sign, which is exact only up to
+a C - D of latency + 513. The writer's hold lets C - D reach about 830 at any latency, so below a
+latency of 317 the sign flipped after an overload and the matcher stopped deciding until C - D
+wrapped. The flags now compare C - D, unsigned, with latency + 2 and latency + 4, registered from
+the latency a cycle earlier as the old limit was. C - D never passes 1,023, so the compare is exact
+at every latency.
+
+Tests before and after
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL before the mend
+     - ``rtl/``
+   * - ``make sim-power-up``, 200 random start states in each of four reset orders
+     - 25 of 800 read a latency nobody wrote (main alone 0, together 12, main first 12, ring first 1)
+     - 0 of 800
+   * - ``make model``, ``model/ring_reset.m`` from every start state
+     - fails after 9 ``clk`` edges and one ``ring_clk`` edge
+     - no error, 13,651,866 states, 97 s
+   * - ``make sim-ring-reset``, writes near a main reset on the node alone
+     - 863 of 12,480 writes sent before the fall take effect after the reset
+     - 0 of 12,480; no frame 5 ``ring_clk`` cycles after the reset discarded (0 of 17,268)
+   * - ``short_latency`` at 16, 250 and 280, with the probe
+     - C - D passes 830 in each; without the probe, trailers up to 1,266, 1,328 and 1,335 crossings
+       late, and hits of 2 and 4 crossings missing with no flag at 250 and 280
+     - pass; C - D at most 763, 801 and 804, end markers at most 747, 799 and 804 crossings old
+   * - ``make sim``, 36 runs with the probe
+     - 6 fail (three ``short_latency``, three ``power_up`` orders)
+     - 36 pass
+
+Layout
+------
+
+``make signoff THREADS=10 RECORD=1`` started from an empty build folder at 19:53 on the working
+tree of commit c203dd8 (the quadrant's stages at eight threads). The quadrant's synthesis gave
+27,325 cells, so its outline, which the floorplan takes from the cell area, grew:
+
+.. code-block:: text
+
+    outline: cells 300529 um2, core 1622.88 x 497.76 um, die 1643.12 x 519.52 um
+
+The detailed route needed five antenna rounds, and the route repair inserted two hold buffers and
+ended with no antenna or routing violation. The quadrant was finished at 22:46.
+
+The first quadrant sign-off failed on crossings alone, since the new crossing was listed under the
+synchronizer's register name, where sign-off reads the net name:
+
+.. code-block:: text
+
+    FAIL  crossings    2 of 4 items passed, 334 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_node.u_main_reset_sync.out (ring_clk) to u_ring_node.u_main_reset_return.stage1 (clk).
+    SIGNOFF FAIL quadrant (not signed off): 27 passed; failed: crossings
+
+With the entries of commit 44c87a9, ``make quadrant-signoff RECORD=1`` passed on the same
+database (1,483 s, 7.4 GB):
+
+.. code-block:: text
+
+    PASS  crossings    4 of 4 items passed, 180 s
+    PASS  slack        30 of 30 items passed, 360 s
+    PASS  drc          3 of 3 items passed, 1468 s
+    figures: ... cell_area_um2=3.6918e+05 wire_length_um=1.8402e+06 power_mw=23.843 setup_slack_ns=0.24117 hold_slack_ns=0.048264
+    SIGNOFF PASS quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+.. list-table:: Quadrant, release 1.3 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (ECO on release 1.1)
+     - Release 1.4
+   * - setup, hold at sign-off
+     - +0.038 ns, +0.052 ns
+     - +0.241 ns, +0.048 ns
+   * - cell area, power
+     - 361,975 um2, 23.3 mW
+     - 369,184 um2, 23.8 mW
+   * - outline
+     - 1,632.54 x 516.80 um
+     - 1,643.12 x 519.52 um
+   * - partition tree at ss (latest, spread)
+     - 2.414 ns, 0.389 ns
+     - 2.420 ns, 0.383 ns
+   * - clock-path transition at ss, worst
+     - 0.517 ns
+     - 0.539 ns (limit 0.55 ns)
+
+The quadrant's scan flush, the four-state check, its clock-path transition check and its tree
+check passed in the same ``make signoff``. The top's hold-back stage of the clock tree, which
+matches the top's sinks to the partitions' insertion one group at a time, was still running more
+than an hour after it started (22:53), so the top's route, sign-off, flat timing, tap reports,
+clock-path transition, scan flush and targets had not been reached when these records were written.

@@ -17,54 +17,44 @@ and met5 (6,728.9 x 1,379.0 um).
 
 ## Status
 
-Release 1.3 fixes the arbiter's oldest crossing after an overload, as a functional ECO on release
-1.1's routed quadrant (52 cells added, none moved), in the top of release 1.2. On a build made
-from a copy of the release 1.2 clean build, the patched quadrant (`quadrant_eco`, commit 8c8324e)
-and the top (`hit_buffer_eco2`, commit 0c1faf8) each give SIGNOFF PASS, and every own script passes
-on their databases. `signoff run --release` passes at both on that build (30 and 32 passed).
-Release 1.3 is not yet signed off as a release: its `make signoff` from an empty
-build folder at a release commit and its `signoff run --release` runs have not been made.
+Release 1.4 mends two defects of the laid-out design in the RTL and lays out both levels again:
+a ring node could keep a latency that nobody wrote after the power-up resets, and after an
+overload at a latency below 317 the matcher stopped deciding. Release 1.2's header number and
+release 1.3's arbiter rule are now part of `rtl/`. The mends pass every bench run, the power-up
+sweep, the ring node's reset bench and the new ring node model, and each of those checks fails on
+the RTL before the mend.
+
+The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed), and its own checks pass.
+The top's layout was still running when this build's results were recorded, so the top and flat
+timing are not yet signed off, the laid-out design of release 1.4 is not signed off, and both
+defects stay on the pending list (`signoff/pending`). Release 1.4's clean run at a release commit
+has not been made.
 
 Releases 1.1 and 1.2 are signed off, each on one `make signoff` from an empty build folder at its
-release commit (8af52c6 and c58b133, the second with one sign-off run repeated). Their history,
-builds and tables are in doc/releases.rst.
-
-Open:
-
-- the clean `make signoff` of release 1.3 (estimated at about five hours) and `--release` at the five
-  configurations;
-- at latencies below 317 an overload can take the matcher more than 511 crossings behind its
-  decision age, where it stops deciding (doc/plan.rst, section Release 1.3). Releases 1.1 to 1.3
-  all have it, and the bench run `short_latency` shows it as a listed miss.
+release commit (8af52c6 and c58b133). Release 1.3 passes sign-off on a development build; its clean
+run was not made, and release 1.4 replaces its layout. Their history, builds and tables are in
+doc/releases.rst.
 
 ## Targets
 
-Figures of release 1.3 from the build above, unless the row says otherwise.
+Figures of release 1.4 from the development build of runs/release_1_4.rst, unless the row says
+otherwise.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 0c1faf8, top sign-off (bench `+test=workload +seed=1`) |
+| Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 44c87a9, quadrant sign-off (bench `+test=workload +seed=1`) |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL |
-| Quadrant sign-off | SIGNOFF PASS | PASS (29 passed), setup +0.038 ns, hold +0.052 ns, 23.3 mW | 8c8324e, `make quadrant-eco-signoff RECORD=1` |
-| Top sign-off, both modes | SIGNOFF PASS | PASS (31 passed), setup +0.572 ns, hold +0.051 ns, 188.0 mW; unchanged from release 1.2 (frozen 9 of 9) | 0c1faf8, `make eco2-signoff RECORD=1` |
-| ECO size | at most 150 cells added, none moved | 52 added, 0 moved, 127 nets rerouted; LEF unchanged | 8c8324e, quadrant sign-off (frozen), `make quadrant-eco-lef-check` |
-| Flat timing, extracted, both modes and corners | no negative slack | setup +0.091 ns at ss, hold +0.052 ns at ff; least hold of a pair or leg +0.125 ns | 0c1faf8, `make eco2-flat-timing` |
-| Insertion, corner pin to any clock pin | at most 6.0 ns | 5.806 ns at ss | 0c1faf8, `make eco2-tap-report-final` |
-| Arrivals at the four partition taps | within 100 ps | 44 ps at ss | same |
-| Main-domain skew | at most 0.7 ns | 0.646 ns at ss | same |
-| Clock edge at every clock pin | at most 150 ps at tt | 138 ps over 1,949 pins | same |
-| Clock-path transition | at most 0.55 ns | top 0.486 ns (4,446 pins), partition 0.517 ns (11,213 pins) at ss | 0c1faf8, `make eco2-clock-transition quadrant-eco-clock-transition` |
-| Partition clock tree | at most 2.5 ns, 0.45 ns of spread | 2.414 ns, 0.389 ns at ss | 0c1faf8, `make quadrant-eco-tree-report` |
-| Partition utilization | 48% | 47.02% with taps | 0c1faf8, `make eco2-targets` |
-| Channels between partitions | at most 40 um | 39.56 um | same |
-| Static IR drop | 1% partition, 2% top, 3% together | VDD 1.869% (0.015% and 1.854%), VSS 1.460% | same |
-| Hold buffers | under 8% of cell area | 0.54% | same |
-| DRC, LVS | none | clean at both levels | 8c8324e and 0c1faf8, sign-off |
-| Hits after an overload (`held_back`, `long_gaps`, `quiet_quadrant`) | each hit under its own crossing, each marker by the age bound | pass; six runs fail on release 1.1's arbiter | 887a6b1, `make eco2-sim` |
-| Matcher age, every edge of every run | at most the plan's bound, 830 crossings | all 29 listed runs pass with the probe; `greatest_age` reaches 806 | 887a6b1, `make eco2-sim` |
-| Mutants, quadrant and top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; 30 of 30, 17 of 20 | 887a6b1, `make eco2-function` |
+| Quadrant sign-off | SIGNOFF PASS | PASS (28 passed), setup +0.241 ns, hold +0.048 ns, 23.8 mW | 44c87a9, `make quadrant-signoff RECORD=1` |
+| Partition clock tree | at most 2.5 ns, 0.45 ns of spread | 2.420 ns, 0.383 ns at ss | c203dd8, `make quadrant-tree-check` in `make signoff` |
+| Clock-path transition, partition | at most 0.55 ns | 0.539 ns at ss (11,361 pins, both modes) | c203dd8, `make clock-transition-quadrant` in `make signoff` |
+| Scan flush and four-state check, partition | pass | pass | c203dd8, `make scan-flush-quadrant xcheck` in `make signoff` |
+| Top sign-off, flat timing, clock targets, top checks, targets | SIGNOFF PASS, no negative slack, 6.0 ns, 100 ps, 0.7 ns, 150 ps, 0.55 ns, IR drop, utilization, channels, hold buffers | not measured: the top's layout was running | open |
+| Latency after both resets from a random start state | 500 at every node | 0 of 800 start states wrong (25 before the mend) | c203dd8, `make sim-power-up` |
+| Ring around a main reset (interface specification, Register ring) | no write before the reset lands after it, no frame 5 `ring_clk` cycles after it lost | 0 of 12,480 and 0 of 17,268 (863 early writes landed before the mend) | c203dd8, `make sim-ring-reset` |
+| Matcher at short latency (`short_latency` at 16, 250, 280) | C - D and every end marker within 830 crossings, every hit under its own crossing | C - D 763, 801, 804; pass (each passed 830 before the mend) | c203dd8, `make sim` |
+| Matcher age, every edge of every run | at most 830 crossings | 36 runs pass with the probe; `greatest_age` reaches 806 | c203dd8, `make sim` |
+| Mutants, quadrant and top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; 30 of 30, 18 of 20 | c203dd8, `make check-function` |
 | Coverage, quadrant and top | 90% of lines and branches | 100% and 100% at both levels | same |
-| Scan flush, four-state check | pass | pass (partition chains 1,818, 1,817, 1,817, 1,817 and 101) | 0c1faf8, `make quadrant-eco-scan-flush eco2-scan-flush eco2-xcheck` |
 | Clean run at the release commit | one `make signoff`, status 0 | not run | open |
 
 Clock figures are late arrivals with 5% OCV on extracted wires. The SRAM has only a typical
@@ -72,22 +62,28 @@ Liberty view, so figures that rest on it are estimates.
 
 ## Commands
 
-`make test` is the test command, which CI runs from a clean checkout in about 25 minutes: the
-function group of release 1.1's levels, the lock, design and bench checks of releases 1.2 and 1.3
-with their extra bench runs, the quadrant's flow through placement with its stage checks, early
-sign-off of both levels, the floorplan and scan checks and the four-state check.
+`make test` is the test command, which CI runs from a clean checkout: the function group of both
+levels with the extra bench, every bench run with the age probe, the power-up sweep, the ring
+node's reset bench, the quadrant's flow through placement with its stage checks, early sign-off of
+both levels, the floorplan and scan checks and the four-state check. On a clean clone of c203dd8
+with an empty HOME it passed in 43 min 39 s, beside a layout run on the same machine.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, releases 1.1, 1.2 and 1.3, every sign-off and own check; the three top sign-offs run one at a time, and `build/signoff/logs/memory.txt` keeps each step's time and peak memory |
-| `make views` | the hand-off views of release 1.3 into `build/views` (doc/integration.rst, section Hand-off views) |
-| `make sim`, `make eco-sim`, `make eco2-sim` | the bench runs of releases 1.1, 1.2 and 1.3 on the RTL |
-| `make model` | the protocol models and release 1.3's oldest-crossing model (rumur, outside CI) |
-| `make quadrant-eco-final`, `make quadrant-eco-signoff` | release 1.3's quadrant ECO to GDS and views, and its sign-off |
-| `make eco2-final`, `make eco2-signoff` | release 1.3's top and its sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-offs and every own check; `build/signoff/logs/memory.txt` keeps each step's time and peak memory |
+| `make views` | the hand-off views into `build/views` (doc/integration.rst, section Hand-off views) |
+| `make sim` | every bench run on the RTL with the probe of C, D, O and the end markers |
+| `make sim-power-up` | 200 random start states in each of four reset orders, every node's latency read back |
+| `make sim-ring-reset` | the ring node alone around a main reset, held to the interface specification's times |
+| `make model` | the protocol models (rumur, outside CI) |
 
-Flow runs use `THREADS=4` (the quadrant six), so that they repeat exactly. Sign-off targets write
-`runs/signoff.csv` only with `RECORD=1`. `build/` can be a link to a cache folder.
+Flow runs use `THREADS=10` for the top and eight threads for the quadrant, so that they repeat
+exactly. Sign-off targets write `runs/signoff.csv` only with `RECORD=1`. `build/` can be a link to
+a cache folder.
+
+The ECO stages of releases 1.2 and 1.3 (`eco/`, `eco/mk`, `flow/eco`, `flow/quadrant_eco` and the
+`*_eco*` sign-off configurations) are kept in the tree outside the build and CI. They run at commit
+7608623, where their make fragments are still in `mk/`.
 
 ## Tools
 
@@ -104,5 +100,5 @@ macros, and Debian's rumur for `make model`.
 - `doc/verification.rst`: bench runs, mutants, coverage and open misses.
 - `doc/models.rst`: the protocol models.
 - `doc/integration.rst`: notes for chip integration and the hand-off views.
-- `doc/releases.rst`: releases 1.0 to 1.3, their builds, tables and open items.
+- `doc/releases.rst`: releases 1.0 to 1.4, their builds, tables and open items.
 - `runs/`: the table of runs and a record of each run that decided something.
