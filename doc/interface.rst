@@ -127,8 +127,9 @@ from then on. A ring frame that passes during a main reset completes. A read of 
 
 A ring reset alone clears the ring's own state: frames in flight are lost, and the ring-side
 copies of the registers return to their defaults. ``ring_tx_valid`` is low from the third
-``ring_clk`` edge after ``ring_rst_n`` falls until the byte sampled at R1+3 leaves. The ``clk`` domain copies of the configuration
-keep their values, and the hit path, the trigger path and the event output go on undisturbed.
+``ring_clk`` edge after ``ring_rst_n`` falls until the byte sampled at R1+3 leaves. The ``clk``
+domain copies of the configuration keep their values, and the hit path, the trigger path and the
+event output go on undisturbed.
 
 When both resets are applied together, or overlap in any way, each domain behaves as above.
 

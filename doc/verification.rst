@@ -952,7 +952,7 @@ The seven runs add about 3 s of simulation to the extra bench, which takes 21 to
      - builds the bench once with ``AGE_PROBE`` in ``build/sim`` and runs the design's 12 runs and
        the extra bench's 24, read from ``designs/hit_buffer.json`` and ``signoff/quadrant.toml``.
        Fails when a run fails or gives no verdict, and prints the greatest ``greatest_age``,
-       ``marker_age`` and ``marker_to_trailer``
+       ``marker_age``, ``marker_to_trailer`` and ``marker_port_to_trailer``
    * - ``make sim-power-up``
      - ``power_up`` from 200 start states (``SIM_POWER_UP_STARTS``) in each of the four orders, the
        seed giving the start state, in ``build/sim_power_up``. Fails when a start state reads a
@@ -1032,12 +1032,23 @@ limit of the old flags.
 
 The probe also measures the cycles from the last of a name's four end markers at the matchers to
 its trailer at ``out_*``, over the events with ``out_ready`` high at every edge in between
-(``FIGURE marker_to_trailer``). Over the 36 runs of ``make sim`` the greatest is 223 cycles, in
+(``FIGURE marker_to_trailer``). Over the 36 runs of ``make sim`` the greatest is 222 cycles, in
 ``number_refused``, where a trailer waits behind the words of the events before it once the output
 is free again. The short-latency runs give 9 to 12 cycles, and the runs with the model's age check
-57 at most (``oldest_resets``), inside the check's 64 edges of margin. Runs with a backlog of events
-reach 140 to 223 cycles (``overflow``, ``ring_full``, ``late_markers``, ``number_wrap``,
+56 at most (``oldest_resets``), inside the check's 64 edges of margin. Runs with a backlog of events
+reach 143 to 222 cycles (``overflow``, ``ring_full``, ``late_markers``, ``number_wrap``,
 ``random``, ``number_refused``), so the margin would not hold for an age check there.
+
+The probe also checks the trailer bound of the interface specification, section Events. It pairs
+the end markers that the top samples on each quadrant's ``match_*`` with the names in order, and
+for every name counts the edges from the one at which the top takes the last of its four markers to
+the one at which its trailer is transferred, leaving out the edges in between at which
+``out_valid`` is high and ``out_ready`` low. A count over 50 (``TRAILER_BOUND``, which
+``+trailer_bound`` can lower) is an error, and a main reset drops the names still waiting. The
+greatest count is printed as ``FIGURE marker_port_to_trailer``. Over the 36 runs of ``make sim`` it
+is 49, in ``number_wrap``, where names at successive crossings with no hits keep the receive FIFOs
+full of end markers and the trailers follow one another every six cycles, so the bound holds with
+one cycle to spare. With ``+trailer_bound=5``, ``+test=matcher +seed=4`` ends in BENCH FAIL.
 
 Latency at power-up
 ~~~~~~~~~~~~~~~~~~~

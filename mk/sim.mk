@@ -56,7 +56,7 @@ sim: $(SIM_PROGRAM)
 	@sort -k 2 $(SIM_DIR)/verdicts.txt
 	@grep -h '^FIGURE lost_hits' $(SIM_DIR)/run.test=workload*.log || true
 	@grep -h '^FIGURE greatest_age' $(SIM_DIR)/run.test=greatest_age*.log || { echo "sim: greatest_age printed no figure"; exit 1; }
-	@for figure in greatest_age marker_age marker_to_trailer; do \
+	@for figure in greatest_age marker_age marker_to_trailer marker_port_to_trailer; do \
 	  grep -H "^FIGURE $$figure " $(SIM_DIR)/run.*.log | sort -n -k 3 | tail -n 1 | \
 	  sed "s|^$(SIM_DIR)/run\.\(.*\)\.log:FIGURE \([a-z_]*\) \(.*\)|\2 \3 at most, in \1|"; \
 	done

@@ -61,6 +61,10 @@ module hit_buffer_tb;
   localparam int REST_OFFSET = 8;
   localparam int BEHIND_OFFSET = 540;
 
+  // cycles from the last end marker at the top to the trailer (interface specification, section
+  // Events), which +trailer_bound can lower
+  localparam int TRAILER_BOUND = 50;
+
   // design ports
   logic                             clk;
   logic                             ring_clk;
@@ -182,6 +186,7 @@ module hit_buffer_tb;
   int greatest_age[NUM_QUADRANTS];
   longint greatest_marker_age;
   longint greatest_trailer_wait;
+  longint greatest_port_wait;
   bit quarter_seen;
   logic quarter_valid;
 
@@ -229,6 +234,7 @@ module hit_buffer_tb;
     end
     greatest_marker_age = 0;
     greatest_trailer_wait = 0;
+    greatest_port_wait = 0;
     name_mode = 0;
     name_period = 4;
     name_jitter = 0;
@@ -1007,6 +1013,7 @@ module hit_buffer_tb;
              greatest_age[2], greatest_age[3]);
     $display("FIGURE marker_age %0d", greatest_marker_age);
     $display("FIGURE marker_to_trailer %0d", greatest_trailer_wait);
+    $display("FIGURE marker_port_to_trailer %0d", greatest_port_wait);
 `endif
     if (model.age_check) begin
       $display("greatest age of a crossing at its trailer: %0d crossings", model.greatest_event_age);
@@ -2645,6 +2652,8 @@ module hit_buffer_tb;
   bit                 probe_armed[NUM_QUADRANTS];
   logic               probe_marker_valid[NUM_QUADRANTS];
   logic [BCID_BITS:0] probe_marker_crossing[NUM_QUADRANTS];
+  logic               probe_port_marker[NUM_QUADRANTS];
+  logic [BCID_BITS-1:0] probe_port_crossing[NUM_QUADRANTS];
 
   assign probe_crossing[0] = dut.u_quadrant_0.crossing;
   assign probe_crossing[1] = dut.u_quadrant_1.crossing;
@@ -2670,6 +2679,11 @@ module hit_buffer_tb;
   assign probe_marker_crossing[1] = dut.u_quadrant_1.u_matcher.marker_crossing;
   assign probe_marker_crossing[2] = dut.u_quadrant_2.u_matcher.marker_crossing;
   assign probe_marker_crossing[3] = dut.u_quadrant_3.u_matcher.marker_crossing;
+
+  for (genvar q = 0; q < NUM_QUADRANTS; q++) begin : g_port_probe
+    assign probe_port_marker[q] = dut.match_valid[q] && dut.match_last[q];
+    assign probe_port_crossing[q] = dut.match_data[q][BCID_BITS-1:0];
+  end
 
   initial begin
     for (int q = 0; q < NUM_QUADRANTS; q++) begin
@@ -2731,15 +2745,34 @@ module hit_buffer_tb;
   longint events_tracked;
   longint ready_low_edges;
 
+  // the same names at the top's match ports, and the names whose four markers the top has taken
+  typedef struct {
+    name_t name;
+    longint taken_edge;
+    longint stalled;
+  } last_marker_t;
+
+  name_t        port_markers_due[NUM_QUADRANTS][$];
+  name_t        port_names[$];
+  int           port_markers_seen[longint];
+  last_marker_t port_complete[$];
+  longint       stalled_edges;
+  int           trailer_bound;
+
   initial begin
     names_tracked = 0;
     events_tracked = 0;
     ready_low_edges = 0;
+    stalled_edges = 0;
+    trailer_bound = TRAILER_BOUND;
+    void'($value$plusargs("trailer_bound=%d", trailer_bound));
   end
 
   // Every end marker leaves its matcher in name order and before its crossing is AGE_BOUND
   // crossings old. The time from a name's last marker to its trailer at out_* is taken over the
-  // events with out_ready high at every edge in between.
+  // events with out_ready high at every edge in between. From the edge at which the top samples
+  // a name's last marker, its trailer must follow within trailer_bound edges, not counting the
+  // edges after the marker at which out_valid waited for out_ready.
   function automatic void watch_markers();
     longint now = model.current_edge;
     if (!model.accepts(now)) begin
@@ -2749,6 +2782,12 @@ module hit_buffer_tb;
       markers_sent.delete();
       last_marker_edge.delete();
       ready_low_at_marker.delete();
+      for (int q = 0; q < NUM_QUADRANTS; q++) begin
+        port_markers_due[q].delete();
+      end
+      port_names.delete();
+      port_markers_seen.delete();
+      port_complete.delete();
       names_tracked = model.names_accepted;
       events_tracked = model.events_checked;
       return;
@@ -2763,7 +2802,9 @@ module hit_buffer_tb;
       if (index >= 0) begin
         for (int q = 0; q < NUM_QUADRANTS; q++) begin
           markers_due[q].push_back(model.outstanding[index]);
+          port_markers_due[q].push_back(model.outstanding[index]);
         end
+        port_names.push_back(model.outstanding[index]);
       end
       names_tracked++;
     end
@@ -2809,6 +2850,51 @@ module hit_buffer_tb;
       markers_sent.delete(slot);
       last_marker_edge.delete(slot);
       ready_low_at_marker.delete(slot);
+    end
+
+    // markers at the top
+    if (out_valid === 1'b1 && out_ready === 1'b0) begin
+      stalled_edges++;
+    end
+    for (int q = 0; q < NUM_QUADRANTS; q++) begin
+      if (probe_port_marker[q] === 1'b1) begin
+        if (port_markers_due[q].size() == 0) begin
+          model.error($sformatf("quadrant %0d: end marker of crossing %0d at the top with no name outstanding", q,
+                                probe_port_crossing[q]));
+        end else begin
+          name_t name = port_markers_due[q].pop_front();
+          if (int'(probe_port_crossing[q]) != name.crossing) begin
+            model.error($sformatf("quadrant %0d: end marker of crossing %0d at the top, the next name is crossing %0d", q,
+                                  probe_port_crossing[q], name.crossing));
+          end
+          port_markers_seen[name.slot] = port_markers_seen.exists(name.slot) ? port_markers_seen[name.slot] + 1 : 1;
+        end
+      end
+    end
+    while (port_names.size() > 0 && port_markers_seen.exists(port_names[0].slot)
+           && port_markers_seen[port_names[0].slot] == NUM_QUADRANTS) begin
+      port_complete.push_back('{name: port_names[0], taken_edge: now, stalled: stalled_edges});
+      port_markers_seen.delete(port_names[0].slot);
+      void'(port_names.pop_front());
+    end
+
+    // trailer at out_*
+    if (out_valid === 1'b1 && out_ready === 1'b1 && out_data[WORD_BITS-1 -: 2] === 2'b11) begin
+      if (port_complete.size() == 0) begin
+        model.error("trailer transferred before the top took the fourth end marker of its name");
+      end else begin
+        last_marker_t completed = port_complete.pop_front();
+        longint stalled = stalled_edges - completed.stalled;
+        longint wait_edges = now - completed.taken_edge - stalled;
+        if (wait_edges > greatest_port_wait) begin
+          greatest_port_wait = wait_edges;
+        end
+        if (wait_edges > trailer_bound) begin
+          model.error($sformatf("trailer of crossing %0d (slot %0d) %0d edges after the top took its last end marker, %0d of them stalled, %0d counted, more than %0d",
+                                completed.name.crossing, completed.name.slot, now - completed.taken_edge, stalled, wait_edges,
+                                trailer_bound));
+        end
+      end
     end
   endfunction
 `endif
