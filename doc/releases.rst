@@ -52,8 +52,9 @@ Targets
    * - Quadrant sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS (28 passed), setup +0.241 ns, hold +0.048 ns, 23.8 mW; outline 1,643.12 x
-       519.52 um from the new synthesis (27,325 cells)
-     - 44c87a9, ``make quadrant-signoff RECORD=1``
+       519.52 um from the new synthesis (27,325 cells); with the release bars SIGNOFF PASS (29
+       passed)
+     - 44c87a9, ``make quadrant-signoff RECORD=1``; 25a0781, ``signoff run --release``
      - met
    * - Partition tree, clock-path transition, scan flush, four-state check
      - 2.5 ns and 0.45 ns; 0.55 ns; pass

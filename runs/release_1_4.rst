@@ -110,6 +110,10 @@ database (1,483 s, 7.4 GB):
      - 0.517 ns
      - 0.539 ns (limit 0.55 ns)
 
+``signoff run signoff/quadrant.toml --release -j 8`` on the same database at commit 25a0781 gave
+SIGNOFF PASS with the release bars (29 passed, ``build/signoff/quadrant_release``, 890 s,
+7.4 GB).
+
 The quadrant's scan flush, the four-state check, its clock-path transition check and its tree
 check passed in the same ``make signoff``. The top's hold-back stage of the clock tree, which
 matches the top's sinks to the partitions' insertion one group at a time, was still running more

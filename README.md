@@ -44,7 +44,7 @@ otherwise.
 |---|---|---|---|
 | Throughput, 1, 1, 1 and 2 hits per crossing, 1 MHz names | no hit lost | `lost_hits` 0 | 44c87a9, quadrant sign-off (bench `+test=workload +seed=1`) |
 | Read loop | at most 7 cycles | 5 cycles | 0a23504, quadrant RTL |
-| Quadrant sign-off | SIGNOFF PASS | PASS (28 passed), setup +0.241 ns, hold +0.048 ns, 23.8 mW | 44c87a9, `make quadrant-signoff RECORD=1` |
+| Quadrant sign-off | SIGNOFF PASS | PASS (28 passed), setup +0.241 ns, hold +0.048 ns, 23.8 mW; with the release bars PASS (29 passed) | 44c87a9, `make quadrant-signoff RECORD=1`; 25a0781, `signoff run --release` |
 | Partition clock tree | at most 2.5 ns, 0.45 ns of spread | 2.420 ns, 0.383 ns at ss | c203dd8, `make quadrant-tree-check` in `make signoff` |
 | Clock-path transition, partition | at most 0.55 ns | 0.539 ns at ss (11,361 pins, both modes) | c203dd8, `make clock-transition-quadrant` in `make signoff` |
 | Scan flush and four-state check, partition | pass | pass | c203dd8, `make scan-flush-quadrant xcheck` in `make signoff` |
