@@ -11,18 +11,18 @@ through all five blocks.
 
 ![routed top](runs/hit_buffer_routed.png)
 
-The routed top: quadrants 0 to 3 along the top edge, the crossbar band under them, banks 0 to 5 in
-a row, the control block at the left end, and the clock trunk, splits and taps in red, laid on met4
-and met5 (6,728.9 x 1,379.0 um).
+The routed top of release 1.1, whose layout releases 1.2 and 1.3 keep: quadrants 0 to 3 along the
+top edge, the crossbar band under them, banks 0 to 5 in a row, the control block at the left end,
+and the clock trunk, splits and taps in red, laid on met4 and met5 (6,728.9 x 1,379.0 um).
 
 ## Status
 
 Release 1.4 mends two defects of the laid-out design in the RTL and lays out both levels again:
 a ring node could keep a latency that nobody wrote after the power-up resets, and after an
 overload at a latency below 317 the matcher stopped deciding. Release 1.2's header number and
-release 1.3's arbiter rule are now part of `rtl/`. The mends pass every bench run, the power-up
-sweep, the ring node's reset bench and the new ring node model, and each of those checks fails on
-the RTL before the mend.
+release 1.3's arbiter rule are now part of `rtl/`. The mended RTL passes every bench run, the
+power-up sweep, the ring node's reset bench and the new ring node model. The new runs, the sweep,
+the reset bench and the model each fail on the RTL before the mend.
 
 The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed), and its own checks pass.
 The top's layout was still running when this build's results were recorded, so the top and flat
