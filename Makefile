@@ -19,8 +19,8 @@ help:
 
 # function group at both levels
 check-function:
-	$(SIGNOFF) run signoff/quadrant.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/hit_buffer.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/quadrant.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/hit_buffer.toml --only lock,design,bench,coverage,mutants
 
 # the top's constraints on its synthesized netlist, with the placed quadrant's views
 top-early: top-synth quadrant-abstract $(QUADRANT_LEF)
