@@ -1428,7 +1428,7 @@ clock figures above stand unchanged there. Its clean run from an empty folder ha
 Release 1.4 (doc/releases.rst, section Release 1.4) mends the ring node's reset handshake and the
 matcher's decision flags in the RTL and lays out both levels again from it. Its quadrant gives
 SIGNOFF PASS with setup +0.241 ns and hold +0.048 ns, and meets the partition's tree and clock-path
-transition figures. The top of release 1.4 has not been signed off yet.
+transition figures. The top of release 1.4 stopped at global route and has not been signed off.
 
 .. list-table:: Figures from runs
    :header-rows: 1

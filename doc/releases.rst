@@ -36,7 +36,7 @@ unchanged. The quadrant's outline follows its synthesized cell area and grew by 
 The figures below come from a development build: one ``make signoff THREADS=10 RECORD=1`` from an
 empty build folder on the working tree of commit c203dd8 with the crossing names of commit 44c87a9,
 and the quadrant's sign-off run again at 44c87a9 after the first failed on those names
-(runs/release_1_4.rst). The clean run at a release commit has not been made.
+(runs/release_1_4.rst). That ``make signoff`` stopped at the top's global route. The clean run at a release commit has not been made.
 
 Targets
 ~~~~~~~
@@ -63,7 +63,8 @@ Targets
      - met
    * - Top sign-off, flat timing, clock targets, own checks of the top, targets
      - SIGNOFF PASS and the limits of release 1.1
-     - not measured, the top's layout was running
+     - not measured: the top's global route stage failed after the antenna repair (EST-0005), the
+       repair route having ended congested (runs/release_1_4.rst)
      -
      - open
    * - Latency after the power-up resets
@@ -91,8 +92,8 @@ Targets
 Open
 ~~~~
 
-- The top's layout and sign-off, flat timing across both levels, and the top's own checks and
-  targets on release 1.4's layout. Until they pass, ``short_latency`` and ``power_up_latency``
+- The top's layout, which stopped at global route, and its sign-off, flat timing across both
+  levels, and the top's own checks and targets on release 1.4's layout. Until they pass, ``short_latency`` and ``power_up_latency``
   stay on the pending list.
 - The quadrant's outline follows its synthesized cell area, so it grew from 1,632.54 x 516.80 um
   to 1,643.12 x 519.52 um, and the strip with it. The pin table of the integration notes was

@@ -115,7 +115,42 @@ SIGNOFF PASS with the release bars (29 passed, ``build/signoff/quadrant_release`
 7.4 GB).
 
 The quadrant's scan flush, the four-state check, its clock-path transition check and its tree
-check passed in the same ``make signoff``. The top's hold-back stage of the clock tree, which
-matches the top's sinks to the partitions' insertion one group at a time, was still running more
-than an hour after it started (22:53), so the top's route, sign-off, flat timing, tap reports,
-clock-path transition, scan flush and targets had not been reached when these records were written.
+check passed in the same ``make signoff``.
+
+Top
+---
+
+The top's clock tree placed its taps at x 862.3, 2544.9, 4227.6 and 5910.3 um and put the
+partition registers at 5.733 ns and the top's registers and memories at 4.780 ns on placement
+estimates, so the hold-back stage matched 384 groups of top sinks to 5.733 ns, one group at a time.
+That stage took 1 h 50 min (22:53 to 00:43) on one core, against about 40 minutes in release 1.1's
+builds. The global route then failed:
+
+.. code-block:: text
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 33/50
+    ...
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO GRT-0012] Found 2133 antenna violations.
+    [INFO GRT-0302] Inserted 1745 jumpers for 1648 nets.
+    [INFO GRT-0015] Inserted 2786 diodes.
+    ...
+    [INFO GRT-0015] Inserted 47 diodes.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    Error: global_route.tcl, 89 EST-0005
+
+The first global route cleared its overflow after 33 extra iterations. The incremental route after
+the setup and hold repair ended with congestion (``-allow_congestion``), and the antenna repair's
+diodes then left no routes for the parasitics estimate that follows it. Release 1.1's top passed
+the same script with 3,132 diodes in its first antenna round. The top of release 1.4 is 0.6% wider
+(6,771.20 x 1,381.76 um). Why its repair route ended congested has not been read from the
+congestion map yet. The top's route, sign-off, flat timing, tap reports,
+clock-path transition, scan flush and targets were not reached, and ``make signoff`` was stopped.
+
+A full global route after the antenna repair is added to
+``flow/hit_buffer/global_route.tcl``, so that the parasitics estimate has routes whatever the
+repair route left. Its stage was started on the same clock-tree database at 01:04 and was still in
+its antenna rounds (2,786, 727, ... diodes, as before) when the session's runs ended, so it has no
+verdict yet. The congestion after the repair route is the cause to be read next.
+

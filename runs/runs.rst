@@ -372,8 +372,8 @@ Runs
      - 0
      - 0 routing, DRC and LVS clean
      - 369,184 (cells)
-   * - top, release 1.4, same ``make signoff``
-     - clock tree (hold-back stage still running when recorded)
+   * - top, release 1.4, same ``make signoff`` (release_1_4, section Top)
+     - global route failed: EST-0005 after the antenna repair, the repair route congested
      - not reached
      - not reached
      - not reached

@@ -24,9 +24,11 @@ release 1.3's arbiter rule are now part of `rtl/`. The mended RTL passes every b
 power-up sweep, the ring node's reset bench and the new ring node model. The new runs, the sweep,
 the reset bench and the model each fail on the RTL before the mend.
 
-The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed), and its own checks pass.
-The top's layout was still running when this build's results were recorded, so the top and flat
-timing are not yet signed off, the laid-out design of release 1.4 is not signed off, and both
+The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed, and 29 with the release
+bars), and its own checks pass. The top's layout stopped at global route: the route after the
+setup and hold repair ended congested, and the antenna repair that follows then left no routes for
+the parasitics estimate (runs/release_1_4.rst). A global route after the antenna repair is added to the top's script and has not yet been run to the end. So the top and flat timing of
+release 1.4 are not signed off, the laid-out design of release 1.4 is not signed off, and both
 defects stay on the pending list (`signoff/pending`). Release 1.4's clean run at a release commit
 has not been made.
 
@@ -48,7 +50,7 @@ otherwise.
 | Partition clock tree | at most 2.5 ns, 0.45 ns of spread | 2.420 ns, 0.383 ns at ss | c203dd8, `make quadrant-tree-check` in `make signoff` |
 | Clock-path transition, partition | at most 0.55 ns | 0.539 ns at ss (11,361 pins, both modes) | c203dd8, `make clock-transition-quadrant` in `make signoff` |
 | Scan flush and four-state check, partition | pass | pass | c203dd8, `make scan-flush-quadrant xcheck` in `make signoff` |
-| Top sign-off, flat timing, clock targets, top checks, targets | SIGNOFF PASS, no negative slack, 6.0 ns, 100 ps, 0.7 ns, 150 ps, 0.55 ns, IR drop, utilization, channels, hold buffers | not measured: the top's layout was running | open |
+| Top sign-off, flat timing, clock targets, top checks, targets | SIGNOFF PASS, no negative slack, 6.0 ns, 100 ps, 0.7 ns, 150 ps, 0.55 ns, IR drop, utilization, channels, hold buffers | not measured: the top's global route stage failed (EST-0005 after the antenna repair) | open |
 | Latency after both resets from a random start state | 500 at every node | 0 of 800 start states wrong (25 before the mend) | c203dd8, `make sim-power-up` |
 | Ring around a main reset (interface specification, Register ring) | no write before the reset lands after it, no frame 5 `ring_clk` cycles after it lost | 0 of 12,480 and 0 of 17,268 (863 early writes landed before the mend) | c203dd8, `make sim-ring-reset` |
 | Matcher at short latency (`short_latency` at 16, 250, 280) | C - D and every end marker within 830 crossings, every hit under its own crossing | C - D 763, 801, 804; pass (each passed 830 before the mend) | c203dd8, `make sim` |
