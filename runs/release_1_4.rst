@@ -150,7 +150,9 @@ clock-path transition, scan flush and targets were not reached, and ``make signo
 
 A full global route after the antenna repair is added to
 ``flow/hit_buffer/global_route.tcl``, so that the parasitics estimate has routes whatever the
-repair route left. Its stage was started on the same clock-tree database at 01:04 and was still in
-its antenna rounds (2,786, 727, ... diodes, as before) when the session's runs ended, so it has no
-verdict yet. The congestion after the repair route is the cause to be read next.
+repair route left. Its stage was started on the same clock-tree database at 01:04. The antenna
+rounds gave the same diodes as before, the added route also ended with GRT-0115, and the parasitics
+estimate then passed, so the repair after the diodes was running when the session's runs ended. The
+stage has no verdict, and the global route of the top still ends congested. That congestion is the
+cause to be read next, from the congestion reports of the stage.
 

@@ -27,7 +27,7 @@ the reset bench and the model each fail on the RTL before the mend.
 The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed, and 29 with the release
 bars), and its own checks pass. The top's layout stopped at global route: the route after the
 setup and hold repair ended congested, and the antenna repair that follows then left no routes for
-the parasitics estimate (runs/release_1_4.rst). A global route after the antenna repair is added to the top's script and has not yet been run to the end. So the top and flat timing of
+the parasitics estimate (runs/release_1_4.rst). A global route after the antenna repair, now in the top's script, gets past that error, but the route still ends congested, and the stage has not been run to the end. So the top and flat timing of
 release 1.4 are not signed off, the laid-out design of release 1.4 is not signed off, and both
 defects stay on the pending list (`signoff/pending`). Release 1.4's clean run at a release commit
 has not been made.
@@ -67,8 +67,9 @@ Liberty view, so figures that rest on it are estimates.
 `make test` is the test command, which CI runs from a clean checkout: the function group of both
 levels with the extra bench, every bench run with the age probe, the power-up sweep, the ring
 node's reset bench, the quadrant's flow through placement with its stage checks, early sign-off of
-both levels, the floorplan and scan checks and the four-state check. On a clean clone of c203dd8
-with an empty HOME it passed in 43 min 39 s, beside a layout run on the same machine.
+both levels, the floorplan and scan checks and the four-state check. On a clean clone of 300f787
+with an empty HOME it passed in 33 min 0 s, beside a layout run on the same machine, which is over
+the aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
