@@ -84,9 +84,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/5
 # antennas, with diodes and layer jumps, ahead of detailed routing
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 
-# Where the repair route above ended congested, the diodes left no routes to estimate from
-# (EST-0005), so the design is routed again first.
-global_route -allow_congestion -congestion_report_file $build/5_grt_congestion_diodes.rpt
+# The antenna repair reroutes without -allow_congestion, so where the repair route above ended
+# congested, the router then reports no routes (EST-0005) although it keeps them. An empty
+# incremental route with -allow_congestion takes them back as they are, jumpers and diodes included.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_grt_congestion_diodes.rpt
 
 # The diodes load weak drivers past their slew limit, so the nets are repaired once more. Diodes
 # on leaf clock nets delay their registers, so hold is repaired again too.
