@@ -12,6 +12,7 @@ def verdict(name, ok, detail):
 
 
 def die_area(def_path):
+    """The DEF's outline in nanometres."""
     units = None
     with open(def_path) as def_file:
         for line in def_file:
@@ -20,7 +21,7 @@ def die_area(def_path):
                 units = int(match.group(1))
             match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
             if match and units:
-                return [int(value) / units for value in match.groups()]
+                return [int(value) * 1000 // units for value in match.groups()]
     return None
 
 
@@ -55,12 +56,16 @@ def main():
     faults = []
 
     # outline of the routed level, and no cell left as an empty view
+    # Compared in nanometres: as floating-point microns, 1643.12 from the layout and from the DEF
+    # differed in the last bit.
     outline = die_area(args.def_file)
-    box = top.dbbox()
+    box = top.bbox()
+    scale = round(layout.dbu * 1000)
+    corners = [box.left * scale, box.bottom * scale, box.right * scale, box.top * scale]
     if outline is None:
         faults.append(f"no outline in {args.def_file}")
-    elif [box.left, box.bottom, box.right, box.top] != outline:
-        faults.append(f"box {box}, the DEF's outline {outline}")
+    elif corners != outline:
+        faults.append(f"box {top.dbbox()}, the DEF's outline {[value / 1000 for value in outline]} um")
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
     if empty:
         faults.append(f"{len(empty)} cells without layout, first {empty[0]}")
@@ -85,7 +90,7 @@ def main():
         elif signature(layout, layout.cell(name)) != signature(reference, reference.cell(name)):
             faults.append(f"{name} differs from the top cell of {source}")
 
-    detail = f"{args.top}, {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells"
+    detail = f"{args.top}, {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um, {layout.cells()} cells"
     if args.placed:
         detail += ", " + ", ".join(f"{entry.split('=')[0]} x{entry.split(':')[-1]} as in {os.path.basename(entry.split('=')[1].split(':')[0])}"
                                     for entry in args.placed)
