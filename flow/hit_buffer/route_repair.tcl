@@ -173,6 +173,20 @@ if {$needs_repair} {
   # Clock drivers are sized up on the extracted wires. Nets that the repair adds have no
   # parasitics until the next extraction, which sign-off and the final report make.
   if {[llength $clock_over]} {
+    # The tree stage holds each hold-back chain FIRM at its site, so the slew repair left the last
+    # cell of a chain with its pins over the limit as it was (0.151 ns at tt on four pins of a
+    # name slot). Such a cell may be sized up here, and detailed placement legalizes it.
+    set released {}
+    foreach net [clock_network_nets] {
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set driver [$driver getInst]
+      if {[string match clk_match_* [$driver getName]] && [$driver getPlacementStatus] eq "FIRM" && [worst_slew [net_sinks $net]] > $clock_slew_limit} {
+        $driver setPlacementStatus PLACED
+        lappend released [$driver getName]
+      }
+    }
+    puts "route repair: [llength $released] hold-back cells released for the slew repair: $released"
     repair_clock_slew $clock_slew_limit {} list 0
   }
   if {$hold_slack < 0} {
