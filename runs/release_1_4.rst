@@ -141,18 +141,67 @@ builds. The global route then failed:
     Error: global_route.tcl, 89 EST-0005
 
 The first global route cleared its overflow after 33 extra iterations. The incremental route after
-the setup and hold repair ended with congestion (``-allow_congestion``), and the antenna repair's
-diodes then left no routes for the parasitics estimate that follows it. Release 1.1's top passed
-the same script with 3,132 diodes in its first antenna round. The top of release 1.4 is 0.6% wider
-(6,771.20 x 1,381.76 um). Why its repair route ended congested has not been read from the
-congestion map yet. The top's route, sign-off, flat timing, tap reports,
-clock-path transition, scan flush and targets were not reached, and ``make signoff`` was stopped.
+the setup and hold repair ended with one track of overflow in single gcells of the bottom band,
+all in the column from x 3,139.5 to 3,146.4 um, over the output pins ``out_data[23]`` and
+``out_data[24]``, where a VSS strap of the band's met4 grid also runs. The congestion report names
+horizontal nets that pass there (``owner[2]``, ``bank_rd_addr[3]``, a clock leaf net and nets of
+repair buffers):
 
-A full global route after the antenna repair is added to
-``flow/hit_buffer/global_route.tcl``, so that the parasitics estimate has routes whatever the
-repair route left. Its stage was started on the same clock-tree database at 01:04. The antenna
-rounds gave the same diodes as before, the added route also ended with GRT-0115, and the parasitics
-estimate then passed, so the repair after the diodes was running when the session's runs ended. The
-stage has no verdict, and the global route of the top still ends congested. That congestion is the
-cause to be read next, from the congestion reports of the stage.
+.. code-block:: text
+
+    violation type: Horizontal congestion
+        srcs: net:_00982_ net:_01179_ net:owner\[2\] net:net22128 net:net1814 ...
+        comment: capacity:16 usage:17 overflow:1
+        bbox = (3139.5000, 131.1000) - (3146.4000, 138.0000) on Layer -
+
+The antenna repair reroutes the nets that it changes without ``-allow_congestion``, and OpenROAD's
+router reports no routes while its last route is congested without that flag, although it keeps
+them. So the parasitics estimate after the antenna repair stopped. Three changes to the stage were
+run on the same clock-tree database:
+
+.. list-table:: Global route of the top, release 1.4
+   :header-rows: 1
+
+   * - After the antenna repair
+     - Global route stage
+     - Detailed route
+   * - a full global route with ``-allow_congestion`` (commit 85d054d)
+     - passed in 1,639 s; the full route replaced the repaired routes and their jumpers, and 1,050
+       nets broke the antenna rule at the end of the stage
+     - 988 antenna nets after the first route; the first antenna round inserted 5,863 diodes and
+       moved 1,285 cells, and its route started at 49,983 violations; stopped in the third round
+   * - no route, and a full global route in place of the incremental route after the repair
+     - stopped after 960 s: the full route also left one track of overflow, at (3,139.5, 75.9) um
+       (GRT-0116)
+     - not reached
+   * - an empty incremental route with ``-allow_congestion`` (commit abeb47e)
+     - passed in 1,321 s, with 40 antenna nets left
+     - 0 violations; antenna rounds of 201, 25, 8 and 3 nets, then none (2,642 s)
+
+The third is the committed script. Its antenna rounds at global route inserted 2,786, 727, 234,
+123 and 47 diodes, as in the first run. At the end of the stage, on global-route parasitics, the
+only setup misses were paths from ``scan_en`` that the flow times and no mode does (-1.04 ns), and
+hold at ff was -0.14 ns on a scan input of the event builder, which the route repair took up.
+
+Route repair and the first sign-off
+-----------------------------------
+
+The route repair read the extracted detailed route and found setup -0.175 ns (functional mode) and
+hold -0.076 ns. It trimmed 64 hold-back groups toward the partitions' register window (5.213 to
+5.832 ns at ss), sized two cells for setup and inserted 21 hold buffers, and the top routed with no
+violation and no antenna net. ``make top-signoff`` on this database failed on one check:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 540 s
+            fail slew/func/tt_025C_1v80: 150.93 ps (at most 150), u_event_builder.g_name[10].entry[3]$_DFF_P_/CLK; 4 of 1932 pins over
+            fail slew/shift/tt_025C_1v80: 150.93 ps (at most 150), u_event_builder.g_name[10].entry[3]$_DFF_P_/CLK; 4 of 1932 pins over
+
+The four pins hang on a ``clkbuf_2`` at the end of a hold-back chain. The tree stage holds such
+chains FIRM, and the route repair's slew repair sizes up only drivers that are not FIRM, so it had
+left this one as it was although its pins read 0.249 ns at ss against the flow's 0.22 ns. The
+route repair now releases the last cell of every chain whose pins are over the limit (commit
+2ee6d55). Eight were sized up, and the tap report on the extracted top then read a worst edge of
+0.135 ns at tt. The sign-off of the first database was stopped, and the stages from the route
+repair were run again.
 

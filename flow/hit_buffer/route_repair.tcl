@@ -74,7 +74,83 @@ puts [format "route repair: taps at %s ns, spread %.3f ns" [join [lmap value $ar
 set trim_margin 0.03
 set trim_outside [hold_back_outside $trim_margin]
 puts "route repair: $trim_outside groups of the top's flip-flops outside the partitions' register window less $trim_margin ns"
-set needs_repair [expr {[llength $far_clock] || $setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05 || $trim_outside}]
+# Dummy loads of the stock leaf trees that the split of wide levels left on a split group's net lie
+# up to 490 um from its driver, so that the net carries their wire: 0.31 pF and 0.78 ns at ss on
+# the way to three owner-table registers at 6.22 ns. Each goes beside its driver.
+set dummy_distance 200.0
+set far_dummies {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq ""} continue
+  lassign [lrange [$input getAvgXY] 1 2] x y
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $dummy_distance} {
+    lappend far_dummies [list $inst [$driver getInst]]
+  }
+}
+puts "route repair: [llength $far_dummies] dummy loads more than $dummy_distance um from their driver: [lmap pair $far_dummies {[lindex $pair 0] getName}]"
+
+# A net in front of registers later than the window whose loads lie on both sides of its driver,
+# each more than twin_distance um away, gets a second driver on the same input for one side, so
+# that each drives half the wire. Only nets whose earliest register stays twin_room ns above the
+# window's low end are split, since the split brings the whole branch earlier.
+set twin_distance 300.0
+set twin_room 0.3
+lassign [partition_window] window_low window_high
+proc clock_cone_arrivals {net} {
+  set arrivals {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend arrivals {*}[clock_cone_arrivals [$output getNet]]
+        }
+      }
+    } else {
+      lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+set laid_nets [lmap net [trunk_nets] {$net getName}]
+set late_nets {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+  if {[get_property $pin arrival_max_rise] <= $window_high} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [$net getName] ni $laid_nets} {
+    dict set late_nets [$net getName] $net
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || $input eq ""} break
+    set net [$input getNet]
+  }
+}
+set twins {}
+dict for {name net} $late_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {__(clkbuf|buf)_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  lassign [lmap value [lrange [$driver getAvgXY] 1 2] {ord::dbu_to_microns $value}] driver_x driver_y
+  set sides {}
+  set reach {0.0 0.0}
+  foreach iterm [net_loads $net] {
+    lassign [lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}] x y
+    set side [expr {$x < $driver_x}]
+    dict lappend sides $side $iterm
+    lset reach $side [expr {max([lindex $reach $side], abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {[dict size $sides] < 2 || [tcl::mathfunc::min {*}$reach] <= $twin_distance} continue
+  set arrivals [clock_cone_arrivals $net]
+  if {[tcl::mathfunc::min {*}$arrivals] - $twin_room < $window_low} continue
+  lappend twins [list $net [dict get $sides 1]]
+}
+puts "route repair: [llength $twins] late clock nets with loads more than $twin_distance um away on both sides of the driver: [lmap twin $twins {[lindex $twin 0] getName}]"
+
+set needs_repair [expr {[llength $far_dummies] || [llength $twins] || [llength $far_clock] || $setup_slack < 0 || $hold_slack < 0 || [string match *VIOLATED* $electrical] || [llength $clock_over] || $tap_spread > 0.05 || $trim_outside}]
 puts [format "route repair: setup %.3f ns, hold %.3f ns, electrical %s, %d clock nets over %.2f ns, repair %s" $setup_slack $hold_slack \
   [expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}] [llength $clock_over] $clock_slew_limit [expr {$needs_repair ? "run" : "skipped"}]]
 
@@ -137,6 +213,35 @@ if {$needs_repair} {
     set hold_slack [worst_slack -min]
     puts [format "route repair: after the trim, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
   }
+
+  foreach pair $far_dummies {
+    lassign $pair dummy driver
+    $dummy setLocation {*}[$driver getLocation]
+    $dummy setPlacementStatus PLACED
+  }
+  set twin_count 0
+  foreach twin $twins {
+    lassign $twin net loads
+    set driver [[net_driver $net] getInst]
+    set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] [$driver getName]_twin]
+    set copy_net [odb::dbNet_create [ord::get_db_block] [$driver getName]_twin_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    foreach wired [list $net [[$driver findITerm A] getNet]] {
+      if {[$wired getWire] ne "NULL"} {
+        odb::dbWire_destroy [$wired getWire]
+      }
+    }
+    incr twin_count
+  }
+  puts "route repair: $twin_count twin clock drivers, [llength $far_dummies] dummy loads moved"
 
   # each load of those nets more than 800 um from the driver gets a clkbuf_16 halfway along its path
   set far_loads 0
