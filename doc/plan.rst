@@ -1068,7 +1068,17 @@ repair therefore trims every hold-back chain on the extracted route into the win
 (``flow/hit_buffer/clock_trim.tcl``): it swaps a cell of the chain for another of the hold-back
 lists, takes out a stage of a late chain where no swap is enough and adds one in front of an early
 chain, keeping the pins within the clock slew limit and the chain within the clock-path limit. The
-repairs after it go by the slack after the trim. The port registers of a partition are clocked within 0.25 ns (2% of the
+repairs after it go by the slack after the trim. The last cell of a chain whose pins are over the
+clock slew limit may be sized up by the slew repair, although the tree stage holds the chain FIRM.
+
+Paths that are not behind a hold-back chain are mended at the same stage. The split of wide leaf
+levels leaves some of the stock builder's dummy loads on a split group's net far from its new
+driver (320 to 500 um in release 1.4), where the net carries their wire. Each dummy load more than
+200 um from its driver is moved beside it. A net in front of registers later than the window whose
+loads lie more than 300 um away on both sides of its driver gets a second driver on the same input
+for one side, where the branch's earliest register keeps 0.3 ns above the window's start. In
+release 1.4 these took the latest top registers from 6.219 to 5.860 ns at ss (runs/release_1_4.rst).
+The port registers of a partition are clocked within 0.25 ns (2% of the
 period) of its mean clock arrival, since every port budget counts from that mean.
 
 Hold
@@ -1426,9 +1436,11 @@ it is. The patched quadrant and release 1.3's top give SIGNOFF PASS on a develop
 clock figures above stand unchanged there. Its clean run from an empty folder has not been made.
 
 Release 1.4 (doc/releases.rst, section Release 1.4) mends the ring node's reset handshake and the
-matcher's decision flags in the RTL and lays out both levels again from it. Its quadrant gives
-SIGNOFF PASS with setup +0.241 ns and hold +0.048 ns, and meets the partition's tree and clock-path
-transition figures. The top of release 1.4 stopped at global route and has not been signed off.
+matcher's decision flags in the RTL and lays out both levels again from it. On a development build
+its quadrant gives SIGNOFF PASS with setup +0.241 ns and hold +0.048 ns, and its top SIGNOFF PASS
+with setup +0.076 ns and hold +0.022 ns. Flat timing passes in both modes (setup +0.074 ns at ss,
+hold +0.022 ns at ff), and the clock targets, clock-path transition, scan flushes and targets pass.
+Its clean run from an empty folder has not been made.
 
 .. list-table:: Figures from runs
    :header-rows: 1
@@ -1438,20 +1450,22 @@ transition figures. The top of release 1.4 stopped at global route and has not b
      - Measured
    * - quadrant routed cell area
      - 300,000 to 335,000 um2 (estimate)
-     - 360,700 um2 (quadrant sign-off, eighth run)
+     - 369,184 um2 (release 1.4 quadrant sign-off)
    * - quadrant outline
      - 1,632.54 x 516.80 um from the synthesis figure (first floorplan 1,400.24 x 527.68 um)
-     - 1,632.54 x 516.80 um
+     - 1,643.12 x 519.52 um (release 1.4, whose outline follows its synthesized cell area)
    * - strip outline
      - 6,728.88 x 1,379.04 um from the quadrant's outline (first floorplan 5,798.76 x 1,232.16 um)
-     - 6,728.88 x 1,379.04 um
+     - 6,771.20 x 1,381.76 um (release 1.4)
    * - top global route overflow
      - none
-     - none (top routing record, fourth attempt)
+     - none after the first route; one track in single gcells over the output pins after the
+       repair route, which detailed routing cleared (release 1.4)
    * - clock insertion, tap spread, main-domain skew at ss
      - 6.0 ns, 0.10 ns, 0.70 ns (the requirements, Targets)
-     - 5.806 ns, 0.044 ns, 0.646 ns extracted, taps at 3.36 to 3.40 ns behind seven stages
-       (release 1.1 build, bc2b90a); release 1.0 gave 6.76, 0.18 and 0.95 ns
+     - 5.860 ns, 0.041 ns, 0.695 ns extracted, taps at 3.40 to 3.44 ns behind seven stages
+       (release 1.4, f1e7816); release 1.1 gave 5.806, 0.044 and 0.646 ns, release 1.0 6.76, 0.18
+       and 0.95 ns
    * - static IR drop, quadrant
      - under 1 mV (estimate)
      - 0.013% (quadrant sign-off)

@@ -9,7 +9,8 @@ with one sign-off run repeated. Release 1.3 fixes the arbiter's oldest crossing 
 by a functional ECO on release 1.1's routed quadrant. It passes sign-off at both levels on a
 development build, and its clean run has not been made. Release 1.4 mends the ring node's reset
 handshake and the matcher's decision flags in the RTL, with the changes of releases 1.2 and 1.3
-folded in, and lays out both levels again. The figures of every run are in runs/, and the clean
+folded in, and lays out both levels again. It passes sign-off at both levels, flat timing and every
+own check on a development build, and its clean run has not been made. The figures of every run are in runs/, and the clean
 runs are recorded in runs/make_signoff_clean.rst.
 
 Release 1.4
@@ -33,10 +34,15 @@ unchanged. The quadrant's outline follows its synthesized cell area and grew by 
 ``ring_clk`` cycles (section Register ring) and bounds the trailer after the last end marker
 (section Events).
 
-The figures below come from a development build: one ``make signoff THREADS=10 RECORD=1`` from an
-empty build folder on the working tree of commit c203dd8 with the crossing names of commit 44c87a9,
-and the quadrant's sign-off run again at 44c87a9 after the first failed on those names
-(runs/release_1_4.rst). That ``make signoff`` stopped at the top's global route. The clean run at a release commit has not been made.
+The figures below come from a development build (runs/release_1_4.rst). The quadrant was built by
+one ``make signoff THREADS=10 RECORD=1`` from an empty build folder on the working tree of commit
+c203dd8, and its sign-off was run again at 44c87a9 after the first failed on the crossing names.
+That ``make signoff`` stopped at the top's global route. The top was then built from the same
+clock-tree database with three changes to its flow: an empty incremental global route after the
+antenna repair (abeb47e), the slew repair allowed to size the end of a hold-back chain (2ee6d55),
+and the route repair's move of far dummy loads and twin drivers on late clock nets (f1e7816). Its
+sign-off and every own check of the top ran at f1e7816. The clean run at a release commit has not
+been made.
 
 Targets
 ~~~~~~~
@@ -61,12 +67,31 @@ Targets
      - 2.420 ns and 0.383 ns at ss; worst 0.539 ns at ss; pass; pass
      - c203dd8, ``make signoff``
      - met
-   * - Top sign-off, flat timing, clock targets, own checks of the top, targets
-     - SIGNOFF PASS and the limits of release 1.1
-     - not measured: the top's global route stage failed after the antenna repair (EST-0005), the
-       repair route having ended congested (runs/release_1_4.rst)
-     -
-     - open
+   * - Top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 passed), setup +0.076 ns, hold +0.022 ns, 191.6 mW
+     - f1e7816, ``make top-signoff RECORD=1``
+     - met
+   * - Flat timing across both levels, both modes
+     - no negative slack at ss and ff
+     - func: setup +0.074 ns at ss, hold +0.022 ns at ff; shift: +6.578 ns, +0.022 ns
+     - f1e7816, ``make flat-timing``
+     - met
+   * - Insertion, tap spread, main-domain skew at ss; edge at clock pins at tt
+     - 6.0 ns, 100 ps, 0.7 ns; 150 ps
+     - 5.860 ns, 41 ps, 0.695 ns; 135 ps
+     - f1e7816, ``make top-tap-report-final``
+     - met
+   * - Clock-path transition of the top, scan flush of the top
+     - 0.55 ns; every chain
+     - 0.504 ns at ss (4,695 pins, both modes); 23 chains pass
+     - f1e7816, ``make clock-transition scan-flush-top``
+     - met
+   * - Hold buffers, partition utilization, channels, static IR drop
+     - under 8%, 48%, at most 40 um, at most 3% per rail
+     - 0.56%, 47.38%, 39.56 um, VDD 1.91% and VSS 1.59%
+     - f1e7816, ``make targets``
+     - met
    * - Latency after the power-up resets
      - the default at every node from any start state, each reset at its minimum length
      - 0 of 800 random start states wrong in four orders (25 before the mend); the model passes
@@ -92,12 +117,11 @@ Targets
 Open
 ~~~~
 
-- The top's layout, which stopped at global route, and its sign-off, flat timing across both
-  levels, and the top's own checks and targets on release 1.4's layout. Until they pass, ``short_latency`` and ``power_up_latency``
-  stay on the pending list.
 - The quadrant's outline follows its synthesized cell area, so it grew from 1,632.54 x 516.80 um
-  to 1,643.12 x 519.52 um, and the strip with it. The pin table of the integration notes was
-  generated from release 1.0's top and has not been generated again.
+  to 1,643.12 x 519.52 um, and the strip with it to 6,771.20 x 1,381.76 um. The pin table of the
+  integration notes is generated from release 1.4's routed top.
+- The main-domain skew at ss has 5 ps of margin against 0.7 ns.
+- The top's hold-back stage took 1 h 50 min on one core in this build.
 - The clean run of release 1.4 at a release commit.
 - The age bound of 830 rests on a search over input patterns at the latency of 500 and on the
   short-latency runs, not on a proof.

@@ -205,3 +205,125 @@ route repair now releases the last cell of every chain whose pins are over the l
 0.135 ns at tt. The sign-off of the first database was stopped, and the stages from the route
 repair were run again.
 
+Clock targets at ss
+-------------------
+
+The tap report on the extracted top failed at ss on both databases so far, with three registers of
+the bank allocator's owner table at 6.219 ns and two more registers at 6.005 ns:
+
+.. code-block:: text
+
+    top flip-flops                                         1800     4.748     6.219
+      u_bank_allocator.owner[19]$_DFF_P_/CLK                  1     5.626     6.219
+    insertion, corner pin to any sink        6.219     6.000   FAIL
+    main-domain skew                         1.006     0.700   FAIL
+
+Their clock paths run through two nets of about 0.3 pF each, with edges of 0.49 and 0.48 ns at
+ss. The split of wide leaf levels at the tree stage had left five dummy loads of the stock leaf
+trees (``clkload*``) on split groups' nets, 320 to 500 um from their new drivers, so that those
+nets carried the wire to them. One of them, a ``bufinv_16`` 490 um away, cost the stage in front
+of the owner registers 0.78 ns. The other two registers hang on a split group whose loads lie 420
+and 470 um away on either side of it. The same extracted wires were read at the route repair, whose
+trim adjusts only hold-back chains and so left these paths as they were.
+
+The route repair now moves each dummy load that lies more than 200 um from its driver beside that
+driver, where it keeps the load that the tree builder balanced, and gives a net in front of
+registers later than the partitions' window a second driver on the same input for one side, where
+loads lie more than 300 um away on both sides and the branch's earliest register stays 0.3 ns above
+the window (commit f1e7816). Five dummy loads were moved and two nets got a second driver.
+
+.. list-table:: Tap report on the extracted top (``make top-tap-report-final``)
+   :header-rows: 1
+
+   * - Figure
+     - First database (abeb47e)
+     - Chain ends sized (2ee6d55)
+     - Dummy loads moved, twin drivers (f1e7816)
+   * - insertion, tap spread, skew at ss (ns)
+     - 6.219, 0.044, 1.006
+     - 6.219, 0.045, 1.006
+     - 5.860, 0.041, 0.695
+   * - insertion, tap spread, skew at tt (ns)
+     - 3.437, 0.025, 0.607
+     - 3.437, 0.025, 0.607
+     - 3.226, 0.023, 0.397
+   * - worst edge at a clock pin at tt (ns)
+     - 0.151
+     - 0.135
+     - 0.135
+   * - insertion, tap spread, skew at ff (ns)
+     - 2.236, 0.013, 0.386
+     - 2.236, 0.013, 0.386
+     - 2.109, 0.012, 0.259
+
+The skew at ss has 5 ps of margin. The partitions' registers span 5.213 to 5.832 ns there, so the
+top's registers must arrive within 0.08 ns after the partitions' latest.
+
+Sign-off and checks of the top
+------------------------------
+
+The database of commit f1e7816 was signed off and checked in a second checkout of that commit,
+with the chain of ``make signoff`` run target by target: ``make top-spef top-tap-report``, then
+``make top-signoff RECORD=1`` beside ``make top-tap-report-final views flat-timing scan-flush-top
+clock-transition pin-table``, then ``make targets``. Sign-off's lock check was not applicable
+there, since it looks for the lock beside the checkout; the two limits files in ``signoff/`` are
+the locked ones, byte for byte.
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 428 s
+    PASS  clocks       16 of 16 items passed, 562 s
+    PASS  lvs          11 of 11 items passed, 1769 s
+    PASS  drc          3 of 3 items passed, 2740 s
+    figures: ... cell_area_um2=2.1196e+05 wire_length_um=3.7626e+06 power_mw=191.64 period_ns=12.5 setup_slack_ns=0.076312 hold_slack_ns=0.021877
+    SIGNOFF PASS hit_buffer: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The sign-off took 2,752 s with a peak of 10.3 GB. Its mutant check keeps the two survivors of the
+verification plan, ``run_open`` of quadrant 3's ``ring_writer`` and ``request`` in the capture of
+quadrant 2's ``ring_node``.
+
+.. code-block:: text
+
+    flat timing func ss_100C_1v60: PASS, 0 negative slacks, 0 sections not produced   (setup +0.074 ns)
+    flat timing func ff_n40C_1v95: PASS, 0 negative slacks, 0 sections not produced   (hold +0.022 ns)
+    flat timing shift ss_100C_1v60: PASS ...                                          (setup +6.578 ns)
+    flat timing shift ff_n40C_1v95: PASS ...                                          (hold +0.022 ns)
+    PASS func ss_100C_1v60: 4695 pins read, 0 over the 0.550 ns limit, worst 0.504 ns at clk_split_left/A, 0 faults
+    SCAN FLUSH PASS   (23 chains: 902, 898 and 132 in the top, 1,820 to 1,825 and 101 in each quadrant)
+    PASS hold_buffers/assembled     953 cells, 9529.1 of 1688694.6 um2, 0.56% (under 8%)
+    PASS utilization/quadrant       47.38% with tap cells (at most 48.0%), 45.70% without
+    PASS channels                   widest 39.56 um (at most 40.0 um), 0 of 3 channels too wide, overlapping or not side by side
+    PASS ir_drop/VDD                1.9121% (at most 3.0%), 34.422 mV: partition 0.0123% (0.222 mV), top 1.8998% (34.200 mV)
+    PASS ir_drop/VSS                1.5939% (at most 3.0%), 28.653 mV: partition 0.0141% (0.253 mV), top 1.5798% (28.400 mV)
+
+The hand-off views were written and passed their checks, after the GDS check was made to compare
+outlines in nanometres (commit 92f396e): as floating-point microns, the quadrant's 1,643.12 um
+from the GDS and from the DEF differed in the last bit. The targets note that the quadrant's
+sign-off report is older than the last change to ``tb/hit_buffer_tb.sv``, since the quadrant was
+signed off at 44c87a9. The ``.ci/run`` of f1e7816 on a clean clone with an empty HOME passed in
+31 min 29 s, beside these runs.
+
+.. list-table:: Top, release 1.3 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release 1.2's top)
+     - Release 1.4
+   * - setup at ss, hold at ff at sign-off
+     - +0.572 ns, +0.051 ns
+     - +0.076 ns, +0.022 ns
+   * - flat timing, func: setup at ss, hold at ff
+     - +0.091 ns, +0.052 ns
+     - +0.074 ns, +0.022 ns
+   * - cell area, power
+     - 209,649 um2, 188.0 mW
+     - 211,958 um2, 191.6 mW
+   * - outline
+     - 6,728.88 x 1,379.04 um
+     - 6,771.20 x 1,381.76 um
+   * - insertion, tap spread, skew at ss
+     - 5.806 ns, 0.044 ns, 0.646 ns
+     - 5.860 ns, 0.041 ns, 0.695 ns
+
+Not run for release 1.4: one ``make signoff`` from an empty build folder at a release commit, and
+``signoff run --release`` on the top.

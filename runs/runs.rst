@@ -380,3 +380,43 @@ Runs
      - not reached
      - not routed
      - not recorded
+   * - top, release 1.4, full global route after the antenna repair, 85d054d (release_1_4, section Top)
+     - detailed route stopped in its third antenna round (988, 120 and 56 antenna nets, 5,863 diodes in the first)
+     - -1.01 (flow view, ``scan_en``)
+     - not recorded
+     - +0.06 at ff (flow view)
+     - 1 in single gcells after the repair route
+     - not finished
+     - not recorded
+   * - top, release 1.4, full global route in place of the repair route (release_1_4, section Top)
+     - global route failed: GRT-0116, overflow 1 at one gcell
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not routed
+     - not recorded
+   * - top, release 1.4, empty incremental route after the antenna repair, abeb47e (release_1_4, section Top)
+     - routed; sign-off failed on clocks (150.93 ps at tt at four pins); tap report failed at ss (insertion 6.219 ns, skew 1.006 ns)
+     - passed in sign-off's slack check
+     - 0
+     - passed in sign-off's slack check
+     - 1 in single gcells after the repair route, cleared by detailed routing
+     - 0 routing; DRC and LVS not reached
+     - not recorded
+   * - top, release 1.4, hold-back chain ends sized, 2ee6d55 (release_1_4, section Clock targets at ss)
+     - routed; clocks passed in sign-off; tap report failed at ss (6.219 ns, 1.006 ns); sign-off stopped
+     - passed in sign-off's slack check
+     - 0
+     - passed in sign-off's slack check
+     - as above
+     - 0 routing; DRC not reached
+     - not recorded
+   * - top, release 1.4, far dummy loads moved and twin drivers, f1e7816 (release_1_4, section Sign-off and checks of the top)
+     - signed off (SIGNOFF PASS, 29 passed); tap report, flat timing, clock-path transition, scan flush, views and targets pass
+     - +0.076 (sign-off), +0.074 (flat)
+     - 0
+     - +0.022 (sign-off), +0.022 (flat)
+     - as above
+     - 0 routing, DRC and LVS clean
+     - 211,958 (cells)

@@ -1,19 +1,19 @@
 name,figure,value
 hit_buffer,bench_cycles,31905
 hit_buffer,bench_lost_hits,0
-hit_buffer,cell_area_um2,208780
-hit_buffer,core_area_um2,9.10675e+06
-hit_buffer,die_area_um2,9.27939e+06
-hit_buffer,excepted_endpoints,256
+hit_buffer,cell_area_um2,211958
+hit_buffer,core_area_um2,9.18256e+06
+hit_buffer,die_area_um2,9.35617e+06
+hit_buffer,excepted_endpoints,260
 hit_buffer,exceptions,8
-hit_buffer,hold_slack_ns,0.050771
+hit_buffer,hold_slack_ns,0.021877
 hit_buffer,max_delays_ns,12.5
 hit_buffer,period_ns,12.5
-hit_buffer,power_mw,187.898
-hit_buffer,setup_slack_ns,0.736459
-hit_buffer,synth_cells,7690
-hit_buffer,timed_endpoints,10482
-hit_buffer,wire_length_um,3.70325e+06
+hit_buffer,power_mw,191.637
+hit_buffer,setup_slack_ns,0.076312
+hit_buffer,synth_cells,7780
+hit_buffer,timed_endpoints,10542
+hit_buffer,wire_length_um,3.76263e+06
 hit_buffer_eco,bench_cycles,31905
 hit_buffer_eco,bench_lost_hits,0
 hit_buffer_eco,cell_area_um2,209649

@@ -11,9 +11,9 @@ through all five blocks.
 
 ![routed top](runs/hit_buffer_routed.png)
 
-The routed top of release 1.1, whose layout releases 1.2 and 1.3 keep: quadrants 0 to 3 along the
-top edge, the crossbar band under them, banks 0 to 5 in a row, the control block at the left end,
-and the clock trunk, splits and taps in red, laid on met4 and met5 (6,728.9 x 1,379.0 um).
+The routed top of release 1.4: quadrants 0 to 3 along the top edge, the crossbar band under them,
+banks 0 to 5 in a row, the control block at the left end, and the clock trunk, splits and taps in
+red, laid on met4 and met5 (6,771.2 x 1,381.8 um).
 
 ## Status
 
@@ -24,23 +24,22 @@ release 1.3's arbiter rule are now part of `rtl/`. The mended RTL passes every b
 power-up sweep, the ring node's reset bench and the new ring node model. The new runs, the sweep,
 the reset bench and the model each fail on the RTL before the mend.
 
-The quadrant, laid out again from `rtl/`, gives SIGNOFF PASS (28 passed, and 29 with the release
-bars), and its own checks pass. The top's layout stopped at global route: the route after the
-setup and hold repair ended congested, and the antenna repair that follows then left no routes for
-the parasitics estimate (runs/release_1_4.rst). A global route after the antenna repair, now in the top's script, gets past that error, but the route still ends congested, and the stage has not been run to the end. So the top and flat timing of
-release 1.4 are not signed off, the laid-out design of release 1.4 is not signed off, and both
-defects stay on the pending list (`signoff/pending`). Release 1.4's clean run at a release commit
-has not been made.
+On a development build of release 1.4, both levels give SIGNOFF PASS, flat timing across both
+levels passes in both modes at ss and ff, and every own check passes: the tap report at ss, tt and
+ff, the clock-path transition at both levels, the partition's tree, both scan flushes, the
+four-state check, the hand-off views and the targets (runs/release_1_4.rst). The top needed three
+changes to its flow on the way, each in the run record. The clean run of release 1.4 at a release
+commit has not been made, so release 1.4 is not yet signed off as a release. No item stands on
+the pending list (`signoff/pending`).
 
 Releases 1.1 and 1.2 are signed off, each on one `make signoff` from an empty build folder at its
-release commit (8af52c6 and c58b133). Release 1.3 passes sign-off on a development build; its clean
-run was not made, and release 1.4 replaces its layout. Their history, builds and tables are in
-doc/releases.rst.
+release commit (8af52c6 and c58b133). Release 1.3 passes sign-off on a development build, and
+release 1.4 replaces its layout. Their history, builds and tables are in doc/releases.rst.
 
 ## Targets
 
-Figures of release 1.4 from the development build of runs/release_1_4.rst, unless the row says
-otherwise.
+Figures of release 1.4 from the development build of runs/release_1_4.rst: the quadrant from the
+working tree of c203dd8, the top from commit f1e7816, unless the row says otherwise.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -50,7 +49,18 @@ otherwise.
 | Partition clock tree | at most 2.5 ns, 0.45 ns of spread | 2.420 ns, 0.383 ns at ss | c203dd8, `make quadrant-tree-check` in `make signoff` |
 | Clock-path transition, partition | at most 0.55 ns | 0.539 ns at ss (11,361 pins, both modes) | c203dd8, `make clock-transition-quadrant` in `make signoff` |
 | Scan flush and four-state check, partition | pass | pass | c203dd8, `make scan-flush-quadrant xcheck` in `make signoff` |
-| Top sign-off, flat timing, clock targets, top checks, targets | SIGNOFF PASS, no negative slack, 6.0 ns, 100 ps, 0.7 ns, 150 ps, 0.55 ns, IR drop, utilization, channels, hold buffers | not measured: the top's global route stage failed (EST-0005 after the antenna repair) | open |
+| Top sign-off | SIGNOFF PASS | PASS (29 passed), setup +0.076 ns, hold +0.022 ns, 191.6 mW | f1e7816, `make top-signoff RECORD=1` |
+| Flat timing across both levels, extracted, both modes | no negative slack at ss and ff | func: setup +0.074 ns at ss, hold +0.022 ns at ff; shift: +6.578 ns, +0.022 ns | f1e7816, `make flat-timing` |
+| Insertion, corner pin to any clock pin, at ss | at most 6.0 ns | 5.860 ns (3.226 ns at tt, 2.109 ns at ff) | f1e7816, `make top-tap-report-final` |
+| Arrivals at the four partition taps, at ss | within 100 ps | 41 ps (23 ps at tt, 12 ps at ff) | same |
+| Main-domain skew, at ss | at most 0.7 ns | 0.695 ns (0.397 ns at tt, 0.259 ns at ff) | same |
+| Clock edge at register, memory and partition clock pins, at tt | at most 150 ps | 135 ps | same |
+| Clock-path transition, top | at most 0.55 ns | 0.504 ns at ss (4,695 pins, both modes) | f1e7816, `make clock-transition` |
+| Scan flush, top | every chain | 23 chains pass | f1e7816, `make scan-flush-top` |
+| Hold buffers | under 8% of cell area | 0.56% assembled (quadrant 0.56%, top 0.60%) | f1e7816, `make targets` |
+| Partition utilization | 48% | 47.38% with tap cells | same |
+| Channels between partitions | at most 40 um | 39.56 um | same |
+| Static IR drop, partition and top added | at most 3% per rail | VDD 1.91%, VSS 1.59% | same |
 | Latency after both resets from a random start state | 500 at every node | 0 of 800 start states wrong (25 before the mend) | c203dd8, `make sim-power-up` |
 | Ring around a main reset (interface specification, Register ring) | no write before the reset lands after it, no frame 5 `ring_clk` cycles after it lost | 0 of 12,480 and 0 of 17,268 (863 early writes landed before the mend) | c203dd8, `make sim-ring-reset` |
 | Matcher at short latency (`short_latency` at 16, 250, 280) | C - D and every end marker within 830 crossings, every hit under its own crossing | C - D 763, 801, 804; pass (each passed 830 before the mend) | c203dd8, `make sim` |
@@ -67,8 +77,8 @@ Liberty view, so figures that rest on it are estimates.
 `make test` is the test command, which CI runs from a clean checkout: the function group of both
 levels with the extra bench, every bench run with the age probe, the power-up sweep, the ring
 node's reset bench, the quadrant's flow through placement with its stage checks, early sign-off of
-both levels, the floorplan and scan checks and the four-state check. On a clean clone of 300f787
-with an empty HOME it passed in 33 min 0 s, beside a layout run on the same machine, which is over
+both levels, the floorplan and scan checks and the four-state check. On a clean clone of f1e7816
+with an empty HOME it passed in 31 min 29 s, beside layout runs on the same machine, which is over
 the aim of 20 minutes.
 
 | Command | What it does |
