@@ -208,7 +208,7 @@ repair were run again.
 Clock targets at ss
 -------------------
 
-The tap report on the extracted top failed at ss on both databases so far, with three registers of
+The tap report on the extracted top failed at ss on the first two databases, with three registers of
 the bank allocator's owner table at 6.219 ns and two more registers at 6.005 ns:
 
 .. code-block:: text
