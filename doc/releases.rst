@@ -10,7 +10,8 @@ by a functional ECO on release 1.1's routed quadrant. It passes sign-off at both
 development build, and its clean run has not been made. Release 1.4 mends the ring node's reset
 handshake and the matcher's decision flags in the RTL, with the changes of releases 1.2 and 1.3
 folded in, and lays out both levels again. It passes sign-off at both levels, flat timing and every
-own check on a development build, and its clean run has not been made. The figures of every run are in runs/, and the clean
+own check on a development build, and is signed off on its clean run at commit 161ade9, which
+repeated every figure. The figures of every run are in runs/, and the clean
 runs are recorded in runs/make_signoff_clean.rst.
 
 Release 1.4
@@ -41,8 +42,8 @@ That ``make signoff`` stopped at the top's global route. The top was then built 
 clock-tree database with three changes to its flow: an empty incremental global route after the
 antenna repair (abeb47e), the slew repair allowed to size the end of a hold-back chain (2ee6d55),
 and the route repair's move of far dummy loads and twin drivers on late clock nets (f1e7816). Its
-sign-off and every own check of the top ran at f1e7816. The clean run at a release commit has not
-been made.
+sign-off and every own check of the top ran at f1e7816. The clean run at commit 161ade9 repeated
+these figures (runs/make_signoff_clean.rst, section Release commit 161ade9).
 
 Targets
 ~~~~~~~
@@ -110,9 +111,9 @@ Targets
      - met
    * - Clean run from an empty build folder at a release commit
      - one ``make signoff``, status 0
-     - not run
-     -
-     - open
+     - status 0 in 3 h 48 min, every figure repeated; ``signoff run --release`` PASS at both levels
+     - 161ade9, ``make signoff THREADS=10 RECORD=1``
+     - met
 
 Open
 ~~~~
@@ -122,7 +123,6 @@ Open
   integration notes is generated from release 1.4's routed top.
 - The main-domain skew at ss has 5 ps of margin against 0.7 ns.
 - The top's hold-back stage took 1 h 50 min on one core in this build.
-- The clean run of release 1.4 at a release commit.
 - The age bound of 830 rests on a search over input patterns at the latency of 500 and on the
   short-latency runs, not on a proof.
 

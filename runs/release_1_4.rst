@@ -325,5 +325,5 @@ signed off at 44c87a9. The ``.ci/run`` of f1e7816 on a clean clone with an empty
      - 5.806 ns, 0.044 ns, 0.646 ns
      - 5.860 ns, 0.041 ns, 0.695 ns
 
-Not run for release 1.4: one ``make signoff`` from an empty build folder at a release commit, and
-``signoff run --release`` on the top.
+The clean run at release commit 161ade9 and ``signoff run --release`` on its build are recorded
+in make_signoff_clean.rst, section Release commit 161ade9.

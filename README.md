@@ -28,8 +28,10 @@ On a development build of release 1.4, both levels give SIGNOFF PASS, flat timin
 levels passes in both modes at ss and ff, and every own check passes: the tap report at ss, tt and
 ff, the clock-path transition at both levels, the partition's tree, both scan flushes, the
 four-state check, the hand-off views and the targets (runs/release_1_4.rst). The top needed three
-changes to its flow on the way, each in the run record. The clean run of release 1.4 at a release
-commit has not been made, so release 1.4 is not yet signed off as a release. No item stands on
+changes to its flow on the way, each in the run record. One `make signoff THREADS=10 RECORD=1` from an
+empty build folder at commit 161ade9 passed every level and check and repeated these figures to
+the last digit, and `signoff run --release` passed at both levels on its build
+(runs/make_signoff_clean.rst, section Release commit 161ade9). No item stands on
 the pending list (`signoff/pending`).
 
 Releases 1.1 and 1.2 are signed off, each on one `make signoff` from an empty build folder at its
@@ -67,7 +69,7 @@ working tree of c203dd8, the top from commit f1e7816, unless the row says otherw
 | Matcher age, every edge of every run | at most 830 crossings | 36 runs pass with the probe; `greatest_age` reaches 806 | c203dd8, `make sim` |
 | Mutants, quadrant and top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; 30 of 30, 18 of 20 | c203dd8, `make check-function` |
 | Coverage, quadrant and top | 90% of lines and branches | 100% and 100% at both levels | same |
-| Clean run at the release commit | one `make signoff`, status 0 | not run | open |
+| Clean run at the release commit | one `make signoff`, status 0 | status 0 in 3 h 48 min, same figures; `--release` PASS, quadrant 29 and top 31 passed | 161ade9, `make signoff THREADS=10 RECORD=1`, `signoff run --release` |
 
 Clock figures are late arrivals with 5% OCV on extracted wires. The SRAM has only a typical
 Liberty view, so figures that rest on it are estimates.
